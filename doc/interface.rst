@@ -128,7 +128,7 @@ Ordering and blocking
 
 Commands are accepted in order. A load waits at the port until its engine's idle buffer is free, which holds every command behind it. A buffer is free again once the query loaded into it has been started and the engine has taken it as current.
 
-A start is accepted once the tracker has room for it (two starts of each pair may be queued). It is then dispatched to its engines, at the same edge for both, when every engine of the mask has a loaded idle buffer and has finished walking its current query. A start is accepted before its engines are ready, so loads and starts of the other pair pass it.
+A start is accepted once its pair has room for it in two queues, each of depth two: the dispatch queue, which a start leaves when it is dispatched, and the tracker's queue of each of the pair's two streams, which a start leaves when the fill has written its query's last word of that stream. It is then dispatched to its engines, at the same edge for both, when every engine of the mask has a loaded idle buffer and has finished walking its current query. A start is accepted before its engines are ready, so loads and starts of the other pair pass it.
 
 The threshold and exponential-ratio registers of each engine in the mask are copied when the start is accepted. A ring write to them therefore applies to every start accepted after the write's response has left the tile, and never to a query that was accepted earlier.
 
@@ -169,9 +169,11 @@ Pages and slots
 
 A page holds 256 words, the keys or values of 32 tokens of one stream. A query's words start a new page, and the page closes after 256 words or after the query's last word, whichever comes first. A query of N tokens therefore fills ceil(N / 32) pages of each stream.
 
-Each bank holds two slots, one in each of its two SRAMs (halves). Stream j writes its pages into slots in the order given by ``BANKMAP[j]``: slot k of the stream is half k mod 2 of bank ``BANKMAP[j]`` field k / 2, for k = 0 to 7, and then again from k = 0. A slot is free, open (being written) or full. The fill writes only a free slot, which it opens for the stream's next page, and the engines read only a full one. A slot becomes full after its page's last write has reached the SRAM. It becomes free after every engine in the mask of the page's query has received the read data of the last word that it reads from the slot. A slot that the stream's next page needs and that is not free holds that lane, and through the shared ``kv_tready`` the whole beat.
+Each bank holds two slots, one in each of its two SRAMs (halves). Stream j writes its pages into its slots k = 0 to 7 in turn, and then again from k = 0. Slot k of stream j is half ``SLOTHALF[j]`` bit k of bank ``BANKMAP[j]`` field k / 2. A map may name one half for several slots of its own stream, which then wait for each other. A slot is free, open (being written) or full. The fill writes only a free slot, which it opens for the stream's next page, and the engines read only a full one. A slot becomes full after its page's last write has reached the SRAM. It becomes free after every engine in the mask of the page's query has received the read data of the last word that it reads from the slot. A slot that the stream's next page needs and that is not free holds that lane, and through the shared ``kv_tready`` the whole beat.
 
-Banks are numbered 4p + b, for bank b (0 to 3) of the partition of engine p. By default stream j uses bank b = j in every partition, eight slots in four banks.
+Banks are numbered 4p + b, for bank b (0 to 3) of the partition of engine p. By default stream j uses both halves of bank b = j in every partition, eight slots in four banks.
+
+The halves that the maps of two streams name never overlap, so no stream can wait for a half that another stream holds open, which would hold the beat and with it the other stream for good. A write to ``BANKMAP[j]`` or ``SLOTHALF[j]`` is refused, with the error bit and no change, if one of the halves that it would give stream j is named by the map of another stream, or is open or full with a page of another stream. A refused write never affects traffic. To move a stream onto halves that another stream uses, first move that stream off them.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -191,10 +193,10 @@ Shared resources
      - Both proceed in the same cycle.
    * - A read and a write of the same half
      - Cannot occur: the fill writes only free slots and the engines read only full ones.
-   * - ``BANKMAP`` written while its stream has open or full slots
-     - Accepted. The new map applies from the stream's next slot. Engines learn each page's bank and half from the tracker, so their reads follow every page wherever it was written.
-   * - Two streams whose maps name one half
-     - The half is taken by whichever stream needs it first when it is free. The other stream waits for it.
+   * - ``BANKMAP`` or ``SLOTHALF`` written while its stream has open or full slots
+     - Accepted unless it would overlap another stream. The new map applies from the stream's next slot. Engines learn each page's bank and half from the tracker, so their reads follow every page wherever it was written.
+   * - A map write that would give two streams one half
+     - Refused with the error bit. The maps are unchanged.
 
 Result port
 -----------
@@ -296,13 +298,18 @@ All registers are 16 bits wide and lie in the ``clk`` domain. Core reset sets th
      - read, write
      - see below
      - [4k+3:4k] bank of slots 2k and 2k+1 of stream j
+   * - 0x1C + j
+     - ``SLOTHALF[j]``
+     - read, write
+     - 0x00AA
+     - [k] half of slot k of stream j
    * - 0x20 + e
      - ``TOKENS[e]``
      - read
      - 0
      - tokens retired by engine e, modulo 2\ :sup:`16`
 
-The reset value of ``BANKMAP[j]`` places stream j in bank j of every partition: (12 + j) << 12 | (8 + j) << 8 | (4 + j) << 4 | j. Unused bits of a register read as zero and ignore writes.
+The reset values of ``BANKMAP[j]`` and ``SLOTHALF[j]`` place stream j in both halves of bank j of every partition: (12 + j) << 12 | (8 + j) << 8 | (4 + j) << 4 | j. Unused bits of a register read as zero and ignore writes.
 
 Resets
 ------

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again later for a second set of cases. Each finding below gives the failing case, its severity, the fix in the specification or the reason for none, and the test or run that covers it. Findings DR-1 to DR-11 come from the first review, DR-12 to DR-16 from the second, and DR-17 from writing the reference model's test cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - Query loads reach the two engines of a pair cycles apart, so each asks one single-port half for a different word in every cycle, nothing merges and the pair retires a token every 16 cycles instead of 8.
+     - serious
+     - A start is held until every engine of its mask has its query loaded and its walk ended, then sent to both over registered paths of equal latency. The registered pair stall keeps them in step.
+     - bench run over case ``lockstep`` (loads of a pair far apart) with its token interval
+   * - DR-2
+     - A request that loses arbitration beside the far partition is overwritten by the requests behind it, so words go missing or arrive out of order.
+     - serious
+     - Each read port has a 16-entry in-order request queue, and the engine spends a credit per request from a 16-word response buffer, so nothing behind a loser is lost or reordered.
+     - bench run over case ``onebank`` (both pairs on shared banks, every word checked)
+   * - DR-3
+     - With one engine of a pair idle no slot is released, and a query of 40 tokens leaves a last page that never becomes full, so the fill deadlocks.
+     - serious
+     - Each slot carries the reader mask of its query, a page closes after 256 words or the query's last word, and a slot is free when every engine of the mask has its last word. The page protocol was model-checked.
+     - bench run over case ``idle_engine`` (mask 01, N of 1, 31, 33 and 40); ``make model``
+   * - DR-4
+     - An SRAM clocked 60 ps after its bank registers needs about 118 ps of data arrival for hold at FF, about five buffers on each of 2,368 SRAM inputs.
+     - serious
+     - Each SRAM clock pin is placed 30 to 50 ps before the bank registers that drive it, taken from the address path's setup slack.
+     - hold report at FF on every SRAM input and the count of hold buffers in the first routed partition run (not yet run)
+   * - DR-5
+     - 250 ps of trunk and 300 ps in the partition put the registers at 550 ps and a late SRAM at 610 ps, over the 595 ps cap.
+     - serious
+     - With the early SRAM clock the macros sit near 480 ps. The offset is counted inside the 100 ps skew limit, and insertion is budgeted per level.
+     - flat clock report over both levels at SS (not yet run)
+   * - DR-6
+     - The kit's SRAM model ORs each write into the old word and starts unknown, so the first scores are unknown and every refill returns the OR of two pages.
+     - serious
+     - Simulation uses the project's model of ``fakeram_256x64``, which overwrites, and the read data register loads only on a granted read.
+     - bench run over case ``refill``; four-state run with no unknown control output after reset
+   * - DR-7
+     - The core reset ends inside a ``ring_clk`` setup window while a ring write is pending, and the ring node waits for an acknowledge that never comes. A reset of 3 ``clk`` cycles can pass between two ring edges unseen.
+     - serious
+     - Each reset is synchronized into both domains for the handshake flops, which either reset clears, and each reset lasts at least 24 ``clk`` and 4 ``ring_clk`` cycles.
+     - bench reset runs (each reset alone in mid-traffic, at minimum length, in every cycle of a ring transfer)
+   * - DR-8
+     - At 105 x 168 um the synthesized cells and macros already fill 53.2%, and layout growth of 8 to 24% leaves no room.
+     - serious
+     - The partition is sized near 110 x 176 um and fixed at RTL freeze from the placed and routed area of the first full pass.
+     - utilization of the first routed partition (placed figure only so far)
+   * - DR-9
+     - Eight multipliers of a 24-bit entry by an 8-bit alpha come to about 3,700 cells, over the 3,500 budgeted.
+     - minor
+     - The correction unit has ``LANES`` multipliers of 24 by 9 bits and a budget of 4,000 cells. The entry and factor widths are fixed in the Arithmetic chapter.
+     - cell count per module at the first synthesis
+   * - DR-10
+     - A ring write to the threshold lands mid-query on an input timed as static that feeds the one-cycle compare loop.
+     - minor
+     - The registers are copied when a start is accepted and held in the engine for the query, so the inputs are timed as ordinary paths.
+     - bench run over case ``cfg_midquery``
+   * - DR-11
+     - Scores 0 and 1.5 under a threshold of 2 give no rescale, so the result would carry r = 0 while its maximum is 1.5, and a merge would weight it 2\ :sup:`1.5` too heavily.
+     - minor
+     - The drain scales the entries and l by 2\ :sup:`r - m`, so the result carries m and is scaled to it. The threshold is below 1 in this design, so the case is tested with a rise of 0.9 under a threshold of 255/256.
+     - bench run over case ``within_threshold``
+   * - DR-12
+     - Commands load and start south query A, load and start B, load C, then start north query X. C waits for a buffer with X's start behind it, while the fill has packed words of A and X into one beat, which waits for X's start and holds A's words. Both ports hang.
+     - serious
+     - Interface rule: a fill lane carries a query's words only after that query's start has been accepted, and the sender clears the lane's keep until then. Starts are accepted into a queue of two per pair ahead of the engines' readiness, so loads and starts of the other pair pass them.
+     - the bench's fill driver enforces and asserts the rule in every run
+   * - DR-13
+     - Port delays counted from the ``clk`` pin cannot close with about 510 ps of insertion: ``kv_tready`` would need 1,030 ps, and 550 inputs would need about 500 ps of hold delay each.
+     - serious
+     - Port budgets count from the mean clock arrival at the tile's port registers (``at_mean_arrival``), and the integration notes require the chip's tree to deliver the neighbours' clocks at that arrival within the skew limit.
+     - sign-off timing ``sdc`` and ``clocks`` checks (port registers within 30 ps of the mean)
+   * - DR-14
+     - With the queues beside the requester and the arbiter beside the far bank, the grant loop spans about 188 um each way in one cycle, so the queue either issues every other cycle or sends the next request before it knows the head lost.
+     - serious
+     - The eight request queues and all bank arbiters sit together at the middle of the spine, so the loop from a queue head to its pop is local. The bank command takes the spare tenth cycle of the read pipeline.
+     - placed timing of the spine (arbiter paths) and the bench's latency of exactly 10 cycles (not yet measured)
+   * - DR-15
+     - When a pair stalls, read data already in flight has no place to go, since the response has no ready and the credits cover only the request queue.
+     - serious
+     - Each read port of an engine has a 16-word response buffer, and its 16 credits are returned only when the lanes take a word. The buffers are counted in the partition's size.
+     - bench run over case ``rescale`` (back-to-back rescales) and ``onebank``
+   * - DR-16
+     - A bank-map write during traffic separates the fill's page placement from the engine's reads, because the fill runs ahead of the engines.
+     - minor
+     - The engines never hold the map. The tracker reports each full page's bank and half to the engines, so a map write applies from the stream's next slot and every page is read where it was written.
+     - bench run over case ``onebank`` with map writes during traffic (not yet in the case set)
+   * - DR-17
+     - The maps of KS and KN name the same halves. KS opens bank 0 half 0, and KN's next slot is that half, so KN's lane waits for KS's page to close. The beat that holds KN's word also holds KS's next word, so the page never closes and both pairs hang from the first beat.
+     - serious
+     - A map write that would give two streams one half, by the other stream's map or by a page it still holds there, is refused with the error bit. ``SLOTHALF`` lets two streams share a bank on different halves, so both pairs can still read one bank.
+     - bench run over case ``onebank`` (KS and KN on the two halves of shared banks) and ring runs of a refused map write (not yet in the case set)

@@ -1,0 +1,227 @@
+Reference model
+===============
+
+The reference model computes every result of the tile bit for bit from the command beats, the ring writes and the fill beats of a case. It follows the chapters Interface and Arithmetic and has no notion of the tile's timing, because no result depends on it. ``model/attn_model.py`` holds the model and its self-test, and ``model/gen_cases.py`` writes the test cases in ``tests/cases/`` that the testbench reads. Both need Python 3 and its standard library only.
+
+Arithmetic
+----------
+
+Each step of the chapter Arithmetic is one function of ``model/attn_model.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Computes
+   * - ``decode``
+     - sign, magnitude M and exponent X of an FP8 E4M3 code, with S.1111.111 as 480
+   * - ``product``, ``dot``, ``score``
+     - the truncated products, their exact sum D and S = clamp16((D × 11818) >> 16)
+   * - ``track``
+     - the running maximum m, the reference r and the rescale decision of each token, compared at full width
+   * - ``exp2``, ``uses_poly``
+     - E(d) from the lookup unit or the cubic, chosen by bitrev4(n mod 16) < min(``RATIO``, 16)
+   * - ``accumulate``
+     - p or alpha of each token, the correction before the token's own values, sat24 and sat32, and the drain by f9
+   * - ``attend``
+     - the result of one query row over its key and value rows
+
+The table entry LUT[f] is found without floating point as the largest x for which (2x - 1)\ :sup:`256` does not exceed 2\ :sup:`4096 + f`. This is the rounding floor(2\ :sup:`f/256` × 32768 + 0.5) of the specification, exact for every f.
+
+Transactions
+------------
+
+The class ``Tile`` takes the beats of a case in the order of its files. It decodes each command header, reads the two data beats of a load as data whatever their contents, drops an unknown opcode or a start with N = 0 or an empty mask, and sets the matching ``STATUS`` bit. A ring write changes ``THR``, ``RATIO``, ``BANKMAP`` or ``STATUS`` with the unused bits cleared, and a start copies ``THR`` and ``RATIO`` of the engines in its mask. Because the testbench performs a ring write only after every earlier command beat was accepted and sends nothing more until the response is back, a start uses the register values written above it in ``cmd.txt``.
+
+The fill beats are split into the four streams. Each valid start of a pair takes the next 8N words of the pair's key stream and of its value stream, in the order of the starts, and the k-th start that names an engine runs the engine's k-th load. ``Tile.run`` returns the results in the order of the starts, lower engine first, each with its seven beats. It stops with an error where a stream ends inside a query, carries words beyond the last query or a word before its start, or where a load is never started.
+
+Use
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``python3 model/attn_model.py --self-test``
+     - checks the model against hand-computed values and exits with 1 on any failure
+   * - ``python3 model/attn_model.py --self-test --inject-fault``
+     - runs the self-test with one key element changed, which must fail
+   * - ``python3 model/attn_model.py --check-case tests/cases/NAME``
+     - recomputes the results of a case from its ``cmd.txt`` and ``fill.txt`` and compares them with ``res.txt``
+   * - ``python3 model/gen_cases.py`` (``make cases``)
+     - writes every case, or only the cases named on the line
+   * - ``python3 model/gen_cases.py --check``
+     - regenerates the cases in a scratch folder and lists every committed file that differs
+
+The self-test checks the decoding of 0x38, 0x7F, 0xFF, 0x7E and the subnormals, several products and their truncation, LUT[0] = 32768, LUT[128] = 46341 and LUT[255] = 65359, the largest difference of 8 between the polynomial and the table, E at the edges of its range, the ratio schedule for ``RATIO`` 0, 5, 8 and 31, and clamp16, sat24, sat32 and an alpha of zero. The worked cases are a single token (score 1477, l = 32768 and the entries equal to the values, with the encoded header beat), a rescale at t = 1 (alpha = LUT[59] >> 6 = 600, alpha9 = 4), and a rise of 230 within ``THR`` = 255 (no rescale, m = 230, f9 = 137). Scores 0 and 1.5 under a threshold of 2 (384 and 512 in units of S) are checked in ``track`` alone, because a threshold of 2 does not fit ``THR`` and E(384) lies outside the exponential unit. The self-test also runs a short transaction with dropped commands through ``Tile`` and checks that a fill word ahead of its start is refused.
+
+Case files
+----------
+
+A case is a folder ``tests/cases/NAME/`` of four text files. The first line of each file is a comment that gives the command that generated it, and every line that begins with ``#`` is a comment. Hexadecimal fields are written with the most significant digit first.
+
+.. list-table:: ``cmd.txt``
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``C`` and 64 hex digits
+     - one command beat, ``cmd_data[255:0]``
+   * - ``R``, 2 hex digits, 4 hex digits
+     - a ring write of register address and data to this tile (hop count 0), performed after every earlier command beat was accepted, with later lines sent only after its response has come back
+   * - ``W`` and a decimal
+     - the command port is held idle for at least that many cycles
+
+.. list-table:: ``fill.txt``, one beat a line
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - 8 hex digits
+     - ``kv_tkeep[31:0]``, 0xFF or 0x00 in each lane
+   * - 64 hex digits
+     - ``kv_tdata[255:0]``, zero in a lane whose keep bits are clear
+   * - decimal
+     - the beat may be presented only after at least this many valid starts of the case were accepted
+
+.. list-table:: ``res.txt``, one result a line
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - decimal
+     - engine
+   * - seven fields of 64 hex digits
+     - beats 0 to 6 of the result
+
+Results are listed in the order of the starts. The testbench matches each result it receives with the next expected result of the engine named in its header, so the order between engines is free.
+
+.. list-table:: ``meta.txt``, one key and its value a line
+   :header-rows: 1
+
+   * - Key
+     - Value
+   * - ``description``
+     - the purpose of the case, in words
+   * - ``results``
+     - number of results
+   * - ``queries``
+     - queries of engines 0, 1, 2 and 3
+   * - ``tokens``
+     - tokens of engines 0 to 3, the expected ``TOKENS`` registers
+   * - ``starts``
+     - valid starts
+   * - ``command_beats``, ``fill_beats``
+     - lines of each kind
+   * - ``status``
+     - the expected ``STATUS`` value after the case
+   * - ``rescales``
+     - rescales of engines 0 to 3, for information
+   * - ``pages``
+     - pages of streams KS, VS, KN and VN
+   * - ``cycles_estimate``
+     - a rough length of the run in ``clk`` cycles without stalls, from 8 cycles a token (16 in ``onebank``), 24 a query, 100 a ring write and the waits
+
+Fill order
+~~~~~~~~~~
+
+The beats of ``fill.txt`` are packed at full rate. Every beat carries the next word of each stream that may be sent under the rule of the fill port, and a lane is clear only where its stream has no word of an accepted start left, or where the slot that the word would open is still held. The last field of the beat is the highest start that one of its words needs, so a beat can be presented as soon as its own words are allowed.
+
+Because the testbench presents the beats in order, a beat must never wait for a start that waits for a later beat. The generator therefore orders the beats against the command stream with the latest conditions under which a tile may take each command:
+
+- A load waits until the engine's previous query has been dispatched.
+- A start waits until the pair's start two places back has been walked.
+- A query is dispatched once every engine of its mask has its load and has walked its previous query.
+- The pages of a pair's key and value streams with the same index are released together, once both are full and their query has been dispatched, and a query is walked when its last page is released.
+
+A lane opens a page only if the half of its next slot is free under the bank maps written so far. The generator stops with an error where the case would wait on itself. The conditions are conservative, so a tile that takes commands earlier can only find its beats allowed sooner.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Results
+     - Command beats
+     - Fill beats
+     - Estimated cycles
+   * - ``workload``
+     - six back-to-back queries of 64 tokens on each engine, random rows with about three rescales a query
+     - 24
+     - 84
+     - 3072
+     - 3400
+   * - ``lockstep``
+     - the second engine of a pair loaded after the start, 1200 cycles later with the pages full, and 1 to 40 cycles later in the next queries
+     - 20
+     - 70
+     - 2432
+     - 4000
+   * - ``onebank``
+     - keys of both pairs in banks 0, 4, 8 and 12 and values in banks 1, 5, 9 and 13 under the same maps, so each north page waits for the south page before it in its half
+     - 24
+     - 84
+     - 2888
+     - 5800
+   * - ``idle_engine``
+     - engine 0 alone on 320 tokens (10 pages) while the north pair runs, engine 1 keeping its load meanwhile, masks 01 and 10, N of 1, 31, 33 and 40
+     - 24
+     - 86
+     - 3720
+     - 4000
+   * - ``refill``
+     - thirteen queries a pair, the first with dense bit patterns, every one of the 32 halves written at least twice, and ``BANKMAP[0]`` moved onto banks 0 and 4 while the stream runs
+     - 52
+     - 182
+     - 5128
+     - 5700
+   * - ``rescale``
+     - directed scores with rescales at t = 1, on consecutive tokens and at the last token, ``THR`` 0 and 255 on the two engines of each pair, clamped scores, alpha and p of zero, large entries rescaled, the code 0x7F as 480 and saturated entries
+     - 28
+     - 98
+     - 520
+     - 1400
+   * - ``within_threshold``
+     - ``THR`` = 255 and rises of 230, 255, 169 and 126 that stay within it, random rows near the maximum, and subnormal keys and values
+     - 36
+     - 126
+     - 1432
+     - 2200
+   * - ``cfg_midquery``
+     - ``THR`` and ``RATIO`` written while queries run and while two north starts are queued, with unused bits set in some writes
+     - 14
+     - 49
+     - 1856
+     - 3500
+   * - ``ratio``
+     - ``RATIO`` 0, 5, 16, 17 and 31 over queries of 40 tokens
+     - 16
+     - 56
+     - 1280
+     - 3100
+   * - ``errors``
+     - unknown opcodes 0, 3, 7, 9 and 15, starts with N = 0 or an empty mask, and load data beats that look like headers, among valid commands
+     - 10
+     - 46
+     - 584
+     - 800
+
+Each case covers the design review findings as follows:
+
+- ``lockstep`` covers design review finding DR-1. The pages of the first queries are full before the start can be dispatched, so the testbench can measure the pair's token interval from a standing start.
+- ``onebank`` covers design review finding DR-2. Every key and value word reaches a result, so a lost or reordered read changes it.
+- ``idle_engine`` covers design review finding DR-3. A tile that waits for the idle engine's release stops after eight pages of the long query.
+- ``refill`` covers design review finding DR-6. A bank model that kept bits of the earlier page would corrupt the later results.
+- ``cfg_midquery`` covers design review finding DR-10. The generator checks that every result whose registers are written again after its start differs from the result that the later values would give.
+- ``within_threshold`` covers design review finding DR-11. The scores 0 and 1.5 with a threshold of 2 in the finding do not fit the 8-bit ``THR``, so the case rises by 0.9 (230) with ``THR`` = 255 instead. The result carries m = 230 and entries scaled by f9 = 137.
+
+The generator also checks that every directed result of ``rescale`` changes when ``THR`` is swapped between 0 and 255, that each saturating result tells 480 from 448, and that every result of ``ratio`` changes under the other unit (``RATIO`` 0 and 16) or under a schedule without the bit reversal (``RATIO`` 5). Query tags are unique within the whole set of cases. The code S.1111.111 appears only in ``rescale``.
+
+Limits
+------
+
+The sum l cannot reach sat32 in a case of this length, since it would take about 65,000 tokens, so the self-test checks the limit of sat32 alone. Fill words are checked through the results they enter, not one by one, and a word whose change leaves every result the same would go unseen. The cycle figures are estimates from the formula in ``meta.txt`` and are not measured. The moment at which a ``BANKMAP`` write in ``refill`` takes effect depends on the tile's timing, so the page count of each half in that case is that of the generator's order and may differ slightly in the tile.

@@ -1,0 +1,4 @@
+export PART_UTILIZATION = 70
+export PART_ASPECT = 1.0
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAIN_DOMAINS = clk
