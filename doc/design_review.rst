@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - Commands load and start south query A, load and start B, load C, then start north query X. C waits for a buffer with X's start behind it, while the fill has packed words of A and X into one beat, which waits for X's start and holds A's words. Both ports hang.
      - serious
      - Interface rule: a fill lane carries a query's words only after that query's start has been accepted, and the sender clears the lane's keep until then. Starts are accepted into a queue of two per pair ahead of the engines' readiness, so loads and starts of the other pair pass them.
-     - the bench's fill driver enforces and asserts the rule in every run
+     - the bench's fill driver enforces and asserts the rule in every run, and case ``lockstep`` has the command order above
    * - DR-13
      - Port delays counted from the ``clk`` pin cannot close with about 510 ps of insertion: ``kv_tready`` would need 1,030 ps, and 550 inputs would need about 500 ps of hold delay each.
      - serious
@@ -91,9 +91,9 @@ The plan was reviewed against the requirements before design work began, and aga
      - A bank-map write during traffic separates the fill's page placement from the engine's reads, because the fill runs ahead of the engines.
      - minor
      - The engines never hold the map. The tracker reports each full page's bank and half to the engines, so a map write applies from the stream's next slot and every page is read where it was written.
-     - bench run over case ``onebank`` with map writes during traffic (not yet in the case set)
+     - bench run over case ``onebank`` with an accepted map write during traffic
    * - DR-17
      - The maps of KS and KN name the same halves. KS opens bank 0 half 0, and KN's next slot is that half, so KN's lane waits for KS's page to close. The beat that holds KN's word also holds KS's next word, so the page never closes and both pairs hang from the first beat.
      - serious
      - A map write that would give two streams one half, by the other stream's map or by a page it still holds there, is refused with the error bit. ``SLOTHALF`` lets two streams share a bank on different halves, so both pairs can still read one bank.
-     - bench run over case ``onebank`` (KS and KN on the two halves of shared banks) and ring runs of a refused map write (not yet in the case set)
+     - bench run over case ``onebank`` (KS and KN on the two halves of shared banks, and a refused map write)

@@ -162,7 +162,7 @@ A stream carries the words of its pair's queries in the order in which their sta
 
 A lane may carry a word of a query only after that query's start has been accepted on the command port, in an earlier cycle. Until then the sender clears the lane's keep bits. The tile holds ``kv_tready`` low while any lane that a beat keeps cannot yet be written, so a sender that breaks this rule can stall the fill and, through the pages that are never filled, the command port behind it.
 
-The sender should keep the K and V streams of a pair in step (the same word index in both lanes of a beat). The tile is correct for any offset, but a long offset can hold the fill until the engines release a slot of the stream that runs ahead.
+The sender should keep the K and V streams of a pair in step (the same word index in both lanes of a beat). An offset between them is allowed only while it stays below the number of distinct halves that the leading stream's map names (eight by default), counted in pages. A larger offset can hold the leading lane on a slot that the engines will release only after they have read words that the held beat keeps back, and the fill then stops for good.
 
 Pages and slots
 ~~~~~~~~~~~~~~~
@@ -185,7 +185,7 @@ Shared resources
      - Outcome
    * - Both engines of a pair read one bank, half and address in one cycle
      - One SRAM read serves both (merged).
-   * - Two engines read different addresses of one half in one cycle
+   * - Two engines read different addresses, or different halves, of one bank in one cycle
      - Round robin between the read ports of the bank. The loser waits at the head of its in-order queue. Every engine receives its words in the order it asked for them.
    * - Two pairs' streams mapped onto one bank
      - Legal. Reads of the two pairs arbitrate as above. Two lanes of one beat that write the same bank are written in consecutive cycles, lower lane first.

@@ -31,7 +31,9 @@ The table entry LUT[f] is found without floating point as the largest x for whic
 Transactions
 ------------
 
-The class ``Tile`` takes the beats of a case in the order of its files. It decodes each command header, reads the two data beats of a load as data whatever their contents, drops an unknown opcode or a start with N = 0 or an empty mask, and sets the matching ``STATUS`` bit. A ring write changes ``THR``, ``RATIO``, ``BANKMAP`` or ``STATUS`` with the unused bits cleared, and a start copies ``THR`` and ``RATIO`` of the engines in its mask. Because the testbench performs a ring write only after every earlier command beat was accepted and sends nothing more until the response is back, a start uses the register values written above it in ``cmd.txt``.
+The class ``Tile`` takes the beats of a case in the order of its files. It decodes each command header, reads the two data beats of a load as data whatever their contents, drops an unknown opcode or a start with N = 0 or an empty mask, and sets the matching ``STATUS`` bit. A ring write changes ``THR``, ``RATIO``, ``BANKMAP``, ``SLOTHALF`` or ``STATUS`` with the unused bits cleared, and a start copies ``THR`` and ``RATIO`` of the engines in its mask. Because the testbench performs a ring write only after every earlier command beat was accepted and sends nothing more until the response is back, a start uses the register values written above it in ``cmd.txt``.
+
+Slot k of stream j lies in bank ``BANKMAP[j]`` field k / 2, half ``SLOTHALF[j]`` bit k (``slot_half``). The model refuses a write to ``BANKMAP[j]`` or ``SLOTHALF[j]`` when one of the eight halves that it would give stream j is named by the map of another stream. The rule also refuses a half that is open or full with a page of another stream, which depends on timing and so lies outside the model. The model therefore keeps for each stream every half that its map has named since the first start of its pair, and stops with an error on a map write that the maps allow but that meets such a half of another stream. The outcome of every map write in a case is thus the same at any timing.
 
 The fill beats are split into the four streams. Each valid start of a pair takes the next 8N words of the pair's key stream and of its value stream, in the order of the starts, and the k-th start that names an engine runs the engine's k-th load. ``Tile.run`` returns the results in the order of the starts, lower engine first, each with its seven beats. It stops with an error where a stream ends inside a query, carries words beyond the last query or a word before its start, or where a load is never started.
 
@@ -54,7 +56,7 @@ Use
    * - ``python3 model/gen_cases.py --check``
      - regenerates the cases in a scratch folder and lists every committed file that differs
 
-The self-test checks the decoding of 0x38, 0x7F, 0xFF, 0x7E and the subnormals, several products and their truncation, LUT[0] = 32768, LUT[128] = 46341 and LUT[255] = 65359, the largest difference of 8 between the polynomial and the table, E at the edges of its range, the ratio schedule for ``RATIO`` 0, 5, 8 and 31, and clamp16, sat24, sat32 and an alpha of zero. The worked cases are a single token (score 1477, l = 32768 and the entries equal to the values, with the encoded header beat), a rescale at t = 1 (alpha = LUT[59] >> 6 = 600, alpha9 = 4), and a rise of 230 within ``THR`` = 255 (no rescale, m = 230, f9 = 137). Scores 0 and 1.5 under a threshold of 2 (384 and 512 in units of S) are checked in ``track`` alone, because a threshold of 2 does not fit ``THR`` and E(384) lies outside the exponential unit. The self-test also runs a short transaction with dropped commands through ``Tile`` and checks that a fill word ahead of its start is refused.
+The self-test checks the decoding of 0x38, 0x7F, 0xFF, 0x7E and the subnormals, several products and their truncation, LUT[0] = 32768, LUT[128] = 46341 and LUT[255] = 65359, the largest difference of 8 between the polynomial and the table, E at the edges of its range, the ratio schedule for ``RATIO`` 0, 5, 8 and 31, and clamp16, sat24, sat32 and an alpha of zero. The worked cases are a single token (score 1477, l = 32768 and the entries equal to the values, with the encoded header beat), a rescale at t = 1 (alpha = LUT[59] >> 6 = 600, alpha9 = 4), and a rise of 230 within ``THR`` = 255 (no rescale, m = 230, f9 = 137). Scores 0 and 1.5 under a threshold of 2 (384 and 512 in units of S) are checked in ``track`` alone, because a threshold of 2 does not fit ``THR`` and E(384) lies outside the exponential unit. The self-test also runs a short transaction with dropped commands through ``Tile`` and checks that a fill word ahead of its start is refused. For the bank maps it checks the reset value of ``SLOTHALF``, the slots of KS at reset and of KN on half 1 of banks 0, 4, 8 and 12, the refusal of ``BANKMAP[2]`` = 0xC840 at reset with the register unchanged, the three writes that make that map legal, the refusal of a single KS slot on a KN half, an accepted map write during traffic that leaves the results unchanged, and the error on a write whose outcome would depend on the pages still held.
 
 Case files
 ----------
@@ -68,8 +70,8 @@ A case is a folder ``tests/cases/NAME/`` of four text files. The first line of e
      - Meaning
    * - ``C`` and 64 hex digits
      - one command beat, ``cmd_data[255:0]``
-   * - ``R``, 2 hex digits, 4 hex digits
-     - a ring write of register address and data to this tile (hop count 0), performed after every earlier command beat was accepted, with later lines sent only after its response has come back
+   * - ``R``, 2 hex digits, 4 hex digits, then ``E`` or nothing
+     - a ring write of register address and data to this tile (hop count 0), performed after every earlier command beat was accepted, with later lines sent only after its response has come back. Without ``E`` the response must have the error bit clear and the register takes the data. With ``E`` the response must have the error bit set and the register must keep its value.
    * - ``W`` and a decimal
      - the command port is held idle for at least that many cycles
 
@@ -121,7 +123,7 @@ Results are listed in the order of the starts. The testbench matches each result
    * - ``pages``
      - pages of streams KS, VS, KN and VN
    * - ``cycles_estimate``
-     - a rough length of the run in ``clk`` cycles without stalls, from 8 cycles a token (16 in ``onebank``), 24 a query, 100 a ring write and the waits
+     - a rough length of the run in ``clk`` cycles without stalls, from 8 cycles a token (24 in ``onebank``, where two pairs share each bank and two slots of a stream share each half), 24 a query, 100 a ring write and the waits
 
 Fill order
 ~~~~~~~~~~
@@ -131,11 +133,13 @@ The beats of ``fill.txt`` are packed at full rate. Every beat carries the next w
 Because the testbench presents the beats in order, a beat must never wait for a start that waits for a later beat. The generator therefore orders the beats against the command stream with the latest conditions under which a tile may take each command:
 
 - A load waits until the engine's previous query has been dispatched.
-- A start waits until the pair's start two places back has been walked.
+- A start waits until the pair's start two places back has been walked. That start has then left both the dispatch queue and the tracker queues.
 - A query is dispatched once every engine of its mask has its load and has walked its previous query.
 - The pages of a pair's key and value streams with the same index are released together, once both are full and their query has been dispatched, and a query is walked when its last page is released.
 
 A lane opens a page only if the half of its next slot is free under the bank maps written so far. The generator stops with an error where the case would wait on itself. The conditions are conservative, so a tile that takes commands earlier can only find its beats allowed sooner.
+
+A map write during traffic can land while the fill is anywhere between the beat that follows the earlier commands and the first beat that needs a later start, so the pages that it moves depend on the tile's timing. The generator therefore replays the finished beats with each accepted map write during traffic landing before every page that its stream opens in that range, and after it, and stops with an error where the replay waits on itself.
 
 Cases
 -----
@@ -156,17 +160,17 @@ Cases
      - 3072
      - 3400
    * - ``lockstep``
-     - the second engine of a pair loaded after the start, 1200 cycles later with the pages full, and 1 to 40 cycles later in the next queries
-     - 20
-     - 70
-     - 2432
-     - 4000
+     - south C loaded behind the starts of A (96 tokens) and B, ahead of the start of north X, then the second engine of a pair loaded after the start, 1200 cycles later with the pages full, and 1 to 40 cycles later in the next queries
+     - 28
+     - 98
+     - 3968
+     - 5600
    * - ``onebank``
-     - keys of both pairs in banks 0, 4, 8 and 12 and values in banks 1, 5, 9 and 13 under the same maps, so each north page waits for the south page before it in its half
+     - KS and VS on half 0 and KN and VN on half 1 of banks 0, 4, 8, 12 and 1, 5, 9, 13, a refused map write before traffic and another during it, and ``BANKMAP[0]`` reversed during traffic
      - 24
      - 84
-     - 2888
-     - 5800
+     - 2632
+     - 9100
    * - ``idle_engine``
      - engine 0 alone on 320 tokens (10 pages) while the north pair runs, engine 1 keeping its load meanwhile, masks 01 and 10, N of 1, 31, 33 and 40
      - 24
@@ -212,16 +216,21 @@ Cases
 
 Each case covers the design review findings as follows:
 
-- ``lockstep`` covers design review finding DR-1. The pages of the first queries are full before the start can be dispatched, so the testbench can measure the pair's token interval from a standing start.
-- ``onebank`` covers design review finding DR-2. Every key and value word reaches a result, so a lost or reordered read changes it.
+- ``lockstep`` covers design review findings DR-12 and DR-1. The load of C waits until A has been walked, so every beat of A passes while the start of X waits behind C. No beat holds a word of X before that start, and a tile that stops taking the fill of A while C waits at its command port hangs. In the queries after that the pages are full before the start can be dispatched, so the testbench can measure the pair's token interval from a standing start.
+- ``onebank`` covers design review findings DR-2, DR-16 and DR-17. Both pairs read each bank of their streams, on different halves, and every key and value word reaches a result, so a lost or reordered read changes it. The first ring write is the map of DR-17 (``BANKMAP[2]`` = 0xC840 while KS holds both halves of those banks) and is refused. ``SLOTHALF[0]`` and ``SLOTHALF[1]`` = 0x0000, ``SLOTHALF[2]`` and ``SLOTHALF[3]`` = 0x00FF, ``BANKMAP[2]`` = 0xC840 and ``BANKMAP[3]`` = 0xD951 then share the banks, in that order, because each stream must leave a half before the other stream may take it. During traffic ``SLOTHALF[0]`` = 0x00FF is refused, because KN names those halves.
 - ``idle_engine`` covers design review finding DR-3. A tile that waits for the idle engine's release stops after eight pages of the long query.
 - ``refill`` covers design review finding DR-6. A bank model that kept bits of the earlier page would corrupt the later results.
 - ``cfg_midquery`` covers design review finding DR-10. The generator checks that every result whose registers are written again after its start differs from the result that the later values would give.
 - ``within_threshold`` covers design review finding DR-11. The scores 0 and 1.5 with a threshold of 2 in the finding do not fit the 8-bit ``THR``, so the case rises by 0.9 (230) with ``THR`` = 255 instead. The result carries m = 230 and entries scaled by f9 = 137.
+
+Map write during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accepted write of ``onebank`` during traffic, ``BANKMAP[0]`` = 0x048C, runs KS through banks 12, 8, 4 and 0 instead of 0, 4, 8 and 12 (0xC840), on half 0 as before. Its results cannot depend on when it lands. The engines take the bank and half of every page from the tracker, so each word is read where it was written, whichever map was in force at the time. The write names only halves that KS holds already, which no other stream can hold a page in, so it is accepted at any time. The new map makes KS wait only for its own pages, and the replay described under Fill order finds the beats valid for every landing. A tile that found a page through the map in force at the read, or moved a page that was open at the write, would read another page's words whenever the write lands with KS pages open or full, because every slot changes its bank. The write of ``refill`` (``BANKMAP[0]`` = 0x4040) keeps KS on two of its own banks for the same reasons.
 
 The generator also checks that every directed result of ``rescale`` changes when ``THR`` is swapped between 0 and 255, that each saturating result tells 480 from 448, and that every result of ``ratio`` changes under the other unit (``RATIO`` 0 and 16) or under a schedule without the bit reversal (``RATIO`` 5). Query tags are unique within the whole set of cases. The code S.1111.111 appears only in ``rescale``.
 
 Limits
 ------
 
-The sum l cannot reach sat32 in a case of this length, since it would take about 65,000 tokens, so the self-test checks the limit of sat32 alone. Fill words are checked through the results they enter, not one by one, and a word whose change leaves every result the same would go unseen. The cycle figures are estimates from the formula in ``meta.txt`` and are not measured. The moment at which a ``BANKMAP`` write in ``refill`` takes effect depends on the tile's timing, so the page count of each half in that case is that of the generator's order and may differ slightly in the tile.
+The sum l cannot reach sat32 in a case of this length, since it would take about 65,000 tokens, so the self-test checks the limit of sat32 alone. Fill words are checked through the results they enter, not one by one, and a word whose change leaves every result the same would go unseen. The cycle figures are estimates from the formula in ``meta.txt`` and are not measured. The moment at which a map write during traffic takes effect depends on the tile's timing, so the page count of each half in ``onebank`` and ``refill`` is that of the generator's order and may differ in the tile. The replay moves one map write at a time, under the same conservative conditions as the packing, and does not simulate the tile's own waits. The model decides a refusal from the maps alone and stops on a map write whose outcome could rest on the pages that another stream still holds, so no case tests a refusal by such a page.

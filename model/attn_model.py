@@ -5,6 +5,8 @@ import os
 import sys
 
 ENGINES = 4
+STREAMS = 4
+SLOTS = 8
 ELEMENTS = 64
 WORDS_PER_ROW = 8
 PAGE_WORDS = 256
@@ -14,6 +16,7 @@ ONE = 32768
 
 THR_RESET = 0x0040
 RATIO_RESET = 0x0008
+SLOTHALF_RESET = 0x00AA
 ID_VALUE = 0x4154
 LANES = 8
 
@@ -25,6 +28,19 @@ POLY_C3 = 2534
 
 def bankmap_reset(stream):
     return (12 + stream) << 12 | (8 + stream) << 8 | (4 + stream) << 4 | stream
+
+
+def slot_half(bankmap, slothalf, slot):
+    return bankmap >> 4 * (slot // 2) & 15, slothalf >> slot & 1
+
+
+def map_halves(bankmap, slothalf):
+    return {slot_half(bankmap, slothalf, slot) for slot in range(SLOTS)}
+
+
+def map_refused(bankmaps, slothalfs, stream, bankmap, slothalf):
+    halves = map_halves(bankmap, slothalf)
+    return any(halves & map_halves(bankmaps[other], slothalfs[other]) for other in range(STREAMS) if other != stream)
 
 
 def mask_engines(pair, mask):
@@ -301,7 +317,9 @@ class Tile:
     def __init__(self):
         self.thr = [THR_RESET] * ENGINES
         self.ratio = [RATIO_RESET] * ENGINES
-        self.bankmap = [bankmap_reset(j) for j in range(4)]
+        self.bankmap = [bankmap_reset(j) for j in range(STREAMS)]
+        self.slothalf = [SLOTHALF_RESET] * STREAMS
+        self.used = [set() for _ in range(STREAMS)]
         self.status = 0
         self.loads = [[] for _ in range(ENGINES)]
         self.starts = []
@@ -324,6 +342,8 @@ class Tile:
             return self.ratio[address - 0x14], False
         if 0x18 <= address < 0x1C:
             return self.bankmap[address - 0x18], False
+        if 0x1C <= address < 0x20:
+            return self.slothalf[address - 0x1C], False
         if 0x20 <= address < 0x24:
             return self.tokens(address - 0x20), False
         return 0, True
@@ -336,9 +356,30 @@ class Tile:
         elif 0x14 <= address < 0x18:
             self.ratio[address - 0x14] = data & 0x1F
         elif 0x18 <= address < 0x1C:
-            self.bankmap[address - 0x18] = data & 0xFFFF
+            stream = address - 0x18
+            return self.map_write(stream, data & 0xFFFF, self.slothalf[stream])
+        elif 0x1C <= address < 0x20:
+            stream = address - 0x1C
+            return self.map_write(stream, self.bankmap[stream], data & 0xFF)
         else:
             return True
+        return False
+
+    def map_write(self, stream, bankmap, slothalf):
+        if map_refused(self.bankmap, self.slothalf, stream, bankmap, slothalf):
+            return True
+
+        # the open and full halves depend on timing, which the model does not have
+        halves = map_halves(bankmap, slothalf)
+        for other in range(STREAMS):
+            if other != stream and halves & self.used[other]:
+                raise CaseError("a map write for stream %d meets halves where stream %d may still hold a page, "
+                                "so whether it is refused depends on timing" % (stream, other))
+
+        self.bankmap[stream] = bankmap
+        self.slothalf[stream] = slothalf
+        if any(start["pair"] == stream >> 1 for start in self.starts):
+            self.used[stream] |= halves
         return False
 
     def tokens(self, engine):
@@ -366,6 +407,8 @@ class Tile:
                 self.status |= 2
                 return
             engines = mask_engines(pair, mask)
+            for stream in (2 * pair, 2 * pair + 1):
+                self.used[stream] |= map_halves(self.bankmap[stream], self.slothalf[stream])
             self.starts.append({
                 "pair": pair,
                 "mask": mask,
@@ -455,9 +498,11 @@ def run_case(directory):
     for number, fields in case_lines(os.path.join(directory, "cmd.txt")):
         if fields[0] == "C" and len(fields) == 2 and len(fields[1]) == 64:
             tile.command(int(fields[1], 16))
-        elif fields[0] == "R" and len(fields) == 3 and len(fields[1]) == 2 and len(fields[2]) == 4:
-            if tile.ring_write(int(fields[1], 16), int(fields[2], 16)):
-                raise CaseError("cmd.txt line %d writes no writable register" % number)
+        elif fields[0] == "R" and len(fields) in (3, 4) and len(fields[1]) == 2 and len(fields[2]) == 4 and fields[3:] in ([], ["E"]):
+            refused = tile.ring_write(int(fields[1], 16), int(fields[2], 16))
+            if refused != (len(fields) == 4):
+                raise CaseError("cmd.txt line %d expects %s, the model gives %s" % (
+                    number, "an error" if len(fields) == 4 else "no error", "an error" if refused else "none"))
         elif fields[0] == "W" and len(fields) == 2 and fields[1].isdigit():
             pass
         else:
@@ -665,6 +710,41 @@ def self_test(inject_fault=False):
     test.equal("transaction results", [(r["engine"], r["tag"]) for r in results], [(0, 0x1234), (1, 0x1235)])
     test.equal("transaction arithmetic", results[0]["result"].key(), attend(query, keys, vals, 0xFF, RATIO_RESET).key())
     test.equal("TOKENS", tile.ring_read(0x20), (2, False))
+
+    # bank maps and refused writes
+    maps = Tile()
+    test.equal("SLOTHALF[2] reset", maps.ring_read(0x1E), (0x00AA, False))
+    test.equal("KS reset slots", [slot_half(maps.bankmap[0], maps.slothalf[0], k) for k in range(SLOTS)],
+               [(0, 0), (0, 1), (4, 0), (4, 1), (8, 0), (8, 1), (12, 0), (12, 1)])
+    test.equal("KN onto the KS halves is refused", maps.ring_write(0x1A, 0xC840), True)
+    test.equal("refused write leaves BANKMAP[2]", maps.ring_read(0x1A), (0xEA62, False))
+    test.equal("SLOTHALF ignores [15:8]", (maps.ring_write(0x1C, 0xAB00), maps.ring_read(0x1C)), (False, (0x0000, False)))
+    test.equal("KN onto half 1 of the KS banks", (maps.ring_write(0x1E, 0x00FF), maps.ring_write(0x1A, 0xC840)),
+               (False, False))
+    test.equal("KN slots", [slot_half(maps.bankmap[2], maps.slothalf[2], k) for k in range(SLOTS)],
+               [(0, 1), (0, 1), (4, 1), (4, 1), (8, 1), (8, 1), (12, 1), (12, 1)])
+    test.equal("one KS slot onto a KN half is refused", (maps.ring_write(0x1C, 0x0080), maps.ring_read(0x1C)),
+               (True, (0x0000, False)))
+    test.equal("KS onto the halves KN left", (maps.ring_write(0x18, 0x6E2A), maps.ring_read(0x18)), (False, (0x6E2A, False)))
+
+    def traffic(write):
+        tile = Tile()
+        for beat in load_beats(0, 7, query) + [start_beat(0, 1, 2)]:
+            tile.command(beat)
+        refused = tile.ring_write(*write) if write else False
+        for t in range(2):
+            for k, v in zip(row_words(keys[t]), row_words(vals[t])):
+                tile.fill(0x0000FFFF, k | v << 64, 1)
+        return refused, [r["beats"] for r in tile.run()]
+    test.equal("KS map reversed during traffic", traffic((0x18, 0x048C)), traffic(None))
+    test.equal("VS map onto KN halves during traffic", traffic((0x19, 0x62EA))[0], True)
+
+    # once KS has had traffic, its old halves may hold a page for an unknown time
+    busy = Tile()
+    busy.command(start_beat(0, 1, 1))
+    test.equal("KS leaves half 1 during traffic", busy.ring_write(0x1C, 0x0000), False)
+    test.equal("KN leaves half 0", busy.ring_write(0x1E, 0x00FF), False)
+    test.raises("KN onto halves that KS may hold", lambda: busy.ring_write(0x1A, 0xC840))
 
     early = Tile()
     for beat in load_beats(0, 1, query) + [start_beat(0, 1, 1)]:
