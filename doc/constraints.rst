@@ -107,6 +107,8 @@ The tile has two asynchronous reset pins and one pair of asynchronous clocks. No
 
 A bound of one ``clk`` period keeps the held data ahead of the toggle that qualifies it, because the toggle needs at least one more ``clk`` period to leave its synchronizer. The specification caps every such bound at 0.943 ns.
 
+The ``[[crossing]]`` entries of ``signoff/attn_tile.toml`` name the same structure for the crossing check: the resets into their synchronizers, the two toggles, and the held request and response words gated by the synchronized toggles.
+
 In the flow alone ``scan_en`` is timed, and its paths get a setup multicycle of 10 ``clk`` periods with the hold check on the launching edge. It is static during capture and changes at most once a 10 ns shift cycle. The sign-off modes hold it constant, so this exception is not read there.
 
 Partition port budgets

@@ -1,0 +1,93 @@
+{
+  "top": "attn_part",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/bank_channel.sv",
+    "rtl/eng_accum.sv",
+    "rtl/eng_scale_mult.sv",
+    "rtl/eng_correct.sv",
+    "rtl/eng_exp_table.sv",
+    "rtl/eng_exp.sv",
+    "rtl/eng_pqueue.sv",
+    "rtl/eng_query.sv",
+    "rtl/eng_result.sv",
+    "rtl/eng_rmax.sv",
+    "rtl/eng_rspbuf.sv",
+    "rtl/eng_score_lane.sv",
+    "rtl/eng_score.sv",
+    "rtl/eng_sum.sv",
+    "rtl/eng_value_lane.sv",
+    "rtl/eng_value.sv",
+    "rtl/eng_fifo.sv",
+    "rtl/eng_walker.sv",
+    "rtl/attn_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "attn_tile_tb",
+    "files": [
+      "rtl/cmd_start_queue.sv",
+      "rtl/cmd_unit.sv",
+      "rtl/fill_bank_write.sv",
+      "rtl/fill_buffer.sv",
+      "rtl/res_buffer.sv",
+      "rtl/res_unit.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/reset_pipeline.sv",
+      "rtl/ring_node.sv",
+      "rtl/ring_port.sv",
+      "rtl/spine_regs.sv",
+      "rtl/spine_stall.sv",
+      "rtl/tracker_release_fifo.sv",
+      "rtl/tracker_unit.sv",
+      "rtl/xbar_rr.sv",
+      "rtl/xbar_grant.sv",
+      "rtl/xbar_half.sv",
+      "rtl/xbar_queue.sv",
+      "rtl/xbar_unit.sv",
+      "rtl/attn_tile.sv",
+      "tb/attn_tile_tb.sv",
+      "tb/fakeram_256x64.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "instance": "dut.u_part_sw",
+    "plusargs": [
+      "+test=workload +case=workload"
+    ]
+  },
+  "spec": "doc/microarchitecture.rst",
+  "model": "model/attn_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/attn_part/config.mk",
+    "sdc": [
+      "constraints/attn_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
