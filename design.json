@@ -5,8 +5,10 @@
     "rtl/sram_256x64.sv",
     "rtl/bank_channel.sv",
     "rtl/eng_accum.sv",
+    "rtl/eng_booth.sv",
     "rtl/eng_scale_mult.sv",
     "rtl/eng_correct.sv",
+    "rtl/eng_exp_step.sv",
     "rtl/eng_exp_table.sv",
     "rtl/eng_exp.sv",
     "rtl/eng_pqueue.sv",
@@ -36,7 +38,6 @@
     "rtl/spine_stall.sv",
     "rtl/tracker_release_fifo.sv",
     "rtl/tracker_unit.sv",
-    "rtl/xbar_rr.sv",
     "rtl/xbar_grant.sv",
     "rtl/xbar_half.sv",
     "rtl/xbar_queue.sv",
