@@ -1,6 +1,4 @@
-module attn_tile #(
-  parameter int LANES = 8
-) (
+module attn_tile (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cmd_valid,
@@ -21,6 +19,9 @@ module attn_tile #(
   input  logic [5:0]   scan_in,
   output logic [5:0]   scan_out
 );
+
+  // lanes of every attn_part, reported in the LANES register
+  localparam int LANES = 8;
 
   // resets
   logic                 port_reset_n;
@@ -117,9 +118,7 @@ module attn_tile #(
   logic                 access_error;
 
   // partitions
-  attn_part #(
-    .LANES (LANES)
-  ) u_part_sw (
+  attn_part u_part_sw (
     .clk               (clk),
     .rst_n             (part_reset_n[0]),
     .bank_rd_en        (bank_rd_en[3:0]),
@@ -158,9 +157,7 @@ module attn_tile #(
     .scan_out          (part_scan_out[0])
   );
 
-  attn_part #(
-    .LANES (LANES)
-  ) u_part_se (
+  attn_part u_part_se (
     .clk               (clk),
     .rst_n             (part_reset_n[1]),
     .bank_rd_en        (bank_rd_en[7:4]),
@@ -199,9 +196,7 @@ module attn_tile #(
     .scan_out          (part_scan_out[1])
   );
 
-  attn_part #(
-    .LANES (LANES)
-  ) u_part_nw (
+  attn_part u_part_nw (
     .clk               (clk),
     .rst_n             (part_reset_n[2]),
     .bank_rd_en        (bank_rd_en[11:8]),
@@ -240,9 +235,7 @@ module attn_tile #(
     .scan_out          (part_scan_out[2])
   );
 
-  attn_part #(
-    .LANES (LANES)
-  ) u_part_ne (
+  attn_part u_part_ne (
     .clk               (clk),
     .rst_n             (part_reset_n[3]),
     .bank_rd_en        (bank_rd_en[15:12]),
