@@ -79,7 +79,18 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=stall +case=lockstep +seed=11",
+      "+test=stall +case=onebank +seed=12",
+      "+test=stall +case=idle_engine +seed=13",
+      "+test=stall +case=refill +seed=14",
+      "+test=stall +case=rescale,within_threshold,cfg_midquery,ratio +seed=15",
+      "+test=ring +case=errors +seed=17",
+      "+test=reset_mid +case=errors +seed=18",
+      "+test=reset_min +seed=19",
+      "+test=reset_sweep +reset=core +seed=20",
+      "+test=reset_sweep +reset=ring +seed=21",
+      "+test=reset_sweep +reset=both +seed=22"
     ]
   },
   "spec": "doc/interface.rst",

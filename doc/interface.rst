@@ -332,6 +332,6 @@ Both resets are asynchronous at the pins and are synchronized in every domain th
      - everything
      - nothing
 
-While ``rst_n`` is low and for the cycles that its synchronizer and pipeline take after it rises, ``cmd_ready`` and ``kv_tready`` are low and ``res_valid`` is low. A command, fill beat or result in flight when the core reset falls is lost. After the reset the tile has no query loaded, no page, and the registers at their reset values. The first transfer is accepted in the first cycle in which the ready is high. A ring request that was being executed when either reset fell returns the core-in-reset response or no response, and never a half-done write: the write either took place with its response or did not take place.
+From the third ``clk`` edge after ``rst_n`` falls, while it is low, and for the six cycles that its synchronizer and pipeline take after it rises, ``cmd_ready`` and ``kv_tready`` are low and ``res_valid`` is low. Because no flop has an asynchronous reset, the ports close on the synchronized reset and not at the instant the pin falls. ``ring_out`` is 0 from the second ``ring_clk`` edge after ``ring_rst_n`` falls. A command, fill beat or result in flight when the core reset falls is lost. After the reset the tile has no query loaded, no page, and the registers at their reset values. The first transfer is accepted in the first cycle in which the ready is high. A ring request that was being executed when either reset fell is never half done. A core reset gives the core-in-reset response, and the write then did not take place. A ring reset can cut the response, and the write may then have taken place without one, so after a ring reset the controller reads back any write that was in flight. A byte that enters ``ring_in`` at the first ``ring_clk`` edge after ``ring_rst_n`` rises is passed on.
 
 SRAM contents are not cleared by reset. The tracker starts with every slot free, so no stale word is read.

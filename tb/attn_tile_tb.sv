@@ -162,7 +162,7 @@ module attn_tile_tb;
   int ring_low_edges = 0;
   int ring_rise_edge = 0;
   realtime ring_rise_time = 0.0;
-  realtime ring_rise_lead = 0.0;
+  realtime ring_rise_margin = 0.0;
   int ring_parse_position = -1;
   int ring_parse_start = 0;
   int ring_ticket_next = 0;
@@ -506,9 +506,8 @@ module attn_tile_tb;
   endtask
 
   // probe queries
-  // A probe loads an all-zero query, so every score is 0, p is 32768 and
-  // the result is the plain sum of the decoded value rows, which the bench
-  // forms itself.
+  // a probe loads an all-zero query, so every score is 0, p is 32768 and the
+  // result is the sum of the decoded value rows, which the bench forms itself
   function automatic int fp8_fixed(input logic [7:0] code);
     int magnitude;
     int exponent;
@@ -796,8 +795,6 @@ module attn_tile_tb;
     int idle;
     bit first;
     int kind;
-    logic [15:0] read_data;
-    logic [47:0] slot;
     first = first_beat_now;
     @(negedge clk);
     for (command_index = 0; command_index < commands.size() && !abort; command_index++) begin
@@ -945,7 +942,7 @@ module attn_tile_tb;
     end else begin
       if (ring_low_edges > 0) begin
         ring_rise_edge = n;
-        ring_rise_lead = $realtime - ring_rise_time;
+        ring_rise_margin = $realtime - ring_rise_time;
       end
       ring_low_edges = 0;
       if (ring_parse_position >= 0 && ring_parse_position < 5) begin
@@ -979,7 +976,7 @@ module attn_tile_tb;
           ring_bytes_checked++;
           if (ring_out != want) begin
             fail($sformatf("ring_out %02h, expected %02h (ring_in byte of edge %0d, packet byte %0d%s)", ring_out, want, s, position,
-                           (s >= ring_rise_edge && s < ring_rise_edge + 16) ? $sformatf(", taken at ring edge %0d after ring_rst_n rose %0.3f ns before the first edge", s - ring_rise_edge + 1, ring_rise_lead) : ""));
+                           (s >= ring_rise_edge && s < ring_rise_edge + 16) ? $sformatf(", taken at ring edge %0d after ring_rst_n rose %0.3f ns before the first edge", s - ring_rise_edge + 1, ring_rise_margin) : ""));
           end
         end
       end
@@ -1353,8 +1350,6 @@ module attn_tile_tb;
   task automatic test_ring();
     logic [7:0] unknown [8] = '{8'h03, 8'h0f, 8'h24, 8'h27, 8'h2f, 8'h40, 8'h80, 8'hff};
     logic [7:0] read_only [6] = '{ADDRESS_ID, ADDRESS_LANES, ADDRESS_TOKENS, ADDRESS_TOKENS + 8'd1, ADDRESS_TOKENS + 8'd2, ADDRESS_TOKENS + 8'd3};
-    logic [15:0] data;
-    logic [15:0] value;
     int kind;
 
     enter_phase("ring reset values");

@@ -1,0 +1,141 @@
+Testbench
+=========
+
+The testbench ``attn_tile_tb`` in ``tb/attn_tile_tb.sv`` checks the tile at its ports against the reference model's cases in ``tests/cases/``. It instantiates the tile once as ``dut``, keeps every parameter at its default and never looks inside the instance. It writes no file and uses no DPI. ``tb/fakeram_256x64.sv`` is the project's simulation model of the SRAM macro, which overwrites a word on a write where the kit's model ORs it into the old one (design review finding DR-6). The same model stands for the macro in gate simulation.
+
+The bench is built with Verilator (``--binary --timing``) from the RTL file list in ``design.json`` and the two files above, and is run from the repository root once for each set of plusargs. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line that begins with ``BENCH FAIL``, followed by the phase, the ``clk`` cycle, the ring edge and the fields that differ, and the run ends with ``BENCH FAIL`` and the count of errors.
+
+Operation
+---------
+
+``clk`` takes its period from ``+period_ns``, which sign-off adds to every run. ``ring_clk`` runs at 5 ns with an offset of 1.3 ns, so its edges drift through every phase of ``clk``. The bench drives every input on falling edges and samples every output on rising edges, so no input changes at an edge on which the tile samples it.
+
+A case is read from ``cmd.txt``, ``fill.txt``, ``res.txt`` and ``meta.txt`` in the format given in the chapter Reference model. The command driver sends each beat and holds it until it is taken. An ``R`` line is sent as a ring write to this tile only after every earlier beat was taken, and the next line waits for its response. The error bit of the response must match the ``E`` flag of the line, and the bench's own register model must agree with that flag. The fill driver presents a beat only after the number of valid starts in its last field has been accepted, and lanes whose keep bits are clear carry random data.
+
+The fill driver also asserts the fill rule of the interface (DR-12) on its own. It counts the starts taken at the command port, adds 8N words to both streams of the start's pair for each, and fails before it would present a kept lane whose stream has no word of an accepted start left. The rule therefore holds in every run whatever the case files say.
+
+The result monitor collects seven beats, reads the engine from bits [1:0] of beat 0 and compares all 1792 bits with the next expected result of that engine. A mismatch is reported field by field (engine, tag, m, l, N, unused header bits and each differing entry with its beat). A result for an engine with no expected result left is a failure, and so is a case that ends with results still expected. While ``res_valid`` waits for ``res_ready``, the beat must stay valid and unchanged.
+
+A watchdog ends a run with ``BENCH FAIL`` when no port moves for 6,000 cycles while a case runs, and after 400,000 cycles in any event. The timeout message gives the command line and fill beat reached and the results still expected of each engine.
+
+Probe queries
+~~~~~~~~~~~~~
+
+The reset runs need many short queries whose results do not come from a case. A probe loads an all-zero query into each engine of a random mask, starts it over 1 to 24 tokens of random keys and values, and fills its two streams in step. Every score is then 0, so p = E(0) = 32768 for every token, there is no rescale and f9 = 256. Each entry of the result is the saturated sum of the value elements decoded as M × 2\ :sup:`X` in 2\ :sup:`-10` units, l = 32768 N and m = 0, which the bench forms itself. A probe does not depend on ``THR`` or ``RATIO``, so the reset runs may move those registers freely. The zero data beats of a probe's loads also test that a load's data beats are never read as headers (opcode 0 would set ``STATUS`` bit 0).
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring monitor compares every byte of ``ring_out`` with the byte that entered ``ring_in`` 12 ``ring_clk`` cycles earlier. The bench drives random idle bytes (bit 7 clear) whenever it sends no packet, so a latency of 11 or 13 cycles cannot pass. A request with a hop count above zero must leave with the count lowered by one and every other byte unchanged, and a response must leave unchanged. The six bytes that answer a request for this tile are judged by the transaction that sent it.
+
+A register access sends the request and reads the response from the same place 12 cycles later. The expected response has byte 0 = {2'b11, write, 5'b0}, byte 1 = 0, byte 2 = the address, bytes 3 and 4 = the read data or the write data, and byte 5 = 0, 1 (error) or 3 (core in reset). The register model keeps every register of the interface chapter, masks the unused bits, and decides whether a write is refused. A write to an unknown or read-only address is refused, and so is a write of ``BANKMAP[j]`` or ``SLOTHALF[j]`` whose halves meet a half named by the map of another stream. The bench tests map refusals only while the tile holds no pages, so the rule that refuses a half still held by another stream's page is not exercised. ``STATUS`` is predicted from the command headers that the tile took, and ``TOKENS[e]`` from the N of every result received since the last core reset.
+
+Runs
+----
+
+Sign-off runs the bench once for each line below (``bench.plusargs`` in ``design.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 10 10
+
+   * - Plusargs
+     - Checks
+     - Findings
+     - Cycles
+   * - ``+test=workload +case=workload``
+     - Back-to-back queries on all four engines, commands and fill at full rate, ``res_ready`` always high. Every result, ``STATUS`` and ``TOKENS``. Prints ``FIGURE lanes`` from the ``LANES`` register and ``FIGURE token_cycles``. This run gives the activity for power.
+     - DR-1
+     - 4,000
+   * - ``+test=stall +case=lockstep +seed=11``
+     - Random idle cycles on the command and fill ports (30%) and a random ``res_ready`` (40% low, with occasional stretches of 8 to 50 cycles), ring traffic for other tiles throughout. Every result, no unexpected result, ``STATUS`` and ``TOKENS``. The same holds for each stall run below.
+     - DR-1, DR-12
+     - 10,000
+   * - ``+test=stall +case=onebank +seed=12``
+     - Both pairs on shared banks, a refused and an accepted map write during traffic.
+     - DR-2, DR-15, DR-16, DR-17
+     - 12,000
+   * - ``+test=stall +case=idle_engine +seed=13``
+     - One engine of a pair idle for a long query, N of 1, 31, 33 and 40.
+     - DR-3
+     - 9,300
+   * - ``+test=stall +case=refill +seed=14``
+     - Every half written at least twice with new data, a map write during traffic.
+     - DR-6
+     - 11,200
+   * - ``+test=stall +case=rescale,within_threshold,cfg_midquery,ratio +seed=15``
+     - Directed rescales, rises within the threshold, ``THR`` and ``RATIO`` written while queries run, and each ratio. The four cases run in turn with a core reset of random length between them.
+     - DR-10, DR-11, DR-15
+     - 15,900
+   * - ``+test=ring +case=errors +seed=17``
+     - Reset value of every register, error responses for unknown addresses and read-only registers with nothing changed, write and read back with the unused bits, refused and accepted map writes, forwarding of requests and responses for other tiles, five requests for this tile one idle byte apart, the case ``errors`` with the bench's own unknown opcodes 0, 3 to 15 and two invalid starts, ``STATUS`` cleared bit by bit by writing 1, and ``TOKENS``.
+     - DR-17
+     - 14,000
+   * - ``+test=reset_mid +case=errors +seed=18``
+     - Ring reset alone, and then core reset alone, while commands, fill and results are in flight (see Resets).
+     - DR-7
+     - 5,600
+   * - ``+test=reset_min +seed=19``
+     - Six rounds of core, ring and both resets at their minimum length, each from random probe traffic with ring traffic in flight.
+     - DR-7
+     - 14,200
+   * - ``+test=reset_sweep +reset=core +seed=20``
+     - The core reset's start swept over one ring write (see Resets).
+     - DR-7
+     - 14,800
+   * - ``+test=reset_sweep +reset=ring +seed=21``
+     - The same sweep with the ring reset alone.
+     - DR-7
+     - 14,700
+   * - ``+test=reset_sweep +reset=both +seed=22``
+     - The same sweep with both resets together.
+     - DR-7
+     - 14,800
+
+``+seed`` seeds the stalls and the random data. ``+cases=DIR`` reads the cases from another folder, and ``+max_cycles``, ``+rounds``, ``+sweep_from`` and ``+sweep_to`` change the watchdog, the rounds of ``reset_min`` and the sweep window. Every run ends with ``FIGURE cycles``, the ``clk`` cycles from the end of the first reset.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+``token_cycles`` is measured in the workload run from the cycle in which the last beat of each result is taken. For each engine it is the number of cycles from the last beat of its first result to the last beat of its last result, divided by the tokens of the engine's queries after the first. The figure is the mean over the engines with at least two results, printed with two decimals. The first query is left out because it includes the start-up of the fill and the read pipeline. The specification's goal is ``token_cycles`` × ``LANES`` ≤ 64, which the bench prints but does not enforce.
+
+Resets
+------
+
+The bench holds every reset for at least the minimum length of the interface chapter, which at a ``clk`` period of 0.943 ns is 24 ``clk`` cycles (22.632 ns, longer than 4 ``ring_clk`` cycles). Because the tile's flops have no asynchronous reset, an output can only follow a reset after its synchronizer and pipeline. The bench therefore judges ``cmd_ready``, ``kv_tready`` and ``res_valid`` from the 25th rising edge of ``clk`` after ``rst_n`` fell, and they must then stay low until ``rst_n`` rises. A beat taken in the first 24 cycles of a core reset counts as lost. ``ring_out`` is judged from the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` fell and must then be 0 until the reset ends. A byte that entered before the ring reset fell, or while it was low, must not come out. A byte taken at the first ring edge after ``ring_rst_n`` rises must pass like any other.
+
+``reset_mid`` first writes every ``BANKMAP`` to its reversed order, which moves no stream off its own halves, and starts the case with stalls and ring traffic. When the first result has arrived and more are expected, ``ring_rst_n`` falls for 8 to 12 ring cycles. A read of ``BANKMAP[0]`` is sent in the first ring cycle after the release and must return the reversed map. The maps, ``THR`` and ``RATIO`` must keep their values, and the case must complete with every result. The case then runs again and ``rst_n`` falls in mid traffic. The bench drops its valid signals and forgets the results in flight. After 24 cycles it presents the first command beat of a fresh copy of the case and a fill beat with no kept lane, and keeps them valid until the tile takes them. A read and a write sent while the core is in reset must return the core-in-reset response. A write of ``BANKMAP[3]`` is sent in the first ring cycle after ``rst_n`` rises and may return ok or core-in-reset, and the register model follows the answer. The fresh case must then complete with every result, and every register must read its reset value apart from that write.
+
+``reset_min`` moves ``THR`` and ``BANKMAP[1]`` before each round, runs four probe queries with stalls and ring traffic for 40 to 400 cycles, and applies the round's reset at its minimum length at a random instant. A read of ``BANKMAP[1]`` sent at the release must return ok after a ring reset alone, and ok or core-in-reset where the core was reset. After a ring reset alone the probe traffic must complete. After a core reset the registers must read their reset values. Each round ends with two fresh probe queries.
+
+``reset_sweep`` writes ``BANKMAP[0]`` alternately with its reset value and its reversed order, and lets the reset fall a whole number of ``clk`` periods plus a random fraction of one after the ring edge that takes byte 4 of the write, where the ring node decodes it. Successive steps move the reset by one ``clk`` cycle through 13 ring cycles (69 steps), which covers the decode, the handshake in both directions and the departure of the response. After each step the register is read back two ring cycles after the release and a probe query runs. The outcome must be one of the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response in the write's place
+     - Register afterwards
+   * - ok, with the write data echoed
+     - the new value after a ring reset alone, the reset value after a core reset
+   * - core-in-reset
+     - the old value after a ring reset alone, the reset value after a core reset
+   * - none (idle bytes), or cut by the ring reset
+     - the old or the new value after a ring reset alone, the reset value after a core reset
+
+Any other response, or any other register value, fails. The run prints how many steps ended in each row. A write that took place while the ring reset cleared its response from the delay line is accepted, because the access is complete in the ``clk`` domain before the response bytes leave. The specification's sentence that a write "took place with its response or did not take place" is read in that sense.
+
+Limits
+------
+
+The bench does not check the following:
+
+- the scan chains and ``scan_out``, since ``scan_en`` and ``scan_in`` are held at 0
+- the read latency of 10 cycles, merged reads and the request queues (DR-2, DR-14), which are seen only through the results and the throughput figure
+- the refusal of a map write because of a page that another stream still holds, which no case contains
+- ``l`` at the limit of sat32, which no case reaches
+- the cycle in which ``cmd_ready`` and ``kv_tready`` rise after a core reset, beyond the first transfer being taken correctly
+- ``TOKENS`` while queries run, since it is compared only when the tile is idle
+- periods of ``ring_clk`` other than 5 ns
+- unknown values on the outputs, since Verilator simulates two states
+
+After a core reset the ring node may answer core-in-reset for a while. The bench retries a read up to six times and a write up to four times within 400 cycles of the release, so a node that stays in that state slightly longer than the tile's pipeline would still pass.
