@@ -1,0 +1,72 @@
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = attn_tile
+export DESIGN_NICKNAME = attn_tile
+
+# sources
+# A list that names a missing file is stale, and every rtl/*.sv is read instead.
+RTL_LIST_READER = import json, os, sys; files = json.load(open(sys.argv[1]))['files']; print(' '.join(files) if all(os.path.exists(os.path.join(sys.argv[2], f)) for f in files) else '')
+RTL_LISTED = $(if $(wildcard $(PROJECT_ROOT)/design.json),$(shell python3 -c "$(RTL_LIST_READER)" $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)))
+export VERILOG_FILES ?= $(or $(addprefix $(PROJECT_ROOT)/,$(RTL_LISTED)),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/attn_tile_flow.sdc
+
+# partition abstract
+export PART_RESULTS ?= $(PROJECT_ROOT)/build/flow/attn_part/results/asap7/attn_part/$(FLOW_VARIANT)
+export ADDITIONAL_LEFS = $(PART_RESULTS)/attn_part.lef
+
+# Yosys takes the partition as a black box of its RTL, which keeps LANES on
+# the instances, and the liberty views come in only with the corners. The
+# SRAM view is read because the partition's RTL names the macro.
+export SYNTH_BLACKBOXES = attn_part
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/tile_blackbox.tcl
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_RESULTS)/attn_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_RESULTS)/attn_part_fast.lib
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# floorplan
+export TILE_MARGIN = 5.0
+export TILE_SPINE = 40.0
+export TILE_CHANNEL = 12.0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/tile_outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/tile_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(FLOW_DIR)/scripts/tile_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/tile_sources.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export PLACE_REPAIR_TNS = 20
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/soften_blockages.tcl
+export SCAN_CHAIN_DOMAINS = - - - - clk ring_clk
+
+# timing
+# Setup is repaired once placed, on wire parasitics. Repair before placement
+# only resized cells for many minutes without a gain, so the synthesis
+# buffers are dropped there instead.
+export REMOVE_ABC_BUFFERS = 1
+export HOLD_SLACK_MARGIN = 10
+export SKIP_LAST_GASP = 1
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/tile_layer_rc.tcl
