@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and again later for a second set of cases. Each finding below gives the failing case, its severity, the fix in the specification or the reason for none, and the test or run that covers it. Findings DR-1 to DR-11 come from the first review, DR-12 to DR-16 from the second, and DR-17 from writing the reference model's test cases.
+The plan was reviewed against the requirements before design work began, and again later for a second set of cases. Each finding below gives the failing case, its severity, the fix in the specification or the reason for none, and the test or run that covers it. Findings DR-1 to DR-11 come from the first review, DR-12 to DR-16 from the second, DR-17 from writing the reference model's test cases, and DR-18 and DR-19 from the model checking of the page protocol.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,13 @@ The plan was reviewed against the requirements before design work began, and aga
      - serious
      - A map write that would give two streams one half, by the other stream's map or by a page it still holds there, is refused with the error bit. ``SLOTHALF`` lets two streams share a bank on different halves, so both pairs can still read one bank.
      - bench run over case ``onebank`` (KS and KN on the two halves of shared banks, and a refused map write)
+   * - DR-18
+     - A start for engine 0 is sent before engine 0 is loaded, followed by a load of engine 1, a start for engine 1, a second load of engine 1 and only then the load of engine 0. The second load of engine 1 waits for a buffer that the second start frees, which waits behind the first start, which waits for the load behind them.
+     - serious
+     - Sender rule: every engine of a start's mask is loaded before the start is sent.
+     - model counterexamples ``load_behind_busy_buffer`` and ``start_queue_full`` (``model/murphi/run.sh --counterexamples``). The bench's cases keep the rule, and no bench run sends the breaking order
+   * - DR-19
+     - The value lane of a pair runs ahead of the key lane by a page or more. The held value word waits for a slot that the engines release only after the key words that the same held beat keeps back.
+     - serious
+     - Sender rule: the key and value lanes of a pair carry words of the same index in the same beat.
+     - model counterexample ``value_ahead_of_key``. Every generated case keeps the lanes in step

@@ -132,7 +132,9 @@ A start is accepted once its pair has room for it in two queues, each of depth t
 
 The threshold and exponential-ratio registers of each engine in the mask are copied when the start is accepted. A ring write to them therefore applies to every start accepted after the write's response has left the tile, and never to a query that was accepted earlier.
 
-A load to an engine that is running is legal and fills the idle buffer. A second load to the same engine before the first is started waits at the port. A start whose engine was never loaded waits for that load, so the command port then stalls until the sender supplies it.
+A load to an engine that is running is legal and fills the idle buffer. A second load to the same engine before the first is started waits at the port.
+
+The sender must load every engine of a start's mask before it sends the start. A start whose engine has no loaded buffer waits for that load in the pair's dispatch queue, and a later load of the pair's other engine can then wait for a buffer that only that start would free, which hangs the command port.
 
 Fill port
 ---------
@@ -162,7 +164,7 @@ A stream carries the words of its pair's queries in the order in which their sta
 
 A lane may carry a word of a query only after that query's start has been accepted on the command port, in an earlier cycle. Until then the sender clears the lane's keep bits. The tile holds ``kv_tready`` low while any lane that a beat keeps cannot yet be written, so a sender that breaks this rule can stall the fill and, through the pages that are never filled, the command port behind it.
 
-The sender should keep the K and V streams of a pair in step (the same word index in both lanes of a beat). An offset between them is allowed only while it stays below the number of distinct halves that the leading stream's map names (eight by default), counted in pages. A larger offset can hold the leading lane on a slot that the engines will release only after they have read words that the held beat keeps back, and the fill then stops for good.
+The sender must keep the K and V streams of a pair in step: every beat that carries a word of one of the pair's lanes carries the word of the same index in the other. An engine uses a token's value only after its key, so a stream that runs ahead can hold its lane on a slot that the engines release only after reading words that the held beat keeps back, and the fill then stops for good.
 
 Pages and slots
 ~~~~~~~~~~~~~~~
