@@ -101,9 +101,9 @@ The plan was reviewed against the requirements before design work began, and aga
      - A start for engine 0 is sent before engine 0 is loaded, followed by a load of engine 1, a start for engine 1, a second load of engine 1 and only then the load of engine 0. The second load of engine 1 waits for a buffer that the second start frees, which waits behind the first start, which waits for the load behind them.
      - serious
      - Sender rule: every engine of a start's mask is loaded before the start is sent.
-     - model counterexamples ``load_behind_busy_buffer`` and ``start_queue_full`` (``model/murphi/run.sh --counterexamples``). The bench's cases keep the rule, and no bench run sends the breaking order
+     - model counterexamples ``load_behind_held_buffer`` and ``start_queue_held_by_missing_loads`` (``model/murphi/run.sh --counterexamples``). The bench's cases keep the rule, and no bench run sends the breaking order
    * - DR-19
      - The value lane of a pair runs ahead of the key lane by a page or more. The held value word waits for a slot that the engines release only after the key words that the same held beat keeps back.
      - serious
      - Sender rule: the key and value lanes of a pair carry words of the same index in the same beat.
-     - model counterexample ``value_ahead_of_key``. Every generated case keeps the lanes in step
+     - model counterexample ``lane_offset``. Every generated case keeps the lanes in step
