@@ -1,0 +1,53 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at SS, func mode, with 5% OCV and 30 ps of uncertainty, and clocks are ideal until a tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - bench-rtl-1
+     - tile RTL
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - part-place-1
+     - attn_part
+     - detailed placement
+     - -344 ps
+     - -761.7 ns
+     - not run
+     - not routed
+     - not routed
+     - 15,350 um2 cells and macros, 51%
+   * - part-place-2
+     - attn_part
+     - detailed placement
+     - -7.3 ps
+     - -0.13 ns
+     - not run
+     - not routed
+     - not routed
+     - 15,079 um2 cells and macros, 51%
+   * - tile-place-1
+     - attn_tile
+     - detailed placement
+     - -473 ps
+     - -448.6 ns
+     - not run
+     - not routed
+     - not routed
+     - 131,309 um2 in the spine and margins, 87%
