@@ -213,6 +213,12 @@ Cases
      - 46
      - 584
      - 800
+   * - ``shared_half``
+     - KS moved onto banks 7 and 15 with slots 0 and 1 on half 0 of bank 7, VS onto banks 1 and 5 with slots 5 and 6 on half 1 of bank 1, VN onto banks 3 and 11 with slots 1 and 2 on half 1 of bank 3, a south start of 160 tokens and starts of 100 tokens for engine 3 alone and then engine 1 alone, each loaded 1500 or 2500 cycles after its start, then queries of 64 and 40 tokens on both pairs
+     - 12
+     - 43
+     - 2912
+     - 9300
 
 Each case covers the design review findings as follows:
 
@@ -221,6 +227,7 @@ Each case covers the design review findings as follows:
 - ``idle_engine`` covers design review finding DR-3. A tile that waits for the idle engine's release stops after eight pages of the long query.
 - ``refill`` covers design review finding DR-6. A bank model that kept bits of the earlier page would corrupt the later results.
 - ``cfg_midquery`` covers design review finding DR-10. The generator checks that every result whose registers are written again after its start differs from the result that the later values would give.
+- ``shared_half`` covers the slot table and the bank write path outside the default maps. Its loads come 1500 cycles after their starts, so the fill stops at the second page of KS, which must wait for half 0 of bank 7 until both south engines have read the first page. A slot that the tracker never marks open, or frees before its last reader, is then overwritten before the engines read it, which changes the results or meets the bank channel's assertion that a read and a write never share a half. Engines 3 and 1 each read a query alone, so half 1 of bank 3 (slots 1 and 2 of VN) and half 1 of bank 1 (slots 5 and 6 of VS, the first two pages of that query) are held for the upper engine of a mask only. KS also writes both halves of bank 15, where a write to the wrong half lands in the page that the engines read or are about to read.
 - ``within_threshold`` covers design review finding DR-11. The scores 0 and 1.5 with a threshold of 2 in the finding do not fit the 8-bit ``THR``, so the case rises by 0.9 (230) with ``THR`` = 255 instead. The result carries m = 230 and entries scaled by f9 = 137.
 
 Map write during traffic

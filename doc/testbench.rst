@@ -55,10 +55,10 @@ Sign-off runs the bench once for each line below (``bench.plusargs`` in ``design
      - Both pairs on shared banks, a refused and an accepted map write during traffic.
      - DR-2, DR-15, DR-16, DR-17
      - 12,000
-   * - ``+test=stall +case=idle_engine +seed=13``
-     - One engine of a pair idle for a long query, N of 1, 31, 33 and 40.
+   * - ``+test=stall +case=idle_engine,shared_half +seed=13``
+     - One engine of a pair idle for a long query, N of 1, 31, 33 and 40. Then, after a core reset, KS, VS and VN on remapped banks with two consecutive slots on one half and the engines loaded long after their starts.
      - DR-3
-     - 9,300
+     - 20,000
    * - ``+test=stall +case=refill +seed=14``
      - Every half written at least twice with new data, a map write during traffic.
      - DR-6
@@ -131,6 +131,8 @@ The bench does not check the following:
 
 - the scan chains and ``scan_out``, since ``scan_en`` and ``scan_in`` are held at 0
 - the read latency of 10 cycles, merged reads and the request queues (DR-2, DR-14), which are seen only through the results and the throughput figure
+- the order in which a bank's arbiter grants contending read ports, since the specification names round robin but gives no bound on a port's wait that can be seen at the tile's ports, and a fixed order gives the same results
+- the cycle in which the fill moves from one query's words to the next, since only the results and the order of the beats are specified
 - the refusal of a map write because of a page that another stream still holds, which no case contains
 - ``l`` at the limit of sat32, which no case reaches
 - the cycle in which ``cmd_ready`` and ``kv_tready`` rise after a core reset, beyond the first transfer being taken correctly

@@ -855,7 +855,46 @@ def errors():
     return case
 
 
-CASES = [workload, lockstep, onebank, idle_engine, refill, rescale, within_threshold, cfg_midquery, ratio, errors]
+def shared_half():
+    case = Case("shared_half", 11, "KS in banks 7 and 15, VS in banks 1 and 5, VN in banks 3 and 11, consecutive slots "
+                "on one half, starts accepted long before their loads", 1111)
+    case.note("VN leaves banks 7 and 15, then takes half 1 of bank 3 for slots 1 and 2")
+    case.ring(0x1B, 0xBB33)
+    case.ring(0x1F, 0x00A6)
+    case.note("KS takes half 0 of bank 7 for slots 0 and 1, then both halves of bank 15")
+    case.ring(0x18, 0xF7F7)
+    case.ring(0x1C, 0x00B8)
+    case.note("VS takes half 1 of bank 1 for slots 5 and 6")
+    case.ring(0x19, 0x1151)
+    case.ring(0x1D, 0x006A)
+
+    # The loads come well after the starts, so the fill stands at a slot that
+    # the engines have not read yet. A slot freed early is then overwritten.
+    lead = case.gauss_row(1.0)
+    case.start(0, 3, case.attention_keys(lead, 160), case.gauss_rows(160, 1.0))
+    case.wait(1500)
+    case.load(0, lead)
+    case.load(1)
+
+    case.note("engine 3 alone, its second and third VN pages on half 1 of bank 3")
+    lead = case.gauss_row(1.0)
+    case.start(1, 2, case.attention_keys(lead, 100), case.gauss_rows(100, 1.0))
+    case.wait(1500)
+    case.load(3, lead)
+
+    case.note("engine 1 alone, its first two VS pages on half 1 of bank 1")
+    lead = case.gauss_row(1.0)
+    case.start(0, 2, case.attention_keys(lead, 100), case.gauss_rows(100, 1.0))
+    case.wait(2500)
+    case.load(1, lead)
+
+    for tokens in (64, 40):
+        for pair in range(2):
+            pair_query(case, pair, tokens)
+    return case
+
+
+CASES = [workload, lockstep, onebank, idle_engine, refill, rescale, within_threshold, cfg_midquery, ratio, errors, shared_half]
 
 
 def generate(out_directory, names):
