@@ -43,3 +43,16 @@ The six survivors need better tests. They are listed as the run gave them:
    rtl/cmd_start_queue.sv:107: cmd_reset_n stuck at 1 as the condition of valid[i] <= 1'b0
 
 Three of them touch banks or slots that no case reaches with lane 0 (bank 15, slot 14) or engine 1 (slot 7). The round-robin pointer of bank 11 changes only the order of grants under contention, which the results do not show. Gate simulation, equivalence and the other checks that need a netlist were not run.
+
+A follow-up run on commit ``0e1459a`` added case ``shared_half`` to the seed-13 bench run. It maps lane 0 into bank 15 and puts several slots of a stream on one half, with starts accepted long before their loads, so a wrong reader mask, half select or page-start bit makes a read meet a write. The same draw then left three survivors, against six:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 20 s
+   PASS  bench        16 of 16 items passed, 400 s
+   PASS  mutants      2 of 2 items passed, 933 s
+   survivor 12 (all): rtl/xbar_grant.sv:84: ... u_xbar.u_grant.g_bank[11].mask_next
+   survivor 97 (control): rtl/cmd_start_queue.sv:55: ... written_behind
+   survivor 108 (control): rtl/cmd_start_queue.sv:107: u_reset.cmd_reset_n stuck at 1 ...
+
+The round-robin pointer of bank 11 changes only the order of grants, and the specification states no bound on a loser's wait that the ports could show. The ``written_behind`` mutant costs the fill one cycle at a query boundary and changes nothing else. The reset mutant is not observable, because ``written`` is read only while its entry is valid, and the push that validates an entry clears it. These three stay open until the specification gives a property that a test at the ports can hold them to.

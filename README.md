@@ -13,7 +13,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Token rate | 64 / LANES cycles a token per engine | 8.00 cycles at LANES = 8 (token_cycles x lanes = 64) | bench-rtl-1 | met |
 | Testbench on RTL | every run passes | 12 of 12 runs, `signoff` bench 16 of 16 | bench-rtl-1 | met |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | bench-rtl-1 | met |
-| Mutants | 26 of 30, 14 of 20 control | passed, 6 survivors listed | bench-rtl-1 | met, survivors open |
+| Mutants | 26 of 30, 14 of 20 control | passed, 3 survivors listed | bench-rtl-1 | met, survivors open |
 | Constraints before layout | `signoff --early` with nothing failing | SIGNOFF PARTIAL, nothing failing, both levels | part-place-2 | met |
 | Floorplan and scan targets | `scripts/check_floorplan.py` | FLOORPLAN PASS, 10,638 scan flops on 4 chains | part-place-2 | met |
 | Placed timing, partition | WNS -47 ps or better at SS, func | -7.3 ps (ideal clock) | part-place-2 | met |
@@ -27,7 +27,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | SLVT share | at most 35% of cells | not measured | | open |
 | Setup and hold at SS and FF, DRC, LVS, routing | sign-off | not run (no routed database) | | open |
 
-The partition and spine are about twice their planned size, mostly in registers that the specification requires: the response buffers and credits of every read port, the full result buffer of each engine, and the crossbar's data and queue registers. The sizes are recorded per module in `runs/part-place-1.rst` and `runs/tile-place-1.rst`. `LANES` stays at 8: halving it leaves the buffers and registers in place, and its synthesized count has not been measured yet.
+The partition and spine are about twice their planned size, mostly in registers that the specification requires: the response buffers and credits of every read port, the full result buffer of each engine, and the crossbar's data and queue registers. The sizes are recorded per module in `runs/part-place-1.rst` and `runs/tile-place-1.rst`. `LANES` is 8 in this build. Synthesized with `LANES` = 4 the partition has 44,814 cells, against 60,609 at 8, so 4 is the nearer to the planned 26,000 and is the choice that the rule gives. The switch is not made yet, because it changes the partition, the testbench figures and the placement that were verified here, and it stands on the pending list.
 
 ## Layout of the repository
 
@@ -65,6 +65,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 - Placed timing of the tile. Its worst paths run from each crossbar request queue through the bank arbiters back to the queue, and the spine is full at 87% (`runs/tile-place-1.rst`). The partition's worst paths, 7 ps short before the clock tree, run through the correction multipliers into the accumulator file (`runs/part-place-2.rst`).
 - Clock tree, routing, GDS and the full sign-off run at both levels, with the project's own checks for the targets that `signoff` does not measure.
-- Six surviving mutants need better tests (listed in `runs/bench-rtl-1.rst`).
+- Three surviving mutants need a property at the ports to test them against (listed in `runs/bench-rtl-1.rst`).
+- `LANES` = 4 comes nearer the planned partition size and is still to be switched to.
 - The RTL is not frozen, and the outline is not fixed yet.
 - The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) need a routed database.
