@@ -50,4 +50,4 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - not run
      - not routed
      - not routed
-     - 131,309 um2 in the spine and margins, 87%
+     - 131,309 um2 with the partition blocks, 87%

@@ -1,7 +1,7 @@
 tile-place-1: first placement of the tile
 =========================================
 
-The tile was synthesized with the partition as a black box, floorplanned with the four partition abstracts from part-place-1 around a 40 um spine with 12 um channels, and placed at 943 ps. The spine RTL was that of the first integration snapshot (commit ``c45c784``), before the ``SLOTHALF`` registers were added.
+The tile was synthesized with the partition as a black box, floorplanned with the four partition abstracts from part-place-1 around a 40 um spine with 12 um channels, and placed at 943 ps. The spine RTL was close to that of the first integration snapshot (commit ``c45c784``). The die is 327.6 x 463.9 um, derived from the partition outline of part-place-1.
 
 .. code-block:: text
 
@@ -10,7 +10,7 @@ The tile was synthesized with the partition as a black box, floorplanned with th
    slack    levels endpoint                                            startpoint
    -473.1   28     u_xbar/g_queue[3].u_queue/held_request[4]$_DFFE_PP_/D u_xbar/g_queue[3].u_queue/in_request[12]$_DFF_P_/QN
 
-The worst paths are the grant loop of the crossbar: from a request queue's input register through the bank arbiters and the merge compare back to the queue's head register, 28 levels. The queues and arbiters were spread over the spine by the placer, although the specification places them together at its middle, and the spine itself is full: its 49,909 cells fill 87% of the area that the partitions leave. The next run fences the queues and arbiters at the middle of the spine. The loop also needs fewer levels in the RTL, for example a registered per-bank grant with the queue head kept valid until the grant returns, and the spine needs more width for its size.
+The worst paths are the grant loop of the crossbar: from a request queue's input register through the bank arbiters and the merge compare back to the queue's head register, 28 levels. This run had no fence, so nothing held the queues and arbiters together at the middle of the spine, where the specification places them. The 87% counts the four partition blocks (122,600 um2 of the 131,309) with the spine's cells, so the spine and channels themselves are about a third full. A fence that holds the queues and arbiters at the middle of the spine is the next step in the flow. The loop also needs fewer levels in the RTL, for example a registered per-bank grant with the queue head kept valid until the grant returns.
 
 Cells per unit after synthesis, 49,909 in all:
 

@@ -63,7 +63,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 ## Open items
 
-- Placed timing of the tile. Its worst paths run from each crossbar request queue through the bank arbiters back to the queue, and the spine is full at 87% (`runs/tile-place-1.rst`). The partition's worst paths, 7 ps short before the clock tree, run through the correction multipliers into the accumulator file (`runs/part-place-2.rst`).
+- Placed timing of the tile. Its worst paths run from each crossbar request queue through the bank arbiters back to the queue, which no fence yet holds at the middle of the spine (`runs/tile-place-1.rst`). The partition's worst paths, 7 ps short before the clock tree, run through the correction multipliers into the accumulator file (`runs/part-place-2.rst`).
 - Clock tree, routing, GDS and the full sign-off run at both levels, with the project's own checks for the targets that `signoff` does not measure.
 - Three surviving mutants need a property at the ports to test them against (listed in `runs/bench-rtl-1.rst`).
 - `LANES` = 4 comes nearer the planned partition size and is still to be switched to.
