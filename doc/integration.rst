@@ -42,4 +42,4 @@ Power and ground are carried on M8 and M9 and fed from bumps on a 50 um pitch fo
 Hand-off views
 --------------
 
-The tile is delivered as GDS, LEF, Liberty for the slow and fast corners, the netlist, SPEF and the SDC of each mode, built by ``make views``. The partition abstract (LEF and Liberty) serves all four placements, two of them mirrored about the y-axis. The pin order of both levels is written by the floorplan scripts and is part of the views.
+The tile is to be delivered as GDS, LEF, Liberty for the slow and fast corners, the netlist, SPEF and the SDC of each mode. These views come from the routed database, which does not exist yet, and no make target builds them so far. The partition abstract (LEF and Liberty) serves all four placements, two of them mirrored about the y-axis. The pin order of both levels is written by the floorplan scripts and is part of the views.
