@@ -27,7 +27,7 @@ The tile has two levels. ``attn_part`` is a hardened partition that holds one en
      - MY
      - north-east
 
-``LANES`` is 8 in this build. The RTL also accepts 4, with one token every 64 / ``LANES`` cycles. Every port between the levels is registered on both sides, so each crossing has a full cycle less the two registers' clock-to-output and setup.
+``LANES`` is 4 in this build, with one token every 16 cycles for each engine. The RTL also accepts 8. At the first synthesis the partition had 60,609 cells with 8 lanes and 44,814 with 4, and 4 is the value nearer the planned 26,000 cells. Every port between the levels is registered on both sides, so each crossing has a full cycle less the two registers' clock-to-output and setup.
 
 Engine
 ------
@@ -69,7 +69,7 @@ Read flow control
 
 Each read port of an engine holds 16 credits, one for each word of its response buffer. The walker spends a credit on each request and regains it when the lanes take the word out of the buffer. So a word in flight always has a place, and a stall of the lanes never loses one. The spine's request queue of each port holds 16 entries, so it can never overflow either.
 
-The engine raises ``stall_req`` when it cannot keep issuing at full rate: fewer than 4 credits left on either port, or the value lanes held by the scoreboard. The spine ORs the two ``stall_req`` of a pair into one registered ``pair_stall``, and both walkers of the pair obey it in the same cycle. The two engines of a pair then issue identical requests in identical cycles, so their reads merge. The margin of 4 credits covers the three cycles between the credit count that raises ``stall_req`` and the ``pair_stall`` that reaches the walker, so a walker never runs out of credit on its own. In steady state 11 words are in flight on each port (cycles 0 to 10 of the read pipeline), which leaves 5 credits, so an uncontended walker is never stalled by credit. Value requests are paced so that their words reach the buffer when the value lanes need them.
+The engine raises ``stall_req`` when it cannot keep issuing at full rate: fewer than 4 credits left on either port, or the value lanes held by the scoreboard. The spine ORs the two ``stall_req`` of a pair into one registered ``pair_stall``, and both walkers of the pair obey it in the same cycle. The two engines of a pair then issue identical requests in identical cycles, so their reads merge. The margin of 4 credits covers the three cycles between the credit count that raises ``stall_req`` and the ``pair_stall`` that reaches the walker, so a walker never runs out of credit on its own. In steady state 11 words are in flight on each port (cycles 0 to 10 of the read pipeline), which leaves 5 credits, so an uncontended walker is never stalled by credit. Value requests are paced so that their words reach the buffer when the value lanes need them. A value request repeats its key request 64 / ``LANES`` + 17 walking cycles later at eight lanes and 2 × 64 / ``LANES`` + 11 at four, where a walking cycle is one without ``pair_stall``. The longer delay at four lanes lets the correction pass for a rescale at a query's last token end before that token's adds begin, so the drain follows those adds exactly as it does without a rescale. At eight lanes the four-entry queue of token weights is full in steady state and cannot take a longer delay, and such a rescale delays the result by one cycle.
 
 A pair enters this lockstep at its start. The command distribution holds a start until every engine of its mask is ready and then sends one registered start to them over paths of equal latency. An engine alone in its mask runs the same way.
 
@@ -118,7 +118,7 @@ Every read takes the same register path, whichever bank it names. Without conten
      - engine
      - lane operand register, from the buffer head
 
-The request queues and the bank arbiters sit together at the middle of the spine, so the loop from a queue head through the arbiter to the pop is local to one place. The arbiter of each bank grants one read port by round robin among the queue heads that name the bank, together with every other head that names the same half and address (a merge). A granted head leaves its queue at once, and the next request is at the head in the following cycle.
+The request queues and the bank arbiters sit together at the middle of the spine, so the loop from a queue head through the arbiter to the pop is local to one place. The arbiter of each bank grants one read port by round robin among the queue heads that name the bank, together with the same port of the pair's other engine when its head names the same half and address (a merge). Heads of two streams never name one half, so no other head can merge. A granted head leaves its queue at once, and the next request is at the head in the following cycle.
 
 The crossbar is split at the channel into a south half (banks 0 to 7) and a north half (banks 8 to 15). Each half selects, for each of the 8 read ports, among its own eight banks, and only the 4 × 64 bits of the other pair's ports cross the middle in each direction.
 
@@ -127,7 +127,7 @@ Fill and tracker
 
 The fill takes a beat into a two-entry input buffer, so ``kv_tready`` comes from a register. The beat at the head is written lane by lane: a lane whose stream has a start queued and an open or free slot writes its word, and a lane that shares a bank with a lower lane of the same beat waits one cycle. The beat leaves the buffer when every kept lane has been written.
 
-The tracker holds, for each of the 32 halves, its state (free, open, full), its stream and the pending-reader mask of its page. For each stream it holds the queue of accepted starts (N and mask), the current slot number k and the word count of the open page. A page's full state is set a fixed number of cycles after its last write, once that write has reached the SRAM. The tracker then reports the page to each engine of its mask (``page_full_*`` with bank and half). Each engine keeps the pages it is told of in order, reads them word by word, and raises ``page_rel`` for a page once the read data of its last word has arrived. The release clears the engine's bit in the oldest full slot of that stream that still waits for it, and a slot whose mask becomes empty is free.
+The tracker holds, for each of the 32 halves, its state (free, open, full), its stream and the pending-reader mask of its page. For each stream it holds the queue of accepted starts (N and mask), the current slot number k and the word count of the open page. A word written by a lane passes the lane register beside the fill, the bank write register and the port register of the bank channel, and enters the SRAM at the end of the third cycle after the lane wrote it. A page's full state is set at that edge, three cycles after its last write. The tracker then reports the page to each engine of its mask (``page_full_*`` with bank and half). Each engine keeps the pages it is told of in order, reads them word by word, and raises ``page_rel`` for a page once the read data of its last word has arrived. The release clears the engine's bit in the oldest full slot of that stream that still waits for it, and a slot whose mask becomes empty is free.
 
 Partition ports
 ---------------

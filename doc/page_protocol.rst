@@ -75,7 +75,7 @@ Both models count words, not tokens. A page holds 2 words, and a query of 1 word
      - 2
      - 2 credits
    * - writes in flight
-     - not stated
+     - 3 stages
      - 2
      - 2 stages
    * - read request to data

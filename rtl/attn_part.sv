@@ -1,5 +1,5 @@
 module attn_part #(
-  parameter int LANES = 8,
+  parameter int LANES = 4,
   parameter int LOOK = 5
 ) (
   input  logic         clk,
@@ -259,8 +259,14 @@ module attn_part #(
   );
 
   // Value requests trail the keys by a token plus the 15 cycles from a
-  // token's last key slice to its weight, with two cycles of margin.
-  eng_walker #(.LANES(LANES), .DELAY(P + 17), .LOOK(LOOK)) u_walker (
+  // token's last key slice to its weight, with two cycles of margin. At four
+  // lanes a correction pass lasts a whole token, so the values wait 10 cycles
+  // more. The pass for a rescale at a query's last token then ends before
+  // that token's adds, and the drain is not held behind it. Eight lanes keep
+  // the shorter delay, because the weight queue is full there at P + 17.
+  localparam int DELAY = LANES == 8 ? P + 17 : 2 * P + 11;
+
+  eng_walker #(.LANES(LANES), .DELAY(DELAY), .LOOK(LOOK)) u_walker (
     .clk                (clk),
     .reset              (reset),
     .pair_stall         (pair_stall_q),

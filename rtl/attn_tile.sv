@@ -21,7 +21,7 @@ module attn_tile (
 );
 
   // lanes of every attn_part, reported in the LANES register
-  localparam int LANES = 8;
+  localparam int LANES = 4;
 
   // resets
   logic                 port_reset_n;

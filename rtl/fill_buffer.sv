@@ -23,9 +23,10 @@ module fill_buffer (
   logic              write_pointer;
   logic              capture_pointer;
   logic [1:0][255:0] entry_data;
-  logic [1:0][31:0]  entry_keep;
+  logic [1:0][3:0]   entry_keep;
   logic [1:0]        entry_clock;
-  logic [31:0]       keep_bytes;
+  logic              ready_held;
+  logic              ready_popped;
 
   // handshake registers
   always_ff @(posedge clk) begin
@@ -40,9 +41,11 @@ module fill_buffer (
   assign beats = count + 2'(taken);
   assign capture_pointer = write_pointer ^ taken;
 
+  // The keep bits of a lane are all set or all clear, so the entry keeps
+  // the lowest bit of each lane.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic [255:0] stored_data;
-    logic [31:0]  stored_keep;
+    logic [3:0]   stored_keep;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -53,25 +56,27 @@ module fill_buffer (
 
     always_ff @(posedge entry_clock[i]) begin
       stored_data <= kv_tdata;
-      stored_keep <= kv_tkeep;
+      for (int j = 0; j < 4; j++) begin
+        stored_keep[j] <= kv_tkeep[8*j];
+      end
     end
 
     assign entry_data[i] = stored_data;
     assign entry_keep[i] = stored_keep;
   end
 
-  // head of the buffer, keep bits reduced to one for each lane
+  // head of the buffer
   assign head_valid = beats != 2'd0;
   assign head_data = entry_data[read_pointer];
-  assign keep_bytes = entry_keep[read_pointer];
-
-  for (genvar j = 0; j < 4; j++) begin : g_lane
-    assign head_keep[j] = |keep_bytes[8*j+7:8*j];
-  end
+  assign head_keep = entry_keep[read_pointer];
 
   // Ready for the edge after next is raised only if a beat at the coming
   // edge and one more still fit, whatever the lanes do after this cycle.
+  // Both outcomes of the pop are worked out first, because the pop comes
+  // late from the tracker.
   assign beats_left = beats - 2'(head_pop);
+  assign ready_held = beats + 2'(kv_tready) <= 2'd1;
+  assign ready_popped = beats + 2'(kv_tready) != 2'd3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -83,7 +88,7 @@ module fill_buffer (
       count <= beats_left;
       read_pointer <= read_pointer ^ head_pop;
       write_pointer <= capture_pointer;
-      kv_tready <= port_reset_n && (beats_left + 2'(kv_tready)) <= 2'd1;
+      kv_tready <= port_reset_n && (head_pop ? ready_popped : ready_held);
     end
   end
 

@@ -51,23 +51,28 @@ module tracker_unit (
   logic [3:0]       slot_free;
   logic [3:0]       room;
   logic [3:0]       pending;
+  logic [3:0]       needed;
+  logic [3:0]       writable;
   logic [3:0]       can_write;
   logic [3:0]       last_word;
   logic [3:0]       close;
   logic [3:0]       lane_done;
-  logic [3:0]       lane_finished;
   logic [3:0]       current_valid;
   logic [3:0][15:0] current_count;
   logic [3:0][1:0]  current_mask;
 
-  // close pipeline, two stages to cover the bank write registers on both
-  // sides of the port, so full is set on the edge that writes the SRAM
+  // close pipeline, three stages to cover the lane and bank write registers
+  // and the port register in the partition, so full is set on the edge that
+  // writes the SRAM
   logic [3:0]       close_a_valid;
   logic [3:0][4:0]  close_a_half;
   logic [3:0][1:0]  close_a_mask;
   logic [3:0]       close_b_valid;
   logic [3:0][4:0]  close_b_half;
   logic [3:0][1:0]  close_b_mask;
+  logic [3:0]       close_c_valid;
+  logic [3:0][4:0]  close_c_half;
+  logic [3:0][1:0]  close_c_mask;
 
   // release
   logic [3:0][1:0]      release_q;
@@ -103,18 +108,19 @@ module tracker_unit (
     // An engine holds at most eight unreleased pages of a stream, which
     // bounds its release queue. A page on its way to full counts as well.
     for (genvar i = 0; i < 2; i++) begin : g_reader
-      assign closing[i] = (close_a_valid[j] && close_a_mask[j][i]) || (close_b_valid[j] && close_b_mask[j][i]);
+      assign closing[i] = (close_a_valid[j] && close_a_mask[j][i]) || (close_b_valid[j] && close_b_mask[j][i]) || (close_c_valid[j] && close_c_mask[j][i]);
     end
 
     assign room[j] = (!current_mask[j][0] || 4'(closing[0]) + occupancy[2*(j/2)][j%2] <= 4'd7) && (!current_mask[j][1] || 4'(closing[1]) + occupancy[2*(j/2)+1][j%2] <= 4'd7);
 
-    assign pending[j] = head_valid && head_keep[j] && !lane_done[j];
-    assign can_write[j] = pending[j] && current_valid[j] && (!page_start[j] || (slot_free[j] && room[j]));
+    assign needed[j] = head_keep[j] && !lane_done[j];
+    assign pending[j] = head_valid && needed[j];
+    assign writable[j] = current_valid[j] && (!page_start[j] || (slot_free[j] && room[j]));
+    assign can_write[j] = pending[j] && writable[j];
 
     assign lane_bank[j] = target[j][4:1];
     assign lane_half[j] = target[j][0];
     assign lane_address[j] = page_address[j];
-    assign lane_finished[j] = !head_keep[j] || lane_done[j] || lane_write[j];
     assign close[j] = lane_write[j] && (last_word[j] || page_address[j] == 8'hff);
   end
 
@@ -130,7 +136,23 @@ module tracker_unit (
     end
   end
 
-  assign head_pop = head_valid && &lane_finished;
+  // The beat leaves when every lane that it still needs writes in this
+  // cycle, that is when each of them can write and no two of them name one
+  // bank. This is the same as all lanes finished, written flat because the
+  // keep bits come late from the fill.
+  always_comb begin
+    head_pop = head_valid;
+    for (int j = 0; j < 4; j++) begin
+      if (needed[j] && !writable[j]) begin
+        head_pop = 1'b0;
+      end
+      for (int i = 0; i < j; i++) begin
+        if (needed[i] && needed[j] && lane_bank[i] == lane_bank[j]) begin
+          head_pop = 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -185,14 +207,18 @@ module tracker_unit (
     if (!reset_n) begin
       close_a_valid <= 4'd0;
       close_b_valid <= 4'd0;
+      close_c_valid <= 4'd0;
     end else begin
       close_a_valid <= close;
       close_b_valid <= close_a_valid;
+      close_c_valid <= close_b_valid;
     end
     close_a_half <= target;
     close_a_mask <= current_mask;
     close_b_half <= close_a_half;
     close_b_mask <= close_a_mask;
+    close_c_half <= close_b_half;
+    close_c_mask <= close_b_mask;
   end
 
   // page reports and release queues, for engine e and its stream s
@@ -200,14 +226,14 @@ module tracker_unit (
     for (genvar s = 0; s < 2; s++) begin : g_port
       assign release_any[2*e+s] = release_q[e][s];
       assign release_at[2*e+s] = release_half[e][s];
-      assign report[e][s] = close_b_valid[2*(e/2)+s] && close_b_mask[2*(e/2)+s][e%2];
+      assign report[e][s] = close_c_valid[2*(e/2)+s] && close_c_mask[2*(e/2)+s][e%2];
 
       tracker_release_fifo u_release (
         .clk       (clk),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
         .push      (report[e][s]),
-        .push_half (close_b_half[2*(e/2)+s]),
+        .push_half (close_c_half[2*(e/2)+s]),
         .pop       (release_q[e][s]),
         .head_half (release_half[e][s]),
         .occupancy (occupancy[e][s])
@@ -220,8 +246,8 @@ module tracker_unit (
           page_full_valid[e][s] <= report[e][s];
         end
         release_q[e][s] <= page_rel[e][s];
-        page_full_half[e][s] <= close_b_half[2*(e/2)+s][0];
-        page_full_bank[e][s] <= close_b_half[2*(e/2)+s][4:1];
+        page_full_half[e][s] <= close_c_half[2*(e/2)+s][0];
+        page_full_bank[e][s] <= close_c_half[2*(e/2)+s][4:1];
       end
     end
   end
@@ -247,7 +273,7 @@ module tracker_unit (
           open_stream = open_stream | 2'(j);
           open_mask = open_mask | current_mask[j];
         end
-        if (close_b_valid[j] && close_b_half[j] == 5'(h)) begin
+        if (close_c_valid[j] && close_c_half[j] == 5'(h)) begin
           full_here = 1'b1;
         end
       end

@@ -13,28 +13,32 @@ module xbar_grant (
   output logic [7:0][3:0] route_bank
 );
 
-  // Each bank keeps a round-robin mask of the ports above its last winner.
-  // A port wins its bank when no other head on that bank comes before it in
-  // the bank's order, which takes the masked ports first and the lowest port
-  // first within each group.
+  // Each bank keeps the port of its last winner. A port wins its bank when
+  // no other head on that bank comes before it in the bank's order, which
+  // takes the ports above the last winner first and the lowest port first
+  // within each group. The last winner is 7 after reset, so the first grant
+  // goes to the lowest port.
   // Written per port rather than per bank to keep the loop from the queue
   // heads to the pop short.
-  logic [7:0]       priority_mask [16];
+  logic [15:0][2:0] last;
+  logic [15:0][7:0] bank_rd_addr_n;
   logic [7:0]       won;
 
   for (genvar q = 0; q < 8; q++) begin : g_port
-    logic [7:0] order;
-    logic [7:0] same_bank;
-    logic [7:0] same;
-    logic       wins;
-    logic       granted;
+    localparam int PARTNER = q ^ 2;
 
-    assign order = priority_mask[head_bank[q]];
+    logic [2:0] bank_last;
+    logic [7:0] above;
+    logic [7:0] same_bank;
+    logic       match;
+    logic       wins;
+
+    assign bank_last = last[head_bank[q]];
+    assign above = 8'hfe << bank_last;
 
     always_comb begin
       for (int p = 0; p < 8; p++) begin
         same_bank[p] = head_valid[q] && head_valid[p] && head_bank[q] == head_bank[p];
-        same[p] = same_bank[p] && head_half[q] == head_half[p] && head_addr[q] == head_addr[p];
       end
     end
 
@@ -43,10 +47,7 @@ module xbar_grant (
       wins = head_valid[q];
       for (int p = 0; p < 8; p++) begin
         if (p != q && same_bank[p]) begin
-          if (order[p] && !order[q]) begin
-            wins = 1'b0;
-          end
-          if (order[p] == order[q] && p < q) begin
+          if (above[p] != above[q] ? above[p] : p < q) begin
             wins = 1'b0;
           end
         end
@@ -55,36 +56,32 @@ module xbar_grant (
 
     assign won[q] = wins;
 
-    // every head that names the winner's bank, half and address is served
-    // by the same read
-    always_comb begin
-      granted = 1'b0;
-      for (int p = 0; p < 8; p++) begin
-        granted = granted | (won[p] & same[p]);
-      end
-    end
-
-    assign grant[q] = granted;
+    // Heads of two streams never name one half, because the maps of two
+    // streams never share one and a page is read only while it is full. So
+    // the one head that a winner can take along is the same port of the
+    // other engine of the pair.
+    assign match = same_bank[PARTNER] && head_half[q] == head_half[PARTNER] && head_addr[q] == head_addr[PARTNER];
+    assign grant[q] = won[q] || (won[PARTNER] && match);
   end
 
-  // bank command registers at the partition ports, and the next masks
+  // bank command registers at the partition ports, and the last winners
   for (genvar b = 0; b < 16; b++) begin : g_bank
     logic       named;
     logic       half;
     logic [7:0] address;
-    logic [7:0] mask_next;
+    logic [2:0] winner;
 
     always_comb begin
       named = 1'b0;
       half = 1'b0;
       address = 8'd0;
-      mask_next = 8'd0;
+      winner = 3'd0;
       for (int q = 0; q < 8; q++) begin
         named = named | (head_valid[q] && head_bank[q] == 4'(b));
-        if (won[q] && head_valid[q] && head_bank[q] == 4'(b)) begin
+        if (won[q] && head_bank[q] == 4'(b)) begin
           half = half | head_half[q];
           address = address | head_addr[q];
-          mask_next = mask_next | (8'hfe << q);
+          winner = winner | 3'(q);
         end
       end
     end
@@ -92,17 +89,21 @@ module xbar_grant (
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         bank_rd_en[b] <= 1'b0;
-        priority_mask[b] <= 8'hff;
+        last[b] <= 3'd7;
       end else begin
         bank_rd_en[b] <= named;
         if (named) begin
-          priority_mask[b] <= mask_next;
+          last[b] <= winner;
         end
       end
       bank_rd_half[b] <= half;
-      bank_rd_addr[b] <= address;
+      bank_rd_addr_n[b] <= ~address;
     end
   end
+
+  // the address registers hold the inverted value, which saves the
+  // inverter after each flop
+  assign bank_rd_addr = ~bank_rd_addr_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

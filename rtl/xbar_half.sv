@@ -6,6 +6,7 @@ module xbar_half (
 );
 
   logic [7:0][63:0] bank_data;
+  logic [7:0][63:0] port_data_n;
 
   // bank data registers at the partition ports
   always_ff @(posedge clk) begin
@@ -25,8 +26,12 @@ module xbar_half (
     end
 
     always_ff @(posedge clk) begin
-      port_data[p] <= data;
+      port_data_n[p] <= ~data;
     end
   end
+
+  // The port registers hold the inverted word. The library's flops have
+  // only an inverted output, so the inverter of every bit is saved.
+  assign port_data = ~port_data_n;
 
 endmodule

@@ -18,64 +18,88 @@ module xbar_queue (
   // a request is {bank, half, address}
   logic                   in_valid;
   logic [12:0]            in_request;
+  logic [12:0]            port_request;
   logic                   held_valid;
-  logic [12:0]            held_request;
   logic [12:0]            head_request;
+  logic [12:0]            after_grant;
+  logic                   held_granted;
   logic [DEPTH-1:0][12:0] entry;
   logic [3:0]             write_pointer;
   logic [3:0]             read_pointer;
   logic [3:0]             count;
-  logic                   push;
-  logic                   pop;
-  logic                   held_load;
+  logic                   popped;
+  logic                   push_granted;
+  logic                   push_kept;
+  logic [3:0]             count_granted;
+  logic [3:0]             count_kept;
+  logic [3:0]             write_next;
+  logic [3:0]             read_next;
 
   // port register, which is also the tail of the queue
+  assign port_request = {req_bank, req_half, req_addr};
+
   always_ff @(posedge clk) begin
     in_valid <= req_valid;
-    in_request <= {req_bank, req_half, req_addr};
+    in_request <= port_request;
   end
 
   // The head is the held request, or the port register when nothing is
   // held, so a request is arbitrated in the cycle it arrives. With 16
   // credits on the port, the held request and 15 entries never overflow.
-  assign head_valid = held_valid || in_valid;
-  assign head_request = held_valid ? held_request : in_request;
+  // The head has registers of their own, loaded with the held request or
+  // with the port like the port register, so no select lies between them
+  // and the arbiters. The port valid has no reset, so the head valid takes
+  // it during reset as well.
   assign head_bank = head_request[12:9];
   assign head_half = head_request[8];
   assign head_addr = head_request[7:0];
 
-  assign push = in_valid && held_valid && (!grant || count != 4'd0);
-  assign pop = held_valid && grant && count != 4'd0;
-  assign held_load = held_valid ? grant : in_valid && !grant;
+  // Every next value is worked out for both outcomes of the grant, which
+  // arrives late, so the grant only picks one of two. A granted held request
+  // is followed by the oldest entry, or else by the port register.
+  assign popped = held_valid && count != 4'd0;
+  assign push_granted = in_valid && popped;
+  assign push_kept = in_valid && held_valid;
+  assign count_granted = popped ? count + 4'(in_valid) - 4'd1 : count;
+  assign count_kept = count + 4'(push_kept);
+  assign write_next = write_pointer == 4'(DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
+  assign read_next = read_pointer == 4'(DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
+
+  assign held_granted = popped || (held_valid && in_valid);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held_valid <= 1'b0;
+      head_valid <= req_valid;
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       count <= 4'd0;
+    end else if (grant) begin
+      held_valid <= held_granted;
+      head_valid <= held_granted || req_valid;
+      if (push_granted) begin
+        write_pointer <= write_next;
+      end
+      if (popped) begin
+        read_pointer <= read_next;
+      end
+      count <= count_granted;
     end else begin
-      if (held_load) begin
-        held_valid <= pop || in_valid;
+      held_valid <= head_valid;
+      head_valid <= head_valid || req_valid;
+      if (push_kept) begin
+        write_pointer <= write_next;
       end
-      if (push) begin
-        write_pointer <= write_pointer == 4'(DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer == 4'(DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
-      end
-      if (push && !pop) begin
-        count <= count + 4'd1;
-      end else if (pop && !push) begin
-        count <= count - 4'd1;
-      end
+      count <= count_kept;
     end
   end
 
+  // Without a grant a valid head stays, and the port register becomes the
+  // held request. What is loaded while the head is not valid is never read.
+  assign after_grant = count != 4'd0 ? entry[read_pointer] : in_request;
+
   always_ff @(posedge clk) begin
-    if (held_load) begin
-      held_request <= pop ? entry[read_pointer] : in_request;
-    end
+    head_request <= grant ? (held_granted ? after_grant : port_request) : (head_valid ? head_request : port_request);
   end
 
   // every arriving request is written under the write pointer, which only

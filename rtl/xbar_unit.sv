@@ -34,6 +34,7 @@ module xbar_unit (
   logic [7:0]       valid_7;
   logic [7:0][63:0] data_south;
   logic [7:0][63:0] data_north;
+  logic [7:0][63:0] rsp_data_n;
 
   // cycle 1, request queues at the middle of the spine
   for (genvar p = 0; p < 8; p++) begin : g_queue
@@ -116,11 +117,14 @@ module xbar_unit (
     .port_data    (data_north)
   );
 
-  // cycle 8, response registers beside the requesting partition
+  // cycle 8, response registers beside the requesting partition, which hold
+  // the inverted word like the port registers
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      rsp_data[p] <= data_south[p] | data_north[p];
+      rsp_data_n[p] <= ~(data_south[p] | data_north[p]);
     end
   end
+
+  assign rsp_data = ~rsp_data_n;
 
 endmodule

@@ -89,12 +89,22 @@ def main():
 
     rtl, rtl_needs = ordered(scan(sorted((ROOT / "rtl").glob("*.sv"))))
     bench, _ = ordered(scan(sorted((ROOT / "tb").glob("*.sv"))))
+    every, every_needs = ordered(scan(sorted((ROOT / "rtl").glob("*.sv")) + bench))
     if not rtl:
         sys.exit("design_files: rtl/ holds no .sv file")
     owners = [path for path in rtl if re.search(rf"\bmodule\s+{PARTITION}\b", code_of(path.read_text(errors="replace")))]
     if len(owners) != 1:
         sys.exit(f"design_files: module {PARTITION} is defined in {len(owners)} files")
     inside = closure(owners[0], rtl_needs)
+
+    # the bench holds the testbench files that its top reaches, so the
+    # wrappers of the project's own checks stay out of it
+    top = json.loads((ROOT / "design.json").read_text())["bench"]["top"]
+    tops = [path for path in every if re.search(rf"\bmodule\s+{top}\b", code_of(path.read_text(errors="replace")))]
+    if len(tops) != 1:
+        sys.exit(f"design_files: bench top {top} is defined in {len(tops)} files")
+    reached = closure(tops[0], every_needs)
+    bench = [path for path in bench if path in reached]
     partition = [path for path in rtl if path in inside]
     rest = [path for path in rtl if path not in inside]
 
