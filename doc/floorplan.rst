@@ -17,17 +17,17 @@ The outline is computed by ``flow/scripts/part_outline.tcl`` from the synthesize
    * - Quantity
      - Value
    * - Standard-cell area after synthesis
-     - 8,511 um2 (61,777 cells)
+     - 6,655 um2 (44,875 cells)
    * - Macro area, 8 x 16.72 x 42.0 um
      - 5,618 um2
    * - Core area, (1.2 x cells + macros) / 0.53
-     - 29,871 um2
+     - 25,669 um2
    * - Core
-     - 136.62 x 218.70 um
+     - 126.68 x 202.77 um
    * - Die
-     - 138.78 x 220.86 um
+     - 128.84 x 204.93 um
 
-The plan sized the partition at about 110 x 176 um for 26,000 cells of about 0.145 um2 each. The present RTL synthesizes to 8,511 um2, which is why the derived outline is larger. The placed utilization, which counts cells, taps and macros over the core, must lie between 50% and 58%.
+The plan sized the partition at about 110 x 176 um for 26,000 cells of about 0.145 um2 each. The present RTL, with four lanes, synthesizes to 6,655 um2, which is why the derived outline is larger. The placed utilization, which counts cells, taps and macros over the core, must lie between 50% and 58%. It is 51.1% after placement.
 
 Macros
 ~~~~~~
@@ -148,6 +148,113 @@ Scan
 
 After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the same drive and threshold voltage. Both have only an inverted output, so the function is kept and each chain inverts at every stage. Synthesis never uses ``DFFHQx4``, which has no scan counterpart. After global placement the flops are split into four bands of equal count from north to south, one chain on ``scan_in[i]`` and ``scan_out[i]`` for each, and each band is stitched in rows of about 5 um, east to west and back, so that a chain starts and ends near the scan pins. The partition has the clock ``clk`` alone and needs no lockup latch.
 
+Clock tree
+~~~~~~~~~~
+
+The tree starts at the ``clk`` pin in the middle of the east edge, which faces the spine, and is built by ``clock_tree_synthesis`` after placement. It uses ``BUFx12_ASAP7_75t_L`` alone, and its sinks are clustered in groups of at most 12 registers within 40 um. With the default clusters the late arrivals at SS spread over 75 ps, and with these over 49 ps, on the same placement. The tree builder estimates clock wires as M5 (``set_wire_rc -clock -layer M5``, 19 ohm/um), because the platform's clock wire of 51 ohm/um overstates the delay of the wide upper layers on which the tree is routed.
+
+The clock gates of the accumulator file, the result buffer and the bank read data registers each get a subtree of their own. The tree builder balances these against the free branches only coarsely, so the earliest and the latest registers both sit behind clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival after the tree (ps)
+     - SS
+     - FF
+   * - Registers, latest
+     - 328
+     - 212
+   * - Registers, mean
+     - 285
+     - 171
+   * - Registers, earliest
+     - 239
+     - 143
+   * - SRAM clock pins
+     - 247 to 264
+     - 148 to 170
+
+The insertion stays under the cap of 595 ps with the top's trunk of 230 ps, but the full spread of 89 ps at SS is above the 50 ps that the plan leaves for the tree beside the SRAM offset. Nine tenths of the registers lie within 46 ps at SS (260 to 306 ps).
+
+Macro clocks
+~~~~~~~~~~~~
+
+The SRAM inputs need 50 ps of hold at every corner, 55 ps with the derate of the typical-only view. Each SRAM clock pin is therefore clocked 30 to 50 ps before the bank registers that drive its 74 inputs, rather than buffering the inputs. The tree builder would put the macros on a tree of their own, so ``flow/scripts/part_cts_prepare.tcl`` disconnects the ``clk`` pin of every ``fakeram_256x64`` before the tree is built. Afterwards ``flow/scripts/part_cts_repair.tcl`` places a buffer beside each macro's clock pin and drives it from the register tree. The tap is a net on the path from the port to the leaf of the bank register nearest the pin. Each tap and each of ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12`` (LVT) is timed on placement parasitics, and the pair that places the pin 40 ps before the middle of its source registers' late arrivals at SS is kept. A second round repeats the choice with every macro in place, because each buffer loads the taps of the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Tap and buffer
+     - Offset at SS (ps)
+     - Offset at FF (ps)
+   * - B0
+     - ``clknet_2_2_0_clk_regs``, BUFx6f
+     - 15 to 64
+     - 10 to 43
+   * - B1
+     - ``clknet_2_3_0_clk_regs``, BUFx12
+     - 39 to 43
+     - 18 to 23
+   * - B2
+     - ``clknet_2_0_0_clk_regs``, BUFx4
+     - 34 to 43
+     - 25 to 31
+   * - B3
+     - ``clknet_2_1_0_clk_regs``, BUFx4
+     - 38 to 44
+     - 27 to 31
+
+The offset is the arrival at a source register less the arrival at the SRAM clock pin, over the 84 registers that drive the macro, and both macros of a bank share one figure. The source registers of B0 hang on leaves whose late arrivals differ by 49 ps, so no single tap puts all of them in the window. After the tree the worst hold slack on an SRAM input is 9.9 ps at FF, and no hold buffer was needed on any SRAM input.
+
+Timing repair after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own repair after the tree is skipped, because the port budgets count from the tree's mean arrival. The hook sets ``::clock_tree_built``, reads the flow SDC again (its path is passed as ``PART_FLOW_SDC``, since ``SDC_FILE`` is unset by then), repairs setup and hold at both corners and legalizes the result. Hold is repaired with a margin of 6 ps, because hold inside a hardened block reads 4 to 6 ps worse in flat timing than alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Value
+   * - Setup at SS, worst and total
+     - -1.8 ps, -4.6 ps
+   * - Hold, worst at FF
+     - 5.2 ps
+   * - Hold buffers
+     - 7,321
+   * - Cells
+     - 54,220
+   * - Utilization
+     - 54.5%
+
+Most hold buffers sit on scan paths. A chain is stitched by location before the tree exists, so neighbours in a chain often hang on branches whose arrivals differ by 40 to 60 ps at FF, for instance a register behind a clock gate followed by a bank register.
+
+Routing
+~~~~~~~
+
+Global routing keeps the platform's layer adjustment of 0.25 on M2 to M6 and ends with no overflow. The usage below is the router's own count after the repairs at global route. M2 and M3 carry most of the wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+   * - M2
+     - 27.0%
+   * - M3
+     - 33.6%
+   * - M4
+     - 13.3%
+   * - M5
+     - 8.0%
+   * - M6
+     - 12.3%
+   * - All
+     - 19.7%
+
+Setup is repaired once more on global-route parasitics, which read the paths from ``u_correct`` into ``u_result`` about 30 ps worse than placement parasitics did. The repair left 50 endpoints short by up to 25 ps at SS and added 474 hold buffers.
+
 Tile
 ----
 
@@ -164,10 +271,10 @@ The tile outline is derived by ``flow/scripts/tile_outline.tcl`` from the size o
      - Value
    * - Width
      - 2 x 5 um margin + 2 x partition width + 40 um spine
-     - 327.56 um
+     - 327.35 um
    * - Height
      - 2 x 5 um margin + 2 x partition height + 12 um channel
-     - 463.86 um
+     - 463.32 um
 
 With the planned partition of about 110 x 176 um the tile came to about 270 x 375 um. The spine width comes from the crossbar wires. Between 1,300 and 1,700 wires run north and south through the middle of the spine. A 40 um spine offers 1,111 tracks on M3 (0.036 um pitch), 833 on M5 (0.048 um) and 625 on M7 (0.064 um), 2,569 together, so the crossbar takes at most two thirds of the vertical tracks. The channel of 12 um between the north and south partitions carries the east-west wiring of the top, which cannot cross a partition below M7. It offers 250 tracks on M4 and 187 on M6.
 
@@ -198,7 +305,12 @@ Partitions
      - MY
      - (5 + width + 40, 5 + height + 12)
 
-The partitions are found by instance name and master and placed with ``place_macro``, which keeps the mirrored pins on the tracks of the tile. Each has a keep-out of 1 um.
+The partitions are found by instance name and master. Their corners lie on a 0.192 um grid, on which the M4 and M6 tracks of the tile and of the partition coincide, so every pin of either orientation stays on a track. Each corner is rounded so that no margin falls below 5 um and the channel stays at or below 12 um. Each partition has a keep-out of 1 um.
+
+Spine
+~~~~~
+
+The request queues (``u_xbar/g_queue*``) and the bank arbiters (``u_xbar/u_grant``) are kept in an exclusive fence at the middle of the spine, 2 um narrower than the spine and 80 um tall, because the loop from a queue head through the arbiter to the pop of every queue takes one cycle. Their 1,530 um2 fill about half of the fence. The rest of the spine is placed freely.
 
 Pins
 ~~~~
@@ -256,6 +368,64 @@ Scan
 
 Chains 0 to 3 enter at ``scan_in[3:0]`` and pass the partitions in the order ``u_part_sw``, ``u_part_se``, ``u_part_nw``, ``u_part_ne`` as the RTL connects them. The spine's flops on ``clk`` form chain 4 and those on ``ring_clk`` form chain 5, each stitched by location, so no chain changes clock domain and no lockup latch is needed. A chain never ends on the first stage of a ``sync_2ff``.
 
+Clock tree
+~~~~~~~~~~
+
+The trunk and its fork are built by ``flow/scripts/tile_cts.tcl`` before the tree builder runs, at coordinates that the script derives from the placed partitions and the ``clk`` pin. The fork is the mean of the four partition clock pins. The trunk leaves ``clk`` at the south-west corner, runs east along the middle of the south margin to the centre line of the spine and north along that line to the fork. Its buffers stand at equal steps of at most ``TILE_TRUNK_STEP`` (80 um), the first beside the pin. From the fork, a turn buffer for each row of partitions stands on the centre line at the height of the row's pins and drives one leaf buffer 2 um from each pin, so the four branches have the same length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length (um)
+     - Buffers
+   * - ``clk`` pin east along the south margin (y = 2.63 um)
+     - 161.2
+     - ``clk_trunk_0`` to ``clk_trunk_2``
+   * - north along the spine (x = 163.70 um) to the fork at y = 232.00 um
+     - 229.4
+     - ``clk_trunk_3``, ``clk_trunk_4``, ``clk_fork``
+   * - fork to each partition pin
+     - 116.3 north or south, then 20.0 east or west
+     - ``clk_turn_south`` or ``clk_turn_north``, ``clk_leaf_<partition>``
+
+The trunk is 390.6 um long, so it takes five steps of 78.1 um. The trunk and turn buffers are ``BUFx16f`` and the leaf buffers ``BUFx24``, all SLVT. The trunk's nets have a rule of double width and spacing on M4 to M7, which halves their resistance, and the trunk's cells and nets are marked don't-touch, so neither the tree builder nor repair changes them.
+
+Three tap buffers at the fork carry the spine's registers on ``clk``: the ungated flops (5,927), the clock gates that drive 64 flops or fewer (188 gates, 2,056 flops) and the wider gates (20 gates, 3,120 flops). The tree builder works only on the three tap nets, on the output of each of the 208 gates and on ``ring_clk`` (174 flops at the south end), with the SLVT buffers in ``TILE_TREE_BUFFERS``. Clock wires are estimated as M5 (19 ohm/um) rather than with the platform's 51 ohm/um.
+
+Balance
+~~~~~~~
+
+The partition's flops are clocked later than its clock pin by the partition's own insertion, which is read from the clock pin's clock tree path in the partition's slow Liberty view (the mean of its minimum and maximum). ``TILE_PART_INSERTION`` overrides it. After the tree, ``flow/scripts/tile_clock_balance.tcl`` brings the mean arrival of each tap's registers to the arrival at the partition pins plus that insertion, by ``BUFx2`` stages placed ahead of a tap buffer. When the spine's registers are the later ones, the stages go ahead of both turn buffers instead. The target is the larger of the two figures, and it rises only where a group has passed it. The first round adds whole stages below each gap, at an assumed 20 ps a stage, and later rounds round to the nearest stage with the measured delay (21 to 26 ps at SS). The port budgets are then read again against the built tree, hold is repaired and the cells are legalized.
+
+The first tree was built on an abstract of the placed partition, before its own tree existed. Its timing arcs therefore carry no insertion, so the tile was balanced with ``TILE_PART_INSERTION`` set to 0 and the partition pins, not the spine's taps, took most of the delay stages (15 ahead of each turn buffer, 3, 1 and 2 ahead of the three taps). The legalizer moved the fork and tap buffers 19 um east of the centre line, since the arbiter fence fills the middle of the spine. Arrivals after the tree, on placement parasitics, are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - SS late (ps)
+     - FF early (ps)
+   * - Partition pins
+     - 620 to 628
+     - 355 to 358
+   * - Spine flops on ``clk``, ungated (5,927)
+     - 584 to 626, mean 602
+     - 357 to 388, mean 370
+   * - Spine flops on ``clk``, gated (5,176)
+     - 561 to 677, mean 614
+     - 339 to 416, mean 370
+   * - ``ring_clk`` flops (174)
+     - 87 to 90
+     - 47 to 49
+
+Before any delay stage, the trunk and branches bring the clock to the partition pins in 325 ps at SS, against the 230 ps of the plan, so with a partition insertion of 280 ps the spine's flops would lie near 605 ps, above the 595 ps limit. The spread of the gated flops (116 ps) exceeds the skew limit by itself, because the narrow gates drive from 2 to 64 flops and their subtrees differ in depth.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 and clock nets on M4 to M7, the platform's lowest clock layer. The platform derates every routing layer by 25% for global routing, which leaves 0.81 to 1.07 million track lengths on each of M2 to M5 and about 0.5 million on M6 and M7. Repair after global routing is left out while the spine misses setup by a quarter of the period. The first global route of the tile, on the tree above, still had overflow after its 30 extra iterations. It then dropped the double-width rule from 26 clock nets, the fork's and the last trunk net among them, began a second round and was stopped there after about 45 minutes. The congestion map, detailed routing, fill and the final reports are not yet run.
+
 Clock plan
 ----------
 
@@ -277,7 +447,7 @@ The clock enters at the south-west corner, runs east in the south margin to the 
    * - Limit on skew over both levels
      - 100
 
-The trunk runs about 390 um from the corner to the middle of the spine, so it is to be routed on M5, whose 19 ohm/um is well below the 51 ohm/um that the platform assumes for clock wires. The tree is built after placement, which is where the scripts of this chapter stop. Each SRAM clock pin is clocked 30 to 50 ps before the bank registers that drive it, so that the SRAM inputs meet their 50 ps hold time without a chain of buffers. This offset counts within the 100 ps skew limit, which leaves about 50 ps for the rest of the tree.
+The trunk runs about 390 um from the corner to the middle of the spine, so it is to be routed on M5, whose 19 ohm/um is well below the 51 ohm/um that the platform assumes for clock wires. The partition's tree is described under Clock tree in the partition's sections. The tile's trunk and its balance against the partitions are described under Clock tree and Balance in the tile's sections. Each SRAM clock pin is clocked 30 to 50 ps before the bank registers that drive it, so that the SRAM inputs meet their 50 ps hold time without a chain of buffers. This offset counts within the 100 ps skew limit, which leaves about 50 ps for the rest of the tree.
 
 Checks
 ------

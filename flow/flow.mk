@@ -22,8 +22,8 @@ TILE_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_RESULTS_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-abstract part-report
-.PHONY: tile-synth tile-floorplan tile-place tile-report
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-abstract part-abstract-placed part-report tile-synth-placed
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-report
 
 part-synth:
 	$(PART_MAKE) synth
@@ -34,16 +34,42 @@ part-floorplan: part-synth
 part-place: part-floorplan
 	$(PART_MAKE) place
 
+part-cts: part-place
+	$(PART_MAKE) cts
+
+part-route: part-cts
+	$(PART_MAKE) route
+
+part-final: part-route
+	$(PART_MAKE) finish
+
 # one session a corner, so that each view keeps its own clock-to-output
-part-abstract: part-place
+part-abstract: part-final
 	$(PART_MAKE) CORNERS=slow do-generate_abstract
 	$(PART_MAKE) CORNERS=fast do-generate_abstract
 	$(PART_MAKE) CORNERS=typ do-generate_abstract
 
-part-report: part-place
+# CI synthesizes the tile against the placed partition, so that the landing
+# checks need no routed partition. part-abstract writes the routed views
+# over these.
+part-abstract-placed: part-place
+	$(PART_MAKE) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(PART_MAKE) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$(PART_MAKE) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract
+
+tile-synth-placed: part-abstract-placed
+	$(TILE_MAKE) synth
+
+part-report: part-final
 	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_module.tcl
 	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl REPORT_STAGE=3_place
 	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl IMAGE_STAGE=3_place
+	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl REPORT_STAGE=4_cts REPORT_CORNER=slow RUN_LOG_NAME_STEM=report_4_cts_slow
+	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl REPORT_STAGE=4_cts REPORT_CORNER=fast RUN_LOG_NAME_STEM=report_4_cts_fast
+	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl REPORT_STAGE=6_final REPORT_CORNER=slow RUN_LOG_NAME_STEM=report_6_final_slow
+	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl REPORT_STAGE=6_final REPORT_CORNER=fast RUN_LOG_NAME_STEM=report_6_final_fast
+	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_LOG_NAME_STEM=report_route
+	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl IMAGE_STAGE=6_final RUN_LOG_NAME_STEM=report_image
 
 tile-synth: part-abstract
 	$(TILE_MAKE) synth
@@ -54,7 +80,38 @@ tile-floorplan: tile-synth
 tile-place: tile-floorplan
 	$(TILE_MAKE) place
 
-tile-report: tile-place
+# The stages after placement start from the tile's results on disk, so a
+# current partition and placement are not built again.
+TILE_CTS_ODB = $(TILE_RESULTS_DIR)/4_cts.odb
+TILE_ROUTE_ODB = $(TILE_RESULTS_DIR)/5_route.odb
+TILE_FINAL_GDS = $(TILE_RESULTS_DIR)/6_final.gds
+
+$(TILE_PLACED_ODB):
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-place
+
+$(TILE_CTS_ODB): $(TILE_PLACED_ODB)
+	$(TILE_MAKE) do-cts
+
+$(TILE_ROUTE_ODB): $(TILE_CTS_ODB)
+	$(TILE_MAKE) do-route
+
+$(TILE_FINAL_GDS): $(TILE_ROUTE_ODB)
+	$(TILE_MAKE) do-finish
+	$(TILE_MAKE) do-gds
+
+tile-cts: $(TILE_CTS_ODB)
+
+tile-route: $(TILE_ROUTE_ODB)
+
+tile-final: $(TILE_FINAL_GDS)
+
+tile-report: $(TILE_FINAL_GDS)
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_module.tcl
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl REPORT_STAGE=3_place
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl IMAGE_STAGE=3_place
+	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_report.tcl REPORT_STAGE=4_cts CORNERS=slow RUN_LOG_NAME_STEM=tile_report_4_cts_slow
+	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_report.tcl REPORT_STAGE=4_cts CORNERS=fast RUN_LOG_NAME_STEM=tile_report_4_cts_fast
+	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_report.tcl REPORT_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=tile_report_6_final_slow
+	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_report.tcl REPORT_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=tile_report_6_final_fast
+	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_route_report.tcl RUN_LOG_NAME_STEM=tile_route_report
+	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_layout_image.tcl RUN_LOG_NAME_STEM=tile_layout_image

@@ -279,11 +279,10 @@ def trace_chain(block, index):
             return None, "{} scan loads after {} flops".format(len(chain_loads), len(flops))
         load = chain_loads[0]
         inst = load.getInst()
+        flops.append(inst)
         if inst.getMaster().isBlock():
-            flops.append(inst)
             net = inst.findITerm("scan_out[{}]".format(index)).getNet()
         else:
-            flops.append(inst)
             net = inst.findITerm("QN").getNet()
         if net is None:
             return None, "chain breaks at " + inst.getName()
@@ -353,7 +352,7 @@ def check_scan(report, level, block, domains, allowed):
             report.check("{}: chain {} on {}".format(level, index, domain), cells and not wrong,
                          "{} flops, {} on another clock".format(len(cells), len(wrong)))
             if cells:
-                report.check("{}: chain {} ends off a synchronizer".format(level, index),
+                report.check("{}: chain {} not ending on a synchronizer".format(level, index),
                              not crossing_capture(cells[-1], domain), cells[-1].getName())
         else:
             blocks = [inst for inst in members if inst.getMaster().isBlock()]

@@ -12,6 +12,7 @@ RTL_LIST = $(firstword $(wildcard $(PROJECT_ROOT)/designs/attn_part.json $(PROJE
 RTL_LISTED = $(if $(RTL_LIST),$(shell python3 -c "$(RTL_LIST_READER)" $(RTL_LIST) $(PROJECT_ROOT)))
 export VERILOG_FILES ?= $(or $(addprefix $(PROJECT_ROOT)/,$(RTL_LISTED)),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/attn_part_flow.sdc
+export PART_FLOW_SDC := $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -52,6 +53,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export PLACE_REPAIR_TNS = 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/soften_blockages.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair_legal.tcl
 export SCAN_CHAIN_DOMAINS = clk clk clk clk
 
 # timing
@@ -59,8 +61,23 @@ export SCAN_CHAIN_DOMAINS = clk clk clk clk
 # only resized cells for many minutes without a gain, so the synthesis
 # buffers are dropped there instead.
 export REMOVE_ABC_BUFFERS = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
 export SKIP_LAST_GASP = 1
 
+# clock tree
+# Timing is repaired in the hook, once the macro clocks hang on the tree and
+# the port budgets count from its mean arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/part_cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/part_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 40
+export SRAM_CLOCK_OFFSET = 40
+export SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/part_final_corners.tcl
+
 # abstract
-export ABSTRACT_SOURCE ?= 3_place
+export ABSTRACT_SOURCE ?= 6_final

@@ -15,6 +15,7 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/attn_tile_flow.sdc
 # partition abstract
 export PART_RESULTS ?= $(PROJECT_ROOT)/build/flow/attn_part/results/asap7/attn_part/$(FLOW_VARIANT)
 export ADDITIONAL_LEFS = $(PART_RESULTS)/attn_part.lef
+export ADDITIONAL_GDS = $(PART_RESULTS)/6_final.gds
 
 # Yosys takes the partition as a black box of its RTL, which keeps LANES on
 # the instances, and the liberty views come in only with the corners. The
@@ -58,7 +59,41 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export PLACE_REPAIR_TNS = 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/soften_blockages.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair_legal.tcl
 export SCAN_CHAIN_DOMAINS = - - - - clk ring_clk
+# The placement optimizer after legalization moves cells out of the arbiter
+# fence (DPL-0008), so it is left out at the tile.
+export ENABLE_DPO = 0
+
+# clock tree
+# The trunk and its fork are built by script, and the tree builder works only
+# below the taps. Timing is repaired after the port budgets are read again
+# against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/tile_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/tile_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_SDC = $(SDC_FILE)
+# The trunk and tree are SLVT, because the partitions' own insertion leaves
+# the tile little of the insertion limit. They are about 1% of the cells.
+export TILE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TILE_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
+export TILE_TREE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export TILE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export TILE_TRUNK_STEP = 80
+export TILE_WIDE_GATE = 64
+# Repair stops at the worst fifth of the failing endpoints, as at placement,
+# because a full pass on the spine's misses takes far longer than the stage.
+export TNS_END_PERCENT = 20
+# Setup repair after the tree is left out. On the spine RTL before the fill
+# write stage, which missed setup by a quarter of the period, 680 passes
+# moved the worst slack by 1 ps and -max_iterations did not bound the run.
+export TILE_SKIP_SETUP_REPAIR = 1
+export TILE_SKIP_HOLD_REPAIR = 0
+
+# global route
+# Repair after global route is left out for the same reason as after the
+# tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # timing
 # Setup is repaired once placed, on wire parasitics. Repair before placement
@@ -69,4 +104,7 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_LAST_GASP = 1
 
 # reports
+# The stock metrics take about five minutes a stage here, and the tile's own
+# reports cover them.
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/tile_layer_rc.tcl

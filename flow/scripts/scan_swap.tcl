@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 911 "no scan master for $master_name"
   }
   set name [$inst getName]
-  set fence [$inst getRegion]
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SE] connect $scan_en_net
-  if {$fence ne "NULL"} {
-    $fence addInst $scan_inst
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
   }
   incr swapped
 }

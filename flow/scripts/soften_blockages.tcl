@@ -6,3 +6,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     $blockage setMaxDensity 0
   }
 }
+
+# Repair buffers join no group, and an exclusive fence would push the ones
+# on the arbiter loop outside it. The fence admits them from here on.
+foreach region [[ord::get_db_block] getRegions] {
+  $region setRegionType INCLUSIVE
+}

@@ -11,10 +11,14 @@ set part_height [expr {[$master getHeight] / double($dbu)}]
 
 # partitions by instance name
 # The east column is mirrored, so every partition's pin edge faces the spine.
-set west_x $margin
-set east_x [expr {$die_width - $margin - $part_width}]
-set south_y $margin
-set north_y [expr {$margin + $part_height + $::env(TILE_CHANNEL)}]
+# Corners lie on a 0.192 um grid, where the M4 and M6 tracks of the tile and
+# of the partition coincide, and are rounded so that no margin shrinks and no
+# channel grows.
+set grid 0.192
+set west_x [expr {$grid * ceil($margin / $grid)}]
+set east_x [expr {$grid * floor(($die_width - $margin - $part_width) / $grid)}]
+set south_y [expr {$grid * ceil($margin / $grid)}]
+set north_y [expr {$grid * floor(($south_y + $part_height + $::env(TILE_CHANNEL)) / $grid)}]
 set plan [dict create \
   u_part_sw [list $west_x $south_y R0] \
   u_part_nw [list $west_x $north_y R0] \
@@ -31,7 +35,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 931 "partition instance $name is not in the plan"
   }
   lassign [dict get $plan $name] x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   odb::dbBox_create $inst $dbu $dbu $dbu $dbu
   lappend found $name
 }
@@ -52,11 +56,12 @@ set fence [odb::dbRegion_create $block xbar_arbiter]
 $fence setRegionType EXCLUSIVE
 odb::dbBox_create $fence [expr {round($spine_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
   [expr {round($spine_right * $dbu)}] [expr {round($fence_top * $dbu)}]
+set group [odb::dbGroup_create $fence xbar_arbiter]
 set fenced 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match "u_xbar/g_queue*" $name] || [string match "u_xbar/u_grant/*" $name]} {
-    $fence addInst $inst
+    $group addInst $inst
     incr fenced
   }
 }
