@@ -7,13 +7,16 @@ PYTHON ?= python3
 export NUM_CORES
 
 include flow/flow.mk
+-include scripts/checks.mk
+-include scripts/sim_checks.mk
 
-.PHONY: help ci test sources bench early model cases check-floorplan
+.PHONY: help ci test sources bench early model cases check-floorplan signoff signoff-part signoff-tile
 
 help:
 	@echo "make ci         the landing checks (README)"
 	@echo "make bench      signoff lock, design and bench on the RTL"
 	@echo "make early      signoff --early on both levels"
+	@echo "make signoff    both levels to GDS, the whole signoff run of each, the own checks"
 	@echo "make model      Murphi models of the page protocol"
 	@echo "make cases      regenerate tests/cases from the reference model"
 
@@ -27,9 +30,9 @@ sources:
 	$(PYTHON) scripts/design_files.py --check
 
 bench:
-	$(SIGNOFF) run signoff/attn_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_bench
+	$(SIGNOFF) run signoff/attn_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_bench
 
-early: part-place tile-synth
+early: part-place tile-synth-placed
 	$(SIGNOFF) run signoff/attn_part.toml --early $(PART_PLACED_ODB) -j $(NUM_CORES) --out build/signoff/early_attn_part
 	$(SIGNOFF) run signoff/attn_tile.toml --early $(TILE_SYNTH_V) -j $(NUM_CORES) --out build/signoff/early_attn_tile
 
@@ -43,3 +46,19 @@ model:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# Every level to GDS, then the whole sign-off run of each and the project's
+# own checks. A failing level does not stop the next one, and make fails at
+# the end if anything failed.
+signoff:
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) -k own-layout-checks own-sim-checks || status=1; \
+	exit $$status
+
+signoff-part: part-abstract
+	$(SIGNOFF) run signoff/attn_part.toml -j $(NUM_CORES) --out build/signoff/attn_part
+
+signoff-tile: tile-final
+	$(SIGNOFF) run signoff/attn_tile.toml -j $(NUM_CORES) --out build/signoff/attn_tile

@@ -14,5 +14,6 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
    constraints
    model
    testbench
+   checks
    design_review
    integration

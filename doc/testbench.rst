@@ -141,3 +141,74 @@ The bench does not check the following:
 - unknown values on the outputs, since Verilator simulates two states
 
 After a core reset the ring node may answer core-in-reset for a while. The bench retries a read up to six times and a write up to four times within 400 cycles of the release, so a node that stays in that state slightly longer than the tile's pipeline would still pass.
+
+Simulation checks
+-----------------
+
+Three checks cover what the bench leaves out: the scan chains, unknown values after reset and the read latency. Each is a script under ``scripts/`` that takes its inputs as arguments, with defaults at the flow's result paths, and prints its figures and a last line ``PASS name`` or ``FAIL name: reason``. A missing input, a line that cannot be parsed, a crash or a time-out ends in ``FAIL``. ``scripts/sim_checks.mk`` gives a make target for each check and for each self-test, and ``own-sim-checks`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Inputs
+   * - ``scan-shift-part``, ``scan-shift-tile``
+     - ``scripts/scan_shift.py``
+     - ``6_final.odb`` of the level, and of the partition for the tile
+   * - ``reset-xcheck-synth``, ``reset-xcheck-final``
+     - ``scripts/reset_xcheck.py``
+     - ``1_2_yosys.v``, or ``6_final.v``, of the tile and of the partition
+   * - ``read-latency``
+     - ``scripts/read_latency.py``
+     - the RTL of ``design.json``
+   * - ``scan-shift-self-test``, ``reset-xcheck-self-test``, ``read-latency-self-test``
+     - the same scripts with ``--self-test``
+     - the files in ``tests/cases/*_bad/``
+
+Scan shift
+~~~~~~~~~~
+
+The netlist is written from the database by ``write_verilog``. At the tile the partition's netlist is written as well and linked in, so a chain is followed through all four partitions. Each chain is traced from ``scan_in[i]`` through buffers, inverters, the ``SI`` pin and ``QN`` output of every scan flop and the partitions' scan ports to ``scan_out[i]``. The trace gives the chain's length and its number of inversions, one for each flop (``SDFH`` has only ``QN``) and one for each inverter. The trace fails on a chain that breaks, forks or loops, and the check fails when a scan flop is on no chain or a plain flop or latch remains.
+
+The simulation runs in Verilator with cell models that Yosys derives from the Liberty functions of the three threshold-voltage flavours, because the kit's Verilog models are built on UDPs, which Verilator does not read. Icarus with the kit's models did not finish the 5,400 shift cycles of the partition within 30 minutes. Yosys leaves out the integrated clock gates, so the script writes a latch model for each of them, and the taps and fillers get the kit's empty models. Every cell type of the netlist must have a model. The SRAM is ``tb/fakeram_256x64.sv``. The testbench ``tb/scan_shift_tb.v`` holds ``scan_en`` high and drives ``clk`` and ``ring_clk`` with one shift clock. It shifts 2L + 64 bits into every chain, where L is the longest chain: alternating bits, walking ones and a pseudo-random tail. Once L bits have entered a chain of length n, every bit leaving it is compared with the bit that entered n cycles earlier, inverted when the number of inversions is odd. The check passes when every chain returns every bit.
+
+Reset
+~~~~~
+
+``scripts/reset_xcheck.py`` simulates the tile's netlist with the partition's netlist in Icarus with the kit's own cell models, so every flop starts unknown. The kit ships models for RVT alone, and the script copies them for LVT and SLVT. The SRAM is ``tb/fakeram_256x64.sv``, whose words also start unknown. ``tb/reset_xcheck_tb.v`` holds ``rst_n`` and ``ring_rst_n`` low from time 0 for 24 ``clk`` cycles, the minimum of the interface chapter, with every input at 0 and ``res_ready`` high, and then leaves the tile idle for 200 cycles. From the first edge after the release, the following must be 0 or 1 at every rising edge of their clock:
+
+- ``cmd_ready``, ``kv_tready`` and ``res_valid`` on ``clk``, and ``ring_out`` on ``ring_clk``
+- ``res_data`` whenever ``res_valid`` is high
+- at each partition, ``eng_res_valid``, ``eng_res_buf_free``, ``eng_res_can_start``, ``xbar_req_valid``, ``stall_req`` and ``page_rel``, and the spine's controls into it (``rst_n``, ``bank_rd_en``, ``bank_wr_en``, ``eng_cmd_valid``, ``page_full_valid``, ``pair_stall``, ``xbar_rsp_valid``, ``eng_res_ready``)
+- at each partition, ``eng_res_data`` while ``eng_res_valid`` is high, and the bank and address of each port while its request is valid
+
+``scan_out`` and ``bank_rd_data`` are data and are not judged.
+
+Read latency
+~~~~~~~~~~~~
+
+``scripts/read_latency.py`` writes two cases with the reference model's generator, builds the bench with the wrapper ``tb/read_latency_tb.sv`` and plays each case in the ``workload`` run. The first case runs four queries of 64 tokens on each pair with the reset maps. The second case first confines each stream to one half with ``SLOTHALF`` and then moves each pair's streams onto the other pair's banks, so that the two cases together make every engine read every one of the 16 banks. The bench itself must pass both cases.
+
+The wrapper keeps the bench unchanged and probes each partition from outside it. It records the cycle of every request in the walker's request register (``u_walker.req_valid``, with the bank from ``req_bank``) and matches the requests of each port in order with the first load of each word into the lane operand register (``key_op`` in ``u_score``, ``v0_row`` in ``u_value``). The latency is the number of cycles between the two registers' loads. Contention and a busy lane can only add to it, so the smallest latency of each engine, port and bank is the uncontended one. The check passes when every engine has read every bank, every smallest latency is the same and at most 10 cycles, and every lane load has a request. It prints the table of smallest latencies and ``FIGURE read_latency N``.
+
+Self-tests
+~~~~~~~~~~
+
+Each self-test runs its check on a damaged input and passes only if the check fails for the expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Damage
+     - Expected failure
+   * - scan shift
+     - In a copy of the partition netlist, ``SI`` of the middle flop of chain 1 tied to 0, and in another copy ``SE`` of the middle flop of chain 2 tied to 0 (``tests/cases/scan_shift_bad/faults.txt``)
+     - chain 1 broken, and wrong bits on chain 2
+   * - reset
+     - In a copy of the tile netlist, the flop that drives ``res_valid`` takes its own output as ``D``, so nothing ever sets it (``tests/cases/reset_xcheck_bad/fault.txt``)
+     - ``res_valid`` unknown after the reset
+   * - read latency
+     - In a copy of the RTL, one more register on the partition's response input (``tests/cases/read_latency_bad/edit.txt``)
+     - a latency over 10 cycles
