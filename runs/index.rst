@@ -51,3 +51,39 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - not routed
      - not routed
      - 131,309 um2 with the partition blocks, 87%
+   * - bench-rtl-2
+     - tile RTL
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - part-cts-1
+     - attn_part
+     - global route (detailed route not finished)
+     - -1.8 ps after the tree, -33 ps at global route
+     - -4.6 ps, -2.17 ns
+     - +14.5 ps SS, +5.2 ps FF after the tree
+     - 0
+     - not routed
+     - 25,688 um2 core, 54.5% after the tree
+   * - tile-place-2
+     - attn_tile
+     - detailed placement
+     - -3.7 ps
+     - -4.6 ps
+     - not run
+     - not routed
+     - not routed
+     - 113,388 um2 with the partition blocks, 86%
+   * - tile-cts-1
+     - attn_tile
+     - clock tree (stand-in partition views), global route stopped
+     - -311.7 ps
+     - -339 ns
+     - -154.9 ps SS, not repaired
+     - not converged
+     - not routed
+     - 
