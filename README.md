@@ -14,7 +14,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Testbench on RTL | every run passes | 12 of 12 runs in 27.4 s, `signoff` bench 16 of 16 | bench-rtl-2 | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | bench-rtl-2 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20, five survivors listed | bench-rtl-2 | met, survivors open |
-| Constraints before layout | `signoff --early` with nothing failing | SIGNOFF PARTIAL, nothing failing, both levels | part-place-2 (earlier RTL) | met, to be repeated on this RTL by `make ci` |
+| Constraints before layout | `signoff --early` with nothing failing | SIGNOFF PARTIAL, nothing failing, both levels (sdc, constrained, exceptions, taps) | `make ci` at `5e1d3ef` | met |
 | Floorplan and scan targets | `scripts/check_floorplan.py` | FLOORPLAN PASS, 9,987 scan flops on 4 chains | part-cts-1 | met |
 | Placed timing, partition | WNS -47 ps or better at SS, func | +3.96 ps (ideal clock) | part-cts-1 | met |
 | Placed timing, tile | WNS -47 ps or better at SS, func | -3.7 ps, partition views from its clock tree (estimate) | tile-place-2 | met |
@@ -53,7 +53,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. It took 55 minutes on 4 threads from a clean clone with the earlier RTL at eight lanes (part-place-2).
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. It took 61 minutes on 4 threads from a clean clone of commit `5e1d3ef` with an empty HOME (bench 10 minutes, coverage 10, mutants 21, the partition's flow and both `--early` runs the rest), against the aim of 20 minutes.
 
 | Command | Result |
 |---|---|
