@@ -48,3 +48,15 @@ Global route had no overflow on any layer (usage 19.7% in all; M2 27.0%, M3 33.6
 The first detailed route ended after 33 minutes of its first iteration with about 15,000 violations and was stopped at the second iteration (11,008 violations at 40%) when the session that ran it ended. It was restarted from the global-route database on 10 threads. Its outcome, the DRC count, the GDS, the routed utilization (the cover of DR-8) and the abstract from the final database are not in this record.
 
 .. image:: img/part-cts-1-placed.png
+
+Restarted on 10 threads from the global-route database, the detailed route ended with no violation, and fill, the final stage and the GDS followed (``6_final.odb``, ``6_final.gds``). The flow's final report, with the extracted parasitics, reads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 14052 um^2 55% utilization.
+   tns max -81.09
+   worst slack max -9.81
+
+The routed partition is 9.8 ps short of setup at SS and 55% utilized, 2% above the 53% target. The abstract from this database, its hold at FF and the whole sign-off run have not been run.
