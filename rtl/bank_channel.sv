@@ -78,9 +78,16 @@ module bank_channel (
     rd_data <= rd_done_half ? q[1] : q[0];
   end
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   // the tracker never lets a read meet a write of the same half
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(rd_en_q && wr_en_q && rd_half_q == wr_half_q));
     end
   end

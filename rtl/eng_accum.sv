@@ -52,8 +52,15 @@ module eng_accum #(
     assign entry[k] = pair_q;
   end
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(add_valid && slot));
       assert (!(write_valid && !slot));
     end

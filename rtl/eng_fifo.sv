@@ -40,8 +40,15 @@ module eng_fifo #(
     end
   end
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(push && !pop && write_pointer == {~read_pointer[AW], read_pointer[AW-1:0]}));
       assert (!(pop && !head_valid));
     end

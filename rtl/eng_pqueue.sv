@@ -87,8 +87,15 @@ module eng_pqueue (
     end
   end
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(wr_valid && write_pointer - free_pointer == 3'd4));
       assert (!(v_pop && !v_valid));
       assert (!(c_pop && !c_valid));

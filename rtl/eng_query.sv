@@ -140,8 +140,15 @@ module eng_query #(
     end
   end
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && cmd_valid) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking && cmd_valid) begin
       assert (cmd_kind != 2'd3);
       assert (cmd_kind != 2'd0 || state[load_buf] == FREE);
       assert (cmd_kind != 2'd1 || state[load_buf] == LOADING);

@@ -144,8 +144,15 @@ module eng_result #(
     res_data <= word_data;
   end
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(info_valid && write_pointer - read_pointer == 2'd2));
     end
   end

@@ -107,8 +107,15 @@ module eng_rmax (
   assign exp_first = token_first;
   assign exp_last = token_last;
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(token_valid && final_valid));
     end
   end

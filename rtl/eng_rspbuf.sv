@@ -105,8 +105,15 @@ module eng_rspbuf #(
 
   assign head_data = stored ? stored_data : arrive_data;
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(arrive && arrive_pointer == request_pointer));
       assert (!(take && !head_valid));
       assert (!(push && credit_empty));

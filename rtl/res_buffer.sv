@@ -70,8 +70,15 @@ module res_buffer (
     end
   end
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+    if (reset_n && checking) begin
       assert (words <= 3'd4);
     end
   end

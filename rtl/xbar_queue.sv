@@ -122,8 +122,15 @@ module xbar_queue (
     assign entry[i] = stored;
   end
 
+  // checks start at the first reset, since the state before it is undefined
+  logic checking;
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+    if (reset_n && checking) begin
       assert (!(in_valid && count == 4'(DEPTH)));
     end
   end
