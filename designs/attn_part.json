@@ -72,7 +72,7 @@
       "+test=stall +case=lockstep +seed=11",
       "+test=stall +case=onebank +seed=12",
       "+test=stall +case=idle_engine,shared_half +seed=13",
-      "+test=stall +case=refill +seed=14",
+      "+test=stall +case=refill,split_pair +seed=14",
       "+test=stall +case=rescale,within_threshold,cfg_midquery,ratio +seed=15",
       "+test=ring +case=errors +seed=17",
       "+test=reset_mid +case=errors +seed=18",

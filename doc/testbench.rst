@@ -59,10 +59,10 @@ Sign-off runs the bench once for each line below (``bench.plusargs`` in ``design
      - One engine of a pair idle for a long query, N of 1, 31, 33 and 40. Then, after a core reset, KS, VS and VN on remapped banks with two consecutive slots on one half and the engines loaded long after their starts.
      - DR-3
      - 20,000
-   * - ``+test=stall +case=refill +seed=14``
-     - Every half written at least twice with new data, a map write during traffic.
+   * - ``+test=stall +case=refill,split_pair +seed=14``
+     - Every half written at least twice with new data, a map write during traffic. Then, after a core reset, engines 2 and 3 on separate queries that read the two halves of one bank at once.
      - DR-6
-     - 11,200
+     - 17,600
    * - ``+test=stall +case=rescale,within_threshold,cfg_midquery,ratio +seed=15``
      - Directed rescales, rises within the threshold, ``THR`` and ``RATIO`` written while queries run, and each ratio. The four cases run in turn with a core reset of random length between them.
      - DR-10, DR-11, DR-15
@@ -131,7 +131,8 @@ The bench does not check the following:
 
 - the scan chains and ``scan_out``, since ``scan_en`` and ``scan_in`` are held at 0
 - the read latency of 10 cycles, merged reads and the request queues (DR-2, DR-14), which are seen only through the results and the throughput figure
-- the order in which a bank's arbiter grants contending read ports, since the specification names round robin but gives no bound on a port's wait that can be seen at the tile's ports, and a fixed order gives the same results
+- the order in which a bank's arbiter grants contending read ports, since the specification names round robin but gives no bound on a port's wait that can be seen at the tile's ports, and a fixed order gives the same results. In ``split_pair`` the two engines of the north pair ask for different halves of one bank at once, so a grant to both of them in one cycle gives one a wrong word and changes its result
+- the entries of the spine's request queues behind each port's head. At four lanes a port asks at most every other cycle and a bank holds at most two pages that are being read, each by one engine or by a pair that merges, so a request never waits more than one cycle and no input can put a second request behind it
 - the cycle in which the fill moves from one query's words to the next, since only the results and the order of the beats are specified
 - the refusal of a map write because of a page that another stream still holds, which no case contains
 - ``l`` at the limit of sat32, which no case reaches

@@ -894,7 +894,20 @@ def shared_half():
     return case
 
 
-CASES = [workload, lockstep, onebank, idle_engine, refill, rescale, within_threshold, cfg_midquery, ratio, errors, shared_half]
+def split_pair():
+    case = Case("split_pair", 12, "engines 2 and 3 on separate queries at once, each pair of queries on the two halves "
+                "of one bank", 1212)
+    # Each query fills one page, so a pair of them takes slots 2k and 2k + 1
+    # of each north stream, the two halves of one bank. Engine 2 reads alone
+    # until engine 3's page is full, and the two then read different halves
+    # of the bank at once without merging.
+    for first, second in ((20, 24), (28, 17), (23, 30), (19, 26), (31, 22), (18, 29)):
+        pair_query(case, 1, first, mask=1)
+        pair_query(case, 1, second, mask=2)
+    return case
+
+
+CASES = [workload, lockstep, onebank, idle_engine, refill, rescale, within_threshold, cfg_midquery, ratio, errors, shared_half, split_pair]
 
 
 def generate(out_directory, names):
