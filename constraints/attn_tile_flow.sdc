@@ -57,6 +57,11 @@ if {[sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]] ni {0 1}
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     # the hold check of scan_en stays on the launching edge
     set_multicycle_path -hold 9 -from [get_ports scan_en]
+    # The tester drives scan_en against the shift clock of each chain, so the ring_clk flops see it from ring_clk and the clk flops from clk. The two asynchronous references are never compared.
+    set_input_delay {*}$ring -add_delay -max [expr {0.4 * [get_property [get_clocks ring_clk] period]}] [get_ports scan_en]
+    set_input_delay {*}$ring -add_delay -min 0 [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # resets

@@ -5,6 +5,10 @@ PART_WORK ?= $(CURDIR)/build/flow/attn_part
 TILE_WORK ?= $(CURDIR)/build/flow/attn_tile
 
 PART_RESULTS_DIR = $(PART_WORK)/results/asap7/attn_part/$(FLOW_VARIANT)
+# The ECO round on the routed partition and every view that the tile reads
+# live in a flow variant of their own.
+PART_ECO_VARIANT = eco
+PART_ECO_DIR = $(PART_WORK)/results/asap7/attn_part/$(PART_ECO_VARIANT)
 TILE_RESULTS_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(FLOW_VARIANT)
 PART_PLACED_ODB = $(PART_RESULTS_DIR)/3_place.odb
 TILE_PLACED_ODB = $(TILE_RESULTS_DIR)/3_place.odb
@@ -19,10 +23,11 @@ PART_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 TILE_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/attn_tile/config.mk WORK_HOME=$(TILE_WORK) \
-  PART_RESULTS=$(PART_RESULTS_DIR) \
+  PART_RESULTS=$(PART_ECO_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-abstract part-abstract-placed part-report tile-synth-placed
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-abstract part-abstract-placed part-report tile-synth-placed
+PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-report
 
 part-synth:
@@ -43,19 +48,34 @@ part-route: part-cts
 part-final: part-route
 	$(PART_MAKE) finish
 
+# last setup and hold misses and unbuffered output ports, mended on the
+# routed database
+ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=62 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R
+part-eco: part-final
+	mkdir -p $(PART_ECO_DIR)
+	cp $(PART_RESULTS_DIR)/6_final.odb $(PART_ECO_DIR)/6_0_eco_in.odb
+	cp $(PART_RESULTS_DIR)/6_final.sdc $(PART_ECO_DIR)/6_0_eco_in.sdc
+	cp $(PART_RESULTS_DIR)/6_final.spef $(PART_ECO_DIR)/6_0_eco_in.spef
+	cp $(PART_RESULTS_DIR)/6_final.sdc $(PART_ECO_DIR)/5_route.sdc
+	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
+	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(PART_ECO_MAKE) do-6_final.sdc do-6_report do-gds
+
 # one session a corner, so that each view keeps its own clock-to-output
-part-abstract: part-final
-	$(PART_MAKE) CORNERS=slow do-generate_abstract
-	$(PART_MAKE) CORNERS=fast do-generate_abstract
-	$(PART_MAKE) CORNERS=typ do-generate_abstract
+part-abstract: part-eco
+	$(PART_ECO_MAKE) CORNERS=slow do-generate_abstract
+	$(PART_ECO_MAKE) CORNERS=fast do-generate_abstract
+	$(PART_ECO_MAKE) CORNERS=typ do-generate_abstract
 
 # CI synthesizes the tile against the placed partition, so that the landing
 # checks need no routed partition. part-abstract writes the routed views
 # over these.
 part-abstract-placed: part-place
-	$(PART_MAKE) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(PART_MAKE) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(PART_MAKE) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract
+	mkdir -p $(PART_ECO_DIR)
+	cp $(PART_RESULTS_DIR)/3_place.odb $(PART_RESULTS_DIR)/3_place.sdc $(PART_ECO_DIR)/
+	$(PART_ECO_MAKE) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(PART_ECO_MAKE) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$(PART_ECO_MAKE) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract
 
 tile-synth-placed: part-abstract-placed
 	$(TILE_MAKE) synth

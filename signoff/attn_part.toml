@@ -3,8 +3,8 @@ design = "designs/attn_part.json"
 
 [files]
 synth = "build/flow/attn_part/results/asap7/attn_part/base/1_2_yosys.v"
-odb = "build/flow/attn_part/results/asap7/attn_part/base/6_final.odb"
-gds = "build/flow/attn_part/results/asap7/attn_part/base/6_final.gds"
+odb = "build/flow/attn_part/results/asap7/attn_part/eco/6_final.odb"
+gds = "build/flow/attn_part/results/asap7/attn_part/eco/6_final.gds"
 
 [[mode]]
 name = "func"

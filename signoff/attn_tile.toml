@@ -16,9 +16,9 @@ sdc = ["constraints/attn_tile_shift.sdc"]
 
 [[macro]]
 name = "attn_part"
-lef = "build/flow/attn_part/results/asap7/attn_part/base/attn_part.lef"
-gds = "build/flow/attn_part/results/asap7/attn_part/base/6_final.gds"
-lib = { slow = "build/flow/attn_part/results/asap7/attn_part/base/attn_part_slow.lib", typical = "build/flow/attn_part/results/asap7/attn_part/base/attn_part_typ.lib", fast = "build/flow/attn_part/results/asap7/attn_part/base/attn_part_fast.lib" }
+lef = "build/flow/attn_part/results/asap7/attn_part/eco/attn_part.lef"
+gds = "build/flow/attn_part/results/asap7/attn_part/eco/6_final.gds"
+lib = { slow = "build/flow/attn_part/results/asap7/attn_part/eco/attn_part_slow.lib", typical = "build/flow/attn_part/results/asap7/attn_part/eco/attn_part_typ.lib", fast = "build/flow/attn_part/results/asap7/attn_part/eco/attn_part_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -41,7 +41,10 @@ export ABC_AREA = 0
 
 # floorplan
 export TILE_MARGIN = 5.0
-export TILE_SPINE = 40.0
+# At 40 um the placed tile's global route overflowed by 18,743 on the
+# vertical layers in and beside the spine (tile-place-3), with the spine's
+# own cells three times the plan's.
+export TILE_SPINE = 52.0
 export TILE_CHANNEL = 12.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/tile_outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/tile_floorplan.tcl
@@ -51,6 +54,7 @@ export MACRO_ROWS_HALO_Y = 1.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_DIR)/scripts/tile_pdn.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/tile_fastroute.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/tile_sources.tcl
 
 # placement
@@ -79,16 +83,18 @@ export TILE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TILE_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 export TILE_TREE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export TILE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-export TILE_TRUNK_STEP = 80
+# Three long trunk stages reached the partition pins 10 ps sooner than five
+# short ones (tile-cts-2).
+export TILE_TRUNK_STEP = 160
 export TILE_WIDE_GATE = 64
 # Repair stops at the worst fifth of the failing endpoints, as at placement,
 # because a full pass on the spine's misses takes far longer than the stage.
 export TNS_END_PERCENT = 20
-# Setup repair after the tree is left out. On the spine RTL before the fill
-# write stage, which missed setup by a quarter of the period, 680 passes
-# moved the worst slack by 1 ps and -max_iterations did not bound the run.
-export TILE_SKIP_SETUP_REPAIR = 1
+# The tree costs the crossbar's grant paths about 90 ps of clock skew and
+# OCV (tile-cts-2). Setup repair after the tree takes back part of it.
+export TILE_SKIP_SETUP_REPAIR = 0
 export TILE_SKIP_HOLD_REPAIR = 0
+export TILE_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # global route
 # Repair after global route is left out for the same reason as after the

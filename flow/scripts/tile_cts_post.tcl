@@ -14,6 +14,11 @@ if {!$::env(TILE_SKIP_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
 if {!$::env(TILE_SKIP_HOLD_REPAIR)} {
+  # The port inputs need over 100 ps of hold delay at SS. With buffers alone
+  # repair stopped at -48 ps, and with the delay cells it closed (tile-cts-2).
+  if {$::env(TILE_HOLD_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(TILE_HOLD_CELLS)]
+  }
   repair_timing_helper -hold
 }
 detailed_placement
