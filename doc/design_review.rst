@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and again later for a second set of cases. Each finding below gives the failing case, its severity, the fix in the specification or the reason for none, and the test or run that covers it. Findings DR-1 to DR-11 come from the first review, DR-12 to DR-16 from the second, DR-17 from writing the reference model's test cases, and DR-18 and DR-19 from the model checking of the page protocol.
+The plan was reviewed against the requirements before design work began, and again later for a second set of cases. Each finding below gives the failing case, its severity, the fix in the specification or the reason for none, and the test or run that covers it. Findings DR-1 to DR-11 come from the first review, DR-12 to DR-16 from the second, DR-17 from writing the reference model's test cases, DR-18 and DR-19 from the model checking of the page protocol, and DR-20 from the tile's first global route.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The plan was reviewed against the requirements before design work began, and aga
      - serious
      - Sender rule: the key and value lanes of a pair carry words of the same index in the same beat.
      - model counterexample ``lane_offset``. Every generated case keeps the lanes in step
+   * - DR-20
+     - The 40 um spine of the plan was sized for the crossbar's 1,300 to 1,700 north-south wires, but the spine holds about 49,000 cells of its own, three times the plan. The placed tile's global route overflowed by 18,743 with no layer adjustment, 16,532 of it on the vertical layers in and beside the spine, and did not converge with the stock adjustment of 0.25.
+     - serious
+     - The spine is 52 um wide, which adds about 780 vertical tracks, and the tile's global route keeps 90% of M3 and M5 and 95% of M7, where the demand lies, and less of the horizontal layers.
+     - runs tile-place-3 (overflow 18,743) and tile-place-4 (overflow 53 after ten iterations on the placed tile)

@@ -270,13 +270,15 @@ The tile outline is derived by ``flow/scripts/tile_outline.tcl`` from the size o
      - Rule
      - Value
    * - Width
-     - 2 x 5 um margin + 2 x partition width + 40 um spine
-     - 327.35 um
+     - 2 x 5 um margin + 2 x partition width + 52 um spine
+     - 319.734 um
    * - Height
      - 2 x 5 um margin + 2 x partition height + 12 um channel
-     - 463.32 um
+     - 432.000 um
 
-With the planned partition of about 110 x 176 um the tile came to about 270 x 375 um. The spine width comes from the crossbar wires. Between 1,300 and 1,700 wires run north and south through the middle of the spine. A 40 um spine offers 1,111 tracks on M3 (0.036 um pitch), 833 on M5 (0.048 um) and 625 on M7 (0.064 um), 2,569 together, so the crossbar takes at most two thirds of the vertical tracks. The channel of 12 um between the north and south partitions carries the east-west wiring of the top, which cannot cross a partition below M7. It offers 250 tracks on M4 and 187 on M6.
+The values are those of the partition of 128.844 x 204.930 um. Between 1,300 and 1,700 crossbar wires run north and south through the middle of the spine. The plan's 40 um spine offers 1,111 tracks on M3 (0.036 um pitch), 833 on M5 (0.048 um) and 625 on M7 (0.064 um), 2,569 together, which left a third of the vertical tracks for the spine's own cells. The spine holds about 49,000 cells with buffers, three times the plan, and the placed tile's global route overflowed by 18,743 on the vertical layers in and beside a 40 um spine (run tile-place-3, design review DR-20). At 52 um the spine offers about 3,340 vertical tracks, and the same global route ends with an overflow of 53 after ten iterations (tile-place-4).
+
+The tile's global route keeps more of the vertical layers than the stock cut of 25% (``flow/scripts/tile_fastroute.tcl``): M3 and M5 lose 10%, M7 5%, M4 and M6 20% and M2 30%. On the placed tile M3 carries 46% of its tracks, M5 40% and M7 29%, and the horizontal layers 11 to 23%. The channel of 12 um between the north and south partitions carries the east-west wiring of the top, which cannot cross a partition below M7. It offers 250 tracks on M4 and 187 on M6.
 
 Partitions
 ~~~~~~~~~~
@@ -295,7 +297,7 @@ Partitions
    * - ``u_part_se``
      - 1
      - MY
-     - (5 + width + 40, 5)
+     - (5 + width + 52, 5)
    * - ``u_part_nw``
      - 2
      - R0
@@ -303,7 +305,7 @@ Partitions
    * - ``u_part_ne``
      - 3
      - MY
-     - (5 + width + 40, 5 + height + 12)
+     - (5 + width + 52, 5 + height + 12)
 
 The partitions are found by instance name and master. Their corners lie on a 0.192 um grid, on which the M4 and M6 tracks of the tile and of the partition coincide, so every pin of either orientation stays on a track. Each corner is rounded so that no margin falls below 5 um and the channel stays at or below 12 um. Each partition has a keep-out of 1 um.
 

@@ -87,3 +87,30 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - not converged
      - not routed
      - 
+   * - part-signoff-1
+     - attn_part
+     - whole sign-off run on the routed partition
+     - -14.2 ps
+     - -0.21 ns
+     - -4.0 ps FF
+     - 0
+     - 0 (55 of 273 windows)
+     - 25,688 um2 core, 54.7%
+   * - tile-place-3
+     - attn_tile
+     - detailed placement, trial global route
+     - -1.7 ps
+     - 
+     - not run
+     - 18,743 (no layer adjustment)
+     - not routed
+     - 307.692 x 432.000 um die
+   * - tile-cts-2
+     - attn_tile
+     - clock tree, three variants
+     - -89.6 ps
+     - -9.15 ns
+     - -0.4 ps SS after repair with delay cells
+     - not run
+     - not routed
+     - 
