@@ -114,3 +114,30 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - not run
      - not routed
      - 
+   * - tile-place-4
+     - attn_tile
+     - detailed placement, trial global route
+     - -1.9 ps
+     - 
+     - not run
+     - 53 (tile layer adjustments)
+     - not routed
+     - 319.734 x 432.000 um die
+   * - tile-cts-3
+     - attn_tile
+     - clock tree with setup and hold repair; flow global route not finished
+     - -37.7 ps
+     - -1.05 ns
+     - -34.7 ps (FF), -1.1 ps at SS
+     - not finished
+     - not routed
+     - 
+   * - part-eco-1
+     - attn_part
+     - netlist edits on the routed partition; detailed route not finished
+     - +15.4 ps (flow extraction, before reroute)
+     - 0
+     - +5.0 ps
+     - 
+     - not routed
+     - 

@@ -32,3 +32,5 @@ The misses:
 Figures from ``report.json``: 44,867 cells after synthesis, 54,857 placed, 54.7% utilization of the 126.684 x 202.770 um core, 317,294 um of wire, 0 router violations, 57.8 mW at TT (39.9 mW of it in the SRAMs), flop clock arrival 275 ps at SS with 74.6 ps of skew, port skew 34.9 ps. Mutants 93% and 95% of control, with three survivors in the partition's draw (``clock_gate.sv`` line 8 of a value buffer gate, ``u_query.state_next``, ``eng_value.sv`` line 78).
 
 What followed: the slack, electrical and clock misses go to an ECO round on the routed database (part-eco-1). The gatesim miss was mended in the RTL checks, which now begin at the first reset. The IR miss is kept open, because the added SRAM power is the limits' and the grid was not changed.
+
+.. image:: img/part-signoff-1.png

@@ -2,8 +2,8 @@ read_db $::env(RESULTS_DIR)/$::env(IMAGE_STAGE).odb
 
 set options {}
 if {[string match 6_* $::env(IMAGE_STAGE)]} {
-  # routed: signal and clock wiring on M2 to M6 over the macros, supply and cells left out
-  foreach control {Nets/Power Nets/Ground Misc/Instances/Names Instances/StdCells Layers/M1 Layers/V1} {
+  # routed: signal and clock wiring on M2 to M6 over the macros, supply left out
+  foreach control {Nets/Power Nets/Ground Misc/Instances/Names Layers/M1 Layers/V1} {
     lappend options -display_option [list $control false]
   }
 } else {
