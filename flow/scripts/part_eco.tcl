@@ -36,6 +36,33 @@ foreach name $edited_cells {
     }
   }
 }
+
+# Pins beside a moved cell can lose their access points to its old routes
+# (DRT-1231 on a scan input next to a delay cell), so the nets of its
+# neighbours within 2 um are routed afresh too.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
+set boxes {}
+foreach name $edited_cells {
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend edited_nets [$net getName]
+        }
+      }
+      break
+    }
+  }
+}
 set edited_nets [lsort -unique $edited_nets]
 foreach name $edited_nets {
   set wire [[$block findNet $name] getWire]
