@@ -25,8 +25,9 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
-| Partition utilization | 53%, aspect about 1.6 | 54.7% routed; core 126.684 x 202.770 um (aspect 1.60), die 128.844 x 204.930 um | part-signoff-1 | outline not fixed |
+| Partition utilization | 53%, aspect about 1.6 | 54.7% routed; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on the routed partition | part-signoff-1 | met, outline not yet fixed at RTL freeze |
 | Tile die | channels of at most 12 um | 319.734 x 432.000 um with a 52 um spine and 12 um channel | tile-place-4 | channel met |
+| Scan shift | every chain shifts | the partition's 4 chains on its routed database (part-signoff-1), 0 wrong bits (`make scan-shift-part`, two-state, untimed) | part-signoff-1 | met at the partition, tile open |
 | Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages, tightest +58.5 ps on placed estimates | own checks | met in simulation, timing open |
 | Clock insertion and skew | 595 ps, 100 ps over both levels | partition flops 275 ps mean, skew 74.6 ps (part-signoff-1); tile partition pins at 337 ps and spine flops at 564 to 697 ps at SS (estimate) | part-signoff-1, tile-cts-3 | missed |
 | SRAM clock offset | 30 to 50 ps ahead of the bank registers | 34 to 44 ps for B1 to B3, 15 to 64 ps for B0, no hold buffer on an SRAM input | part-cts-1 | B0 open |
