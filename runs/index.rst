@@ -134,7 +134,7 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
    * - part-eco-1
      - attn_part
-     - netlist edits on the routed partition; detailed route not finished
+     - netlist edits on the routed partition; detailed route stopped on DRT-1231
      - +15.4 ps (flow extraction, before reroute)
      - 0
      - +5.0 ps

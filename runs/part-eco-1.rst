@@ -23,4 +23,4 @@ Three earlier attempts repaired with the resizer instead. Mixing the extracted p
 
 After the edits no register clock pin was over 62 ps of slew at SS (the limit of 60 ps is checked at TT, where the worst pin read 68.7 ps, 73.7 ps at SS).
 
-The first detailed route of the 142 touched nets stopped in its third iteration with 585 violations on DRT-1231, a scan input next to a delay cell without an access point. The second session now routes afresh every net of a cell within 2 um of a moved cell (7,740 nets). That route began with 12,572 violations in its first iteration and had not finished when the session's runs were stopped, so the round has no GDS and no sign-off verdict yet. The figures above are the flow's, on its own extraction, and not sign-off's.
+The first detailed route of the 142 touched nets stopped in its third iteration with 585 violations on DRT-1231, a scan input next to a delay cell without an access point. The second session was then changed to route afresh every net of a cell within 2 um of a moved cell (7,740 nets). That route went from 12,572 violations in its first iteration to 1,003 in its second and stopped in its third on the same DRT-1231 at the same pin (``u_query/g_buffer[0].g_half[0].half_q[75]`` SI). Rerouting the neighbours does not help, so the pin is blocked by the legalized delay cell beside it, not by old wires. The next round should give the delay cells placement padding before legalization, or place them away from the pin that they serve. The round has no GDS and no sign-off verdict, and the figures above are the flow's, on its own extraction, not sign-off's.
