@@ -373,7 +373,7 @@ Chains 0 to 3 enter at ``scan_in[3:0]`` and pass the partitions in the order ``u
 Clock tree
 ~~~~~~~~~~
 
-The trunk and its fork are built by ``flow/scripts/tile_cts.tcl`` before the tree builder runs, at coordinates that the script derives from the placed partitions and the ``clk`` pin. The fork is the mean of the four partition clock pins. The trunk leaves ``clk`` at the south-west corner, runs east along the middle of the south margin to the centre line of the spine and north along that line to the fork. Its buffers stand at equal steps of at most ``TILE_TRUNK_STEP`` (80 um), the first beside the pin. From the fork, a turn buffer for each row of partitions stands on the centre line at the height of the row's pins and drives one leaf buffer 2 um from each pin, so the four branches have the same length.
+The trunk and its fork are built by ``flow/scripts/tile_cts.tcl`` before the tree builder runs, at coordinates that the script derives from the placed partitions and the ``clk`` pin. The fork is the mean of the four partition clock pins. The trunk leaves ``clk`` at the south-west corner, runs east along the middle of the south margin to the centre line of the spine and north along that line to the fork. Its buffers stand at equal steps of at most ``TILE_TRUNK_STEP`` (160 um), the first beside the pin. Three steps of 123.7 um reached the partition pins 10 ps sooner than five of 73 um on the same placement (run tile-cts-2), because each trunk buffer costs more than the wire between two of them. From the fork, a turn buffer for each row of partitions stands on the centre line at the height of the row's pins and drives one leaf buffer 2 um from each pin, so the four branches have the same length.
 
 .. list-table::
    :header-rows: 1
@@ -382,16 +382,16 @@ The trunk and its fork are built by ``flow/scripts/tile_cts.tcl`` before the tre
      - Length (um)
      - Buffers
    * - ``clk`` pin east along the south margin (y = 2.63 um)
-     - 161.2
-     - ``clk_trunk_0`` to ``clk_trunk_2``
-   * - north along the spine (x = 163.70 um) to the fork at y = 232.00 um
-     - 229.4
-     - ``clk_trunk_3``, ``clk_trunk_4``, ``clk_fork``
+     - 157.4
+     - ``clk_trunk_0``, ``clk_trunk_1``
+   * - north along the spine (x = 159.94 um) to the fork at y = 216.30 um
+     - 213.7
+     - ``clk_trunk_2``, ``clk_fork``
    * - fork to each partition pin
-     - 116.3 north or south, then 20.0 east or west
+     - 108.4 north or south, then 26.1 east or west
      - ``clk_turn_south`` or ``clk_turn_north``, ``clk_leaf_<partition>``
 
-The trunk is 390.6 um long, so it takes five steps of 78.1 um. The trunk and turn buffers are ``BUFx16f`` and the leaf buffers ``BUFx24``, all SLVT. The trunk's nets have a rule of double width and spacing on M4 to M7, which halves their resistance, and the trunk's cells and nets are marked don't-touch, so neither the tree builder nor repair changes them.
+These are the figures of run tile-cts-3 with the 52 um spine. The trunk is 371.1 um long, so it takes three steps of 123.7 um. The trunk and turn buffers are ``BUFx16f`` and the leaf buffers ``BUFx24``, all SLVT. The trunk's nets have a rule of double width and spacing on M4 to M7, which halves their resistance, and the trunk's cells and nets are marked don't-touch, so neither the tree builder nor repair changes them.
 
 Three tap buffers at the fork carry the spine's registers on ``clk``: the ungated flops (5,927), the clock gates that drive 64 flops or fewer (188 gates, 2,056 flops) and the wider gates (20 gates, 3,120 flops). The tree builder works only on the three tap nets, on the output of each of the 208 gates and on ``ring_clk`` (174 flops at the south end), with the SLVT buffers in ``TILE_TREE_BUFFERS``. Clock wires are estimated as M5 (19 ohm/um) rather than with the platform's 51 ohm/um.
 
@@ -420,6 +420,8 @@ The first tree was built on an abstract of the placed partition, before its own 
    * - ``ring_clk`` flops (174)
      - 87 to 90
      - 47 to 49
+
+With the views of the routed partition and the 52 um spine (run tile-cts-3), the partition insertion read from Liberty is 289.6 ps, the spine's taps come later than the partition pins plus that insertion, and the delay stages go ahead of the turn buffers. The partition pins are then clocked at 337 ps at SS, the ungated spine flops at 611 to 645 ps and the gated ones at 564 to 697 ps, on placement estimates. Insertion and skew over both levels miss the 595 ps and 100 ps limits, mostly because of the spine's own tree below the taps (about 270 ps and nine levels) and the spread of the gated branches.
 
 Before any delay stage, the trunk and branches bring the clock to the partition pins in 325 ps at SS, against the 230 ps of the plan, so with a partition insertion of 280 ps the spine's flops would lie near 605 ps, above the 595 ps limit. The spread of the gated flops (116 ps) exceeds the skew limit by itself, because the narrow gates drive from 2 to 64 flops and their subtrees differ in depth.
 
