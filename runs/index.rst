@@ -125,11 +125,11 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 319.734 x 432.000 um die
    * - tile-cts-3
      - attn_tile
-     - clock tree with setup and hold repair; flow global route not finished
+     - clock tree with setup and hold repair; global route stopped with overflow
      - -37.7 ps
      - -1.05 ns
      - -34.7 ps (FF), -1.1 ps at SS
-     - not finished
+     - not converged after 10 iterations
      - not routed
      - 
    * - part-eco-1

@@ -29,6 +29,6 @@ The same trial global route as in tile-place-3, now with the tile's layer adjust
      - 0.10 on M3 and M5, 0.05 on M7, 0.20 to 0.30 on the horizontal layers
      - 53 after 10 iterations
 
-The flow's global route after the tree (tile-cts-3), with the clock nets and their non-default rules added, was still in its extra iterations (21 of 30 after 75 minutes) when the session's runs were stopped, so its overflow is not known.
+After the tree (tile-cts-3) the clock nets and their double-width rules come on top. The flow's global route of that database took 448 s of pin access and then reached extra iteration 24 of 30 in about 125 minutes on a loaded machine before it was stopped. The same trial route on that database, with the tile's adjustments, still had overflow after ten extra iterations, dropped the non-default rule of 25 clock nets (GRT-0273, the fork, the taps and crossbar queue entry clocks) and began a second round, where it was stopped after 20 minutes. No overflow count came out of either run. The clock nets' double-width rule below the taps is the next thing to take off, since the signal nets alone route with an overflow of 53.
 
 .. image:: img/tile-place-4.png

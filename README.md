@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![tile placed at run tile-place-4: the four partition blocks around the 52 um spine, cell density in the spine, margins and channel](runs/img/tile-place-4.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed with 0 router violations, has a GDS, and has had one whole `signoff` run (part-signoff-1, verdict OPEN), whose slack, port-buffer and clock-slew misses an ECO round on the routed database (`make part-eco`) is meant to mend. That round's netlist edits closed setup and hold on the flow's extraction, but its detailed route stopped on a pin without access (part-eco-1), so it has no verdict. The tile is placed with a 52 um spine and has its clock tree, and its global route after the tree and its detailed route have not finished, so there is no tile GDS and no whole `signoff` run of the tile. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the flow of commit `559f5c4` and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed with 0 router violations, has a GDS, and has had one whole `signoff` run (part-signoff-1, verdict OPEN), whose slack, port-buffer and clock-slew misses an ECO round on the routed database (`make part-eco`) is meant to mend. That round's netlist edits closed setup and hold on the flow's extraction, but its detailed route stopped on a pin without access (part-eco-1), so it has no verdict. The tile is placed with a 52 um spine and has its clock tree, but its global route after the tree did not converge and nothing is routed in detail, so there is no tile GDS and no whole `signoff` run of the tile. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the flow of commit `559f5c4` and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Partition clock slew | 60 ps | 68.7 ps at TT on 14 flop clock pins; none over 62 ps at SS after the ECO edits, before their route | part-signoff-1, part-eco-1 | missed, ECO route open |
 | Partition DRC, LVS, routing, antennas | sign-off | no violation in the 55 of 273 windows checked; metal and vias traced to the cell pins; 0 router violations | part-signoff-1 | met |
 | Placed timing, tile | WNS -47 ps or better at SS, func | -1.9 ps (ideal clock), routed partition views | tile-place-4 | met |
-| Tile global route | no overflow | 53 after ten iterations on the placed tile with the 52 um spine (18,743 at 40 um) | tile-place-4, tile-place-3 | open after the tree |
+| Tile global route | no overflow | 53 after ten iterations on the placed tile with the 52 um spine (18,743 at 40 um); not converged after the tree, with the clock nets' double-width rules | tile-place-4, tile-place-3 | open after the tree |
 | Tile setup and hold after the tree | 0 ps | setup -37.7 ps at SS, hold -34.7 ps on fill inputs (placement estimates) | tile-cts-3 | missed |
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
@@ -80,7 +80,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 - The partition's ECO round (`flow/scripts/part_eco_edit.tcl`, `flow/scripts/part_eco.tcl`): threshold-voltage swaps brought setup from -9.8 to +15.4 ps and 61 delay cells hold from -3.0 to +5.0 ps on the flow's extraction, with three port buffers and the clock slew fixes. Its detailed route stopped twice on DRT-1231 at a scan input beside a delay cell (`runs/part-eco-1.rst`), so the round has no GDS and no `signoff` verdict yet.
 - The partition's IR drop (0.70% against 0.5%). The limits add 2.0 mW to each SRAM on top of the 3.0 mW that its Liberty view gives, so the run assumes 5.0 mW against the 2 mW of the requirements.
-- The tile's global route after the tree, its detailed route, GDS and whole `signoff` run.
+- The tile's global route after the tree, which had not converged after ten iterations with the clock nets' double-width rules (`runs/tile-place-4.rst`), its detailed route, GDS and whole `signoff` run.
 - Clock insertion and skew over both levels. The tile's trunk reaches the partition pins at about 300 to 340 ps, the partition adds 201 to 317 ps, and the gated spine flops spread over 134 ps (`runs/tile-cts-2.rst`).
 - Bank B0's SRAM clocks are 15 to 64 ps ahead of their registers, against 30 to 50 ps.
 - Flat timing, clock, IR and scan checks on final views, and the hand-off views of the tile.
