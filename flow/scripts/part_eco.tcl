@@ -37,44 +37,28 @@ foreach name $edited_cells {
   }
 }
 
-# Pins beside a moved cell can lose their access points to its old routes
-# (DRT-1231 on a scan input next to a delay cell), so the nets of its
-# neighbours within 2 um are routed afresh too.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {2 * $dbu}]
-set boxes {}
-foreach name $edited_cells {
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach near $boxes {
-    lassign $near x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend edited_nets [$net getName]
-        }
-      }
-      break
+# Every signal net is routed afresh on the unchanged placement. Rerouting
+# only the edited nets, and then also every net within 2 um of a moved
+# cell, stopped both times in detailed routing on DRT-1231 (no access
+# point) at a scan input with no edited cell within 3 um, most likely
+# because kept wires of untouched nets covered its access points.
+set edited_nets [lsort -unique $edited_nets]
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
 }
-set edited_nets [lsort -unique $edited_nets]
-foreach name $edited_nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $edited_cells] cells placed, [llength $edited_nets] nets routed afresh"
+puts "eco: [llength $edited_cells] cells placed, [llength $edited_nets] nets edited, $rerouted nets routed afresh"
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -congestion_iterations 30
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
