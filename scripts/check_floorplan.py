@@ -24,7 +24,9 @@ PART_SETTINGS = {
 TILE_SETTINGS = {
     "MAX_ROUTING_LAYER": lambda value: value == TILE_LAYER,
     "TILE_CHANNEL": lambda value: float(value) <= 12.0,
-    "TILE_SPINE": lambda value: 35.0 <= float(value) <= 45.0,
+    # the plan's 40 um, widened after the design review (DR-20) to carry the
+    # spine's vertical wiring
+    "TILE_SPINE": lambda value: 50.0 <= float(value) <= 70.0,
     "TILE_MARGIN": lambda value: float(value) >= 5.0,
     "SCAN_CHAIN_DOMAINS": lambda value: value.split() == ["-", "-", "-", "-", "clk", "ring_clk"],
 }

@@ -43,8 +43,11 @@ export ABC_AREA = 0
 export TILE_MARGIN = 5.0
 # At 40 um the placed tile's global route overflowed by 18,743 on the
 # vertical layers in and beside the spine (tile-place-3), with the spine's
-# own cells three times the plan's.
-export TILE_SPINE = 52.0
+# own cells three times the plan's. At 52 um the placed tile routed
+# globally, but after the tree the rows in and beside the fence of the
+# queues and arbiters overflowed by about 95,000 after one iteration, against
+# 2,089 on the same tile before the tree (tile-cts-4).
+export TILE_SPINE = 64.0
 export TILE_CHANNEL = 12.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/tile_outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/tile_floorplan.tcl
@@ -106,7 +109,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # only resized cells for many minutes without a gain, so the synthesis
 # buffers are dropped there instead.
 export REMOVE_ABC_BUFFERS = 1
-export HOLD_SLACK_MARGIN = 10
+# 5 ps above the 8 ps hold uncertainty; at 10 ps hold repair added 7,320
+# delay cells to the spine, at 5 ps 6,443 (tile-cts-4).
+export HOLD_SLACK_MARGIN = 5
 export SKIP_LAST_GASP = 1
 
 # reports

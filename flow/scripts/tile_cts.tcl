@@ -184,8 +184,11 @@ foreach inst $::tile_clock_buffers {
   $inst setPlacementStatus FIRM
 }
 
+# The tree builder's own double-spacing rule on its upper nets is left
+# off: after the tree the tile's global route did not converge with it and
+# began to drop it on 25 nets (GRT-0273), and the trunk keeps its own rule.
 # The tree builder takes net names as one string separated by blanks, and
 # Tcl list quoting would hide names with brackets from it.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list $::env(TILE_TREE_BUFFERS) -clk_nets [join $tree_nets " "]]
 puts "clock: [llength $tree_nets] nets for the tree builder"

@@ -46,8 +46,10 @@ if {[llength $found] != 4} {
 # request queues and bank arbiters
 # The loop from a queue head through the arbiter to the pop is one cycle, so
 # the queues and the arbiters are fenced together at the middle of the spine,
-# where the plan puts them. The fence is about twice their area.
-set fence_half_height 40.0
+# where the plan puts them. The fence is 100 um tall, about four times their
+# area: at 80 um and a 52 um spine its rows overflowed in global routing
+# once the tree's buffers and the delay cells had joined it (tile-cts-4).
+set fence_half_height 50.0
 set spine_left [expr {$margin + $part_width + 1.0}]
 set spine_right [expr {$die_width - $margin - $part_width - 1.0}]
 set fence_bottom [expr {$die_height / 2.0 - $fence_half_height}]
