@@ -141,3 +141,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - not routed
      - 
+   * - tile-cts-4
+     - attn_tile
+     - trial global routes of one iteration on tile-place-4 and its tree
+     - -37.7 ps
+     - -1.03 ns
+     - -8.9 ps at SS (placement estimate)
+     - 2,089 placed, 95,439 after the tree, 63,758 with the fence joining
+     - not routed
+     - 
