@@ -59,6 +59,8 @@ part-eco: part-final
 	cp $(PART_RESULTS_DIR)/6_final.sdc $(PART_ECO_DIR)/5_route.sdc
 	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
 	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
+	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(PART_ECO_MAKE) do-6_final.sdc do-6_report do-gds
 
 # one session a corner, so that each view keeps its own clock-to-output

@@ -63,5 +63,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_route.sdc
