@@ -179,6 +179,22 @@ foreach inst $::tile_clock_buffers {
   assign_ndr -ndr clock_trunk -net [$input getName]
 }
 
+# The fork and the taps stand at the middle of the spine, inside the fence
+# of the queues and arbiters, which the legalizer keeps free of cells that
+# are not members: the trunk buffers inside it join its group.
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    foreach inst $::tile_clock_buffers {
+      lassign [$inst getLocation] x y
+      if {[$inst getGroup] eq "NULL" && $x >= [$box xMin] && $x < [$box xMax]
+          && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        puts "clock: [$inst getName] joins the group of region [$region getName]"
+      }
+    }
+  }
+}
 detailed_placement
 foreach inst $::tile_clock_buffers {
   $inst setPlacementStatus FIRM
