@@ -150,3 +150,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 2,089 placed, 95,439 after the tree, 63,758 with the fence joining
      - not routed
      - 
+   * - part-eco-2
+     - attn_part
+     - ECO reroute of every signal net and flavor changes; GDS and abstract
+     - -2.41 ps (flow extraction)
+     - -4.47 ps
+     - -8.1 ps (flow extraction)
+     - 
+     - 0 router violations
+     - 
