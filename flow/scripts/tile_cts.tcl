@@ -179,21 +179,18 @@ foreach inst $::tile_clock_buffers {
   assign_ndr -ndr clock_trunk -net [$input getName]
 }
 
-# The fork and the taps stand at the middle of the spine, inside the fence
-# of the queues and arbiters, which the legalizer keeps free of cells that
-# are not members: the trunk buffers inside it join its group.
+# The fence of the queues and arbiters has done its work in placement. The
+# tree's buffers join no group, and the legalizer after the tree could not
+# move those of the fenced registers out of a fence 100 um tall (DPL-0036);
+# at 80 um it put them, and the delay cells, in the rows beside the fence,
+# where the global route overflowed (tile-cts-4). From here the fence is
+# released, so that new cells may use its free half.
 foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    foreach inst $::tile_clock_buffers {
-      lassign [$inst getLocation] x y
-      if {[$inst getGroup] eq "NULL" && $x >= [$box xMin] && $x < [$box xMax]
-          && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        puts "clock: [$inst getName] joins the group of region [$region getName]"
-      }
-    }
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
   }
+  puts "clock: fence [$region getName] released"
+  odb::dbRegion_destroy $region
 }
 detailed_placement
 foreach inst $::tile_clock_buffers {

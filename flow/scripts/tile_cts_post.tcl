@@ -3,9 +3,6 @@ set ::clock_tree_built 1
 source $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 
-source $::env(FLOW_DIR)/scripts/tile_fence_join.tcl
-tile_fence_join
-detailed_placement
 source $::env(FLOW_DIR)/scripts/tile_clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement
@@ -24,7 +21,6 @@ if {!$::env(TILE_SKIP_HOLD_REPAIR)} {
   }
   repair_timing_helper -hold
 }
-tile_fence_join
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
