@@ -159,3 +159,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 0 router violations
      - 
+   * - part-signoff-2
+     - attn_part
+     - whole signoff run after the ECO round
+     - -6.9 ps
+     - -0.018 ns
+     - -8.1 ps (FF)
+     - 0
+     - 0 in 55 of 273 windows
+     - 8,303 um2 cells
