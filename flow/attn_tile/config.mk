@@ -58,6 +58,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_DIR)/scripts/tile_pdn.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/tile_fastroute.tcl
+# After the tree the global route's overflow stayed between 62 and 75 from
+# iteration 5 to 21, at the spine's east edge beside the channel, on the
+# bank write data and result wires to the east partitions' corner pins
+# (tile-route-1). Ten iterations are run and the rest is left to the
+# detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/tile_grt_pre.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/tile_sources.tcl
 
 # placement
