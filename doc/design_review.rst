@@ -110,5 +110,5 @@ The plan was reviewed against the requirements before design work began, and aga
    * - DR-20
      - The 40 um spine of the plan was sized for the crossbar's 1,300 to 1,700 north-south wires, but the spine holds about 49,000 cells of its own, three times the plan. The placed tile's global route overflowed by 18,743 with no layer adjustment, 16,532 of it on the vertical layers in and beside the spine, and did not converge with the stock adjustment of 0.25.
      - serious
-     - The spine is 52 um wide, which adds about 780 vertical tracks, and the tile's global route keeps 90% of M3 and M5 and 95% of M7, where the demand lies, and less of the horizontal layers.
-     - runs tile-place-3 (overflow 18,743) and tile-place-4 (overflow 53 after ten iterations on the placed tile)
+     - The spine is 64 um wide, and the tile's global route keeps 90% of M3 and M5 and 95% of M7, where the demand lies, and less of the horizontal layers. At 52 um the placed tile routed, but after the tree the rows in and beside the fence of the queues and arbiters overflowed; at 64 um, with the fence 100 um tall and released before the tree, the tile routes globally with an overflow of 71.
+     - runs tile-place-3 (overflow 18,743), tile-place-4 (53 after ten iterations on the placed tile), tile-cts-4 (about 95,000 after one iteration after the tree at 52 um) and tile-route-1 (71 after ten iterations after the tree at 64 um)

@@ -270,13 +270,13 @@ The tile outline is derived by ``flow/scripts/tile_outline.tcl`` from the size o
      - Rule
      - Value
    * - Width
-     - 2 x 5 um margin + 2 x partition width + 52 um spine
-     - 319.734 um
+     - 2 x 5 um margin + 2 x partition width + 64 um spine
+     - 331.722 um
    * - Height
      - 2 x 5 um margin + 2 x partition height + 12 um channel
      - 432.000 um
 
-The values are those of the partition of 128.844 x 204.930 um. Between 1,300 and 1,700 crossbar wires run north and south through the middle of the spine. The plan's 40 um spine offers 1,111 tracks on M3 (0.036 um pitch), 833 on M5 (0.048 um) and 625 on M7 (0.064 um), 2,569 together, which left a third of the vertical tracks for the spine's own cells. The spine holds about 49,000 cells with buffers, three times the plan, and the placed tile's global route overflowed by 18,743 on the vertical layers in and beside a 40 um spine (run tile-place-3, design review DR-20). At 52 um the spine offers about 3,340 vertical tracks, and the same global route ends with an overflow of 53 after ten iterations (tile-place-4).
+The values are those of the partition of 128.844 x 204.930 um. Between 1,300 and 1,700 crossbar wires run north and south through the middle of the spine. The plan's 40 um spine offers 1,111 tracks on M3 (0.036 um pitch), 833 on M5 (0.048 um) and 625 on M7 (0.064 um), 2,569 together, which left a third of the vertical tracks for the spine's own cells. The spine holds about 49,000 cells with buffers, three times the plan, and the placed tile's global route overflowed by 18,743 on the vertical layers in and beside a 40 um spine (run tile-place-3, design review DR-20). At 52 um the spine offers about 3,340 vertical tracks, and the same global route ends with an overflow of 53 after ten iterations (tile-place-4). At 64 um (run tile-route-1) the tile with its clock tree routes globally with an overflow of 71 after ten iterations, at the spine's east edge beside the channel.
 
 The tile's global route keeps more of the vertical layers than the stock cut of 25% (``flow/scripts/tile_fastroute.tcl``): M3 and M5 lose 10%, M7 5%, M4 and M6 20% and M2 30%. On the placed tile M3 carries 46% of its tracks, M5 40% and M7 29%, and the horizontal layers 11 to 23%. The channel of 12 um between the north and south partitions carries the east-west wiring of the top, which cannot cross a partition below M7. It offers 250 tracks on M4 and 187 on M6.
 
@@ -312,7 +312,7 @@ The partitions are found by instance name and master. Their corners lie on a 0.1
 Spine
 ~~~~~
 
-The request queues (``u_xbar/g_queue*``) and the bank arbiters (``u_xbar/u_grant``) are kept in an exclusive fence at the middle of the spine, 2 um narrower than the spine and 80 um tall, because the loop from a queue head through the arbiter to the pop of every queue takes one cycle. Their 1,530 um2 fill about half of the fence. The rest of the spine is placed freely.
+The request queues (``u_xbar/g_queue*``) and the bank arbiters (``u_xbar/u_grant``) are kept in an exclusive fence at the middle of the spine, 2 um narrower than the spine and 100 um tall, because the loop from a queue head through the arbiter to the pop of every queue takes one cycle. Their 1,530 um2 fill about half of the fence. The rest of the spine is placed freely. Repair buffers that placement puts inside the fence join its group before legalization, and the fence is released before the clock tree, so that the tree's buffers and the delay cells of the fenced registers may use its free half: with the fence kept, the legalizer put them in the rows beside it, where the global route overflowed (run tile-cts-4).
 
 Pins
 ~~~~

@@ -2,9 +2,9 @@
 
 Helike-ATTN is the decode-attention tile of a data-center inference accelerator. Four mirrored hardened partitions (`attn_part`, each one decode engine and four KV banks of two 256 x 64 SRAMs) sit around a spine in the top level (`attn_tile`) that holds the 16-bank crossbar, its arbiters, the page tracker, the fill distribution, the command distribution, the result packing and the register ring node. It is built for ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 5% OCV.
 
-![tile placed at run tile-place-4: the four partition blocks around the 52 um spine, cell density in the spine, margins and channel](runs/img/tile-place-4.png)
+![tile after its clock tree at run tile-route-1: the four partition blocks around the 64 um spine, cell density in the spine, margins and channel](runs/img/tile-route-1.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed with 0 router violations, has a GDS, and has had one whole `signoff` run (part-signoff-1, verdict OPEN), whose slack, port-buffer and clock-slew misses an ECO round on the routed database (`make part-eco`) is meant to mend. That round's netlist edits closed setup and hold on the flow's extraction, but its detailed route stopped on a pin without access (part-eco-1), so it has no verdict. The tile is placed with a 52 um spine and has its clock tree, but its global route after the tree did not converge and nothing is routed in detail, so there is no tile GDS and no whole `signoff` run of the tile. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the flow of commit `559f5c4` and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share; that run's verdict line reads FAIL only because three pending rows had nothing left under them, and those rows were then removed. The tile, with its spine widened to 64 um, is placed, has its clock tree and routes globally with an overflow of 71 (tile-route-1); its detailed route, GDS and whole `signoff` run are not done. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `fe52745` and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -16,24 +16,25 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30, 16 of 20; partition 93% and 95%; eight survivors listed in `signoff/pending` | part-signoff-1, `make ci` | met, survivors open |
 | Constraints before layout | `signoff --early` with nothing failing | SIGNOFF PARTIAL, nothing failing, both levels | `make ci` at `04fac49` | met |
 | Floorplan and scan targets | `scripts/check_floorplan.py` | FLOORPLAN PASS, 9,987 scan flops on 4 chains | `make ci` | met |
-| Partition setup and hold | 0 ps at SS and FF, 5% OCV | setup -14.2 ps at SS (38 endpoints), hold -4.0 ps at FF (3 endpoints); +15.4 ps and +5.0 ps on the flow extraction after the ECO edits, before their route | part-signoff-1, part-eco-1 | missed, ECO route open |
-| Partition clock slew | 60 ps | 68.7 ps at TT on 14 flop clock pins; none over 62 ps at SS after the ECO edits, before their route | part-signoff-1, part-eco-1 | missed, ECO route open |
-| Partition DRC, LVS, routing, antennas | sign-off | no violation in the 55 of 273 windows checked; metal and vias traced to the cell pins; 0 router violations | part-signoff-1 | met |
-| Placed timing, tile | WNS -47 ps or better at SS, func | -1.9 ps (ideal clock), routed partition views | tile-place-4 | met |
-| Tile global route | no overflow | 53 after ten iterations on the placed tile with the 52 um spine (18,743 at 40 um); not converged after the tree, with the clock nets' double-width rules | tile-place-4, tile-place-3 | open after the tree |
-| Tile setup and hold after the tree | 0 ps | setup -37.7 ps at SS, hold -34.7 ps on fill inputs (placement estimates) | tile-cts-3 | missed |
+| Partition setup and hold | 0 ps at SS and FF, 5% OCV | setup -6.9 ps at SS (3 endpoints), hold -8.1 ps at FF (one scan hop between two u_result clock gate segments); before the ECO round -14.2 ps (38) and -4.0 ps (3) | part-signoff-2, part-signoff-1 | missed |
+| Partition clock slew | 60 ps | 64.9 ps at TT on 17 u_result flop clock pins (68.7 ps on 14 before the ECO round) | part-signoff-2 | missed |
+| Partition ports and gate-level simulation | sign-off | electrical passes with the ECO's port buffers; gatesim passes on the final netlist | part-signoff-2 | met |
+| Partition DRC, LVS, routing, antennas | sign-off | no violation in the 55 of 273 windows checked; metal and vias traced to the cell pins; 0 router violations after the ECO's reroute | part-signoff-2 | met |
+| Placed timing, tile | WNS -47 ps or better at SS, func | +14.7 ps (ideal clock), routed partition views before the ECO round | tile-route-1 | met |
+| Tile global route | no overflow | 71 after ten iterations with the 64 um spine, at the spine's east edge beside the channel; about 95,000 after one iteration with the 52 um spine and the fence kept through the tree | tile-route-1, tile-cts-4 | open, detailed route not run |
+| Tile setup and hold after the tree | 0 ps | setup -11.8 ps at SS, hold -0.3 ps after 3,524 delay cells (placement estimates) | tile-route-1 | missed |
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
-| Partition utilization | 53%, aspect about 1.6 | 54.7% routed; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on the routed partition | part-signoff-1 | met, outline not yet fixed at RTL freeze |
-| Tile die | channels of at most 12 um | 319.734 x 432.000 um with a 52 um spine and 12 um channel | tile-place-4 | channel met |
-| Scan shift | every chain shifts | the partition's 4 chains on its routed database (part-signoff-1), 0 wrong bits (`make scan-shift-part`, two-state, untimed) | part-signoff-1 | met at the partition, tile open |
+| Partition utilization | 53%, aspect about 1.6 | 54.72% after the ECO round; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on the final partition | part-signoff-2 | met, outline not yet fixed at RTL freeze |
+| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 12 um channel | tile-route-1 | channel met |
+| Scan shift | every chain shifts | the partition's 4 chains on its final database after the ECO round, 0 wrong bits (`make scan-shift-part`, two-state, untimed) | part-signoff-2 | met at the partition, tile open |
 | Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages, tightest +58.5 ps on placed estimates | own checks | met in simulation, timing open |
-| Clock insertion and skew | 595 ps, 100 ps over both levels | partition flops 275 ps mean, skew 74.6 ps (part-signoff-1); tile partition pins at 337 ps and spine flops at 564 to 697 ps at SS (estimate) | part-signoff-1, tile-cts-3 | missed |
+| Clock insertion and skew | 595 ps, 100 ps over both levels | partition flops 275 ps mean, skew 74.6 ps (part-signoff-1); tile partition pins at 292 ps and spine flops at 542 to 679 ps at SS (estimate), so partition flops at about 493 to 610 ps | part-signoff-1, tile-route-1 | missed |
 | SRAM clock offset | 30 to 50 ps ahead of the bank registers | 34 to 44 ps for B1 to B3, 15 to 64 ps for B0, no hold buffer on an SRAM input | part-cts-1 | B0 open |
 | SLVT share | at most 35% of cells | 21.3% partition after the tree, 28.2% spine placed | part-cts-1, tile-place-2 | met so far |
-| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | partition 0.70% VDD, 0.62% VSS, with SRAMs at 5.0 mW each (estimate, abstract SRAM model) | part-signoff-1 | partition missed, tile not run |
-| Power | reported | partition 57.8 mW at TT in the workload, 39.9 mW of it in the SRAMs (estimate) | part-signoff-1 | reported |
+| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | partition 0.71% VDD, 0.62% VSS, with SRAMs at 5.0 mW each (estimate, abstract SRAM model) | part-signoff-2 | partition missed, tile not run |
+| Power | reported | partition 57.8 mW at TT in the workload (estimate: SRAMs from Liberty and the limits) | part-signoff-2 | reported |
 
 The partition and spine are larger than planned, mostly in registers that the specification requires: the response buffers and credits of every read port, the full result buffer of each engine, and the crossbar's data and queue registers. Both are within the size bar of `signoff`. The sizes are recorded per module in `runs/tile-place-2.rst` and `runs/part-place-1.rst`.
 
@@ -65,7 +66,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make ci` | the landing checks above |
 | `make part-place`, `make tile-place` | placement of each level under `build/flow/` |
 | `make part-cts`, `make part-route`, `make part-final` | the partition's later stages and its GDS |
-| `make part-eco`, `make part-abstract` | the ECO round on the routed partition in flow variant `eco`, and from it the LEF and Liberty that the tile reads (one session a corner) |
+| `make part-eco`, `make part-abstract` | the ECO round on the routed partition in flow variant `eco` (netlist edits; a reroute of every signal net; an extraction; threshold-voltage changes on the routed database), and from it the LEF and Liberty that the tile reads (one session a corner) |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's later stages from its placed database |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `own-layout-checks` and `own-sim-checks` |
 | `make own-layout-checks`, `make own-sim-checks` | the project's own checks (`doc/checks.rst`, `doc/testbench.rst`), each with a self-test on a bad input |
@@ -78,10 +79,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 ## Open items
 
-- The partition's ECO round (`flow/scripts/part_eco_edit.tcl`, `flow/scripts/part_eco.tcl`): threshold-voltage swaps brought setup from -9.8 to +15.4 ps and 61 delay cells hold from -3.0 to +5.0 ps on the flow's extraction, with three port buffers and the clock slew fixes. Its detailed route stopped twice on DRT-1231 at a scan input beside a delay cell (`runs/part-eco-1.rst`), so the round has no GDS and no `signoff` verdict yet.
-- The partition's IR drop (0.70% against 0.5%). The limits add 2.0 mW to each SRAM on top of the 3.0 mW that its Liberty view gives, so the run assumes 5.0 mW against the 2 mW of the requirements.
-- The tile's global route after the tree, which had not converged after ten iterations with the clock nets' double-width rules (`runs/tile-place-4.rst`), its detailed route, GDS and whole `signoff` run.
-- Clock insertion and skew over both levels. The tile's trunk reaches the partition pins at about 300 to 340 ps, the partition adds 201 to 317 ps, and the gated spine flops spread over 134 ps (`runs/tile-cts-2.rst`).
+- The partition's last setup misses (-6.9 ps, 3 endpoints from `u_correct/op_low` to `u_result/entries`, whose cells are already SLVT or held by hold slack), its hold miss (-8.1 ps on one scan hop between two `u_result` clock gate segments, which needs a delay cell) and its clock slew (64.9 ps on 17 `u_result` flop clock pins). Each needs another reroute (`runs/part-eco-2.rst`).
+- The partition's IR drop (0.71% against 0.5%). The limits add 2.0 mW to each SRAM on top of the 3.0 mW that its Liberty view gives, so the run assumes 5.0 mW against the 2 mW of the requirements.
+- The tile's detailed route, GDS and whole `signoff` run. Its global route leaves an overflow of 71 to the detailed router (`runs/tile-route-1.rst`). The tile was placed against the partition views from before the ECO round.
+- Clock insertion and skew over both levels. The tile's trunk reaches the partition pins at about 292 ps, the partition adds 201 to 317 ps, and the gated spine flops spread over 136 ps; the partition's own tree sets the tile's insertion (`runs/tile-cts-4.rst`).
 - Bank B0's SRAM clocks are 15 to 64 ps ahead of their registers, against 30 to 50 ps.
 - Flat timing, clock, IR and scan checks on final views, and the hand-off views of the tile.
 - Eight surviving mutants: the reasons for the tile's five are in `doc/testbench.rst`, and the partition's three have no new test yet.
