@@ -312,7 +312,7 @@ The partitions are found by instance name and master. Their corners lie on a 0.1
 Spine
 ~~~~~
 
-The request queues (``u_xbar/g_queue*``) and the bank arbiters (``u_xbar/u_grant``) are kept in an exclusive fence at the middle of the spine, 2 um narrower than the spine and 100 um tall, because the loop from a queue head through the arbiter to the pop of every queue takes one cycle. Their 1,530 um2 fill about half of the fence. The rest of the spine is placed freely. Repair buffers that placement puts inside the fence join its group before legalization, and the fence is released before the clock tree, so that the tree's buffers and the delay cells of the fenced registers may use its free half: with the fence kept, the legalizer put them in the rows beside it, where the global route overflowed (run tile-cts-4).
+The request queues (``u_xbar/g_queue*``) and the bank arbiters (``u_xbar/u_grant``) are kept in an exclusive fence at the middle of the spine, 2 um narrower than the spine and 100 um tall, because the loop from a queue head through the arbiter to the pop of every queue takes one cycle. Their 1,530 um2 fill about a quarter of the fence. The rest of the spine is placed freely. Repair buffers that placement puts inside the fence join its group before legalization, and the fence is released before the clock tree, so that the tree's buffers and the delay cells of the fenced registers may use its free half: with the fence kept, the legalizer put them in the rows beside it, where the global route overflowed (run tile-cts-4).
 
 Pins
 ~~~~
