@@ -65,6 +65,10 @@ export FASTROUTE_TCL = $(FLOW_DIR)/scripts/tile_fastroute.tcl
 # detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/tile_grt_pre.tcl
+# The platform has no antenna diode (GRT-0246), and the stage's antenna
+# repair after a route with overflow left no routes for the parasitics
+# (EST-0005, tile-route-1).
+export SKIP_ANTENNA_REPAIR = 1
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/tile_sources.tcl
 
 # placement

@@ -3,8 +3,8 @@
 # power recovery, and the platform has no antenna diode). That incremental
 # route ignores GLOBAL_ROUTE_ARGS and stopped the stage on GRT-0116 at the
 # overflow that the first route leaves to the detailed router; given
-# -allow_congestion, it left no routes for the parasitics (EST-0005,
-# tile-route-1). The tile therefore skips the incremental pair.
+# -allow_congestion, it was followed by EST-0005 (tile-route-1). The tile
+# therefore skips the incremental pair.
 if {[info commands ::tile_global_route_stock] eq ""} {
   rename ::global_route ::tile_global_route_stock
   proc ::global_route {args} {
