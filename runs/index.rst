@@ -168,3 +168,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 in 55 of 273 windows
      - 8,303 um2 cells
+   * - tile-route-1
+     - attn_tile
+     - 64 um spine: placement, tree with repair, global route (detailed route not finished)
+     - -11.8 ps (after the tree)
+     - 
+     - -0.3 ps (after the tree)
+     - 71 after ten iterations
+     - not routed
+     - 331.722 x 432.000 um die
