@@ -27,7 +27,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the edited nets and every net on a moved cell are routed afresh
+# the edited nets and the nets on moved cells, counted for the log
 foreach name $edited_cells {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]

@@ -3,8 +3,8 @@
 # flavor, so the routes stay as they are and only the GDS changes. The
 # reroute of the second session changes the wires of every path, so slack
 # is taken again from an extraction of the routed database.
-# The extraction runs in a session of its own (part_eco_rcx.tcl). Two first
-# attempts, which changed buffers that drive clock pins through nets of a
+# The extraction runs in a session of its own (part_eco_rcx.tcl). The first
+# two attempts, which changed buffers that drive clock pins through nets of a
 # signal type and changed cells between slack queries, read a setup slack
 # of -1,397 ps after the first pass, and kept it when the pass was taken
 # back; with those buffers left out and the changes made after all queries
@@ -118,8 +118,8 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 puts "eco: $total cells one flavor slower for hold"
 
 # setup by faster flavors
-# Each pass moves the cells on the paths below the setup margin one flavor
-# faster (RVT to LVT, LVT to SLVT), except a cell whose output has less hold
+# Each pass moves the cells on the paths below the setup margin to a faster
+# flavor (RVT and LVT to SLVT), except a cell whose output has less hold
 # slack than the hold margin plus 10 ps.
 set total 0
 set kept 0
