@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![tile after its clock tree at run tile-route-1: the four partition blocks around the 64 um spine, cell density in the spine, margins and channel](runs/img/tile-route-1.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share; that run's verdict line reads FAIL only because three pending rows had nothing left under them, and those rows were then removed. The tile, with its spine widened to 64 um, is placed, has its clock tree and routes globally with an overflow of 71 (tile-route-1); its detailed route, GDS and whole `signoff` run are not done. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `fe52745` and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share; that run's verdict line reads FAIL only because three pending rows had nothing left under them, and those rows were then removed. The tile, with its spine widened to 64 um, is placed, has its clock tree and routes globally with an overflow of 71 (tile-route-1); its detailed route, GDS and whole `signoff` run are not done. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `ce9e38b` and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
