@@ -170,10 +170,10 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 8,303 um2 cells
    * - tile-route-1
      - attn_tile
-     - 64 um spine: placement, tree with repair, global route (detailed route not finished)
+     - 64 um spine: placement, tree with repair, global route; detailed route stopped at 12 violations
      - -11.8 ps (after the tree)
      - 
      - -0.3 ps (after the tree)
      - 71 after ten iterations
-     - not routed
+     - 12 Rect Only after 17 iterations, unfinished
      - 331.722 x 432.000 um die

@@ -35,3 +35,8 @@ Global route
 ------------
 
 A trial route of one iteration on the result, as in tile-cts-4, overflowed by 151 (95,439 on the 52 um tile with the fence in place). The flow's own route then held its overflow between 62 and 75 from iteration 5 to 21 of 30, at x = 196.6 to 198.4 um, the spine's east edge, and y = 208 to 223 um, beside the channel, on the bank write data and result wires of the east partitions (``congestion-20.rpt``: 75, 61 of it on horizontal layers). It was stopped there. With ten iterations and ``-allow_congestion`` the route ended at an overflow of 71 (M2 18, M3 9, M4 21, M5 5, M6 14, M7 4), and the stage stopped twice in its incremental route around power recovery (GRT-0116, then EST-0005), which the tile does not use and now skips (``flow/scripts/tile_grt_pre.tcl``).
+
+Detailed route
+--------------
+
+The flow's detailed route (14 threads) on that global route, violations after each iteration: 32,525 (iteration 0), 8,416, 8,420, 593, 70 (iteration 4), about an hour after its start. It then held 12 from iteration 7 to 17, all "Rect Only" on M4 and M5 at three trunk buffers (``clk_trunk_0`` by the ``clk`` pin, ``clk_trunk_2`` and ``clk_turn_north``), where the trunk's double-width rule on M4 to M7 meets the buffer pins. The run was stopped there at the end of the session, so there is no routed database, no GDS and no signoff run. The next fix is to start the trunk's double width above the buffer pins' layers, or to widen only the spacing there.

@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![tile after its clock tree at run tile-route-1: the four partition blocks around the 64 um spine, cell density in the spine, margins and channel](runs/img/tile-route-1.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share; that run's verdict line reads FAIL only because three pending rows had nothing left under them, and those rows were then removed. The tile, with its spine widened to 64 um, is placed, has its clock tree and routes globally with an overflow of 71 (tile-route-1); its detailed route, GDS and whole `signoff` run are not done. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `ce9e38b` and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share; that run's verdict line reads FAIL only because three pending rows had nothing left under them, and those rows were then removed. The tile, with its spine widened to 64 um, is placed, has its clock tree and routes globally with an overflow of 71; its detailed route came down to 12 violations at three trunk buffers and was stopped unfinished (tile-route-1), so it has no GDS and no whole `signoff` run. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `ce9e38b` and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Partition ports and gate-level simulation | sign-off | electrical passes with the ECO's port buffers; gatesim passes on the final netlist | part-signoff-2 | met |
 | Partition DRC, LVS, routing, antennas | sign-off | no violation in the 55 of 273 windows checked; metal and vias traced to the cell pins; 0 router violations after the ECO's reroute | part-signoff-2 | met |
 | Placed timing, tile | WNS -47 ps or better at SS, func | +14.7 ps (ideal clock), routed partition views before the ECO round | tile-route-1 | met |
-| Tile global route | no overflow | 71 after ten iterations with the 64 um spine, at the spine's east edge beside the channel; about 95,000 after one iteration with the 52 um spine and the fence kept through the tree | tile-route-1, tile-cts-4 | open, detailed route not run |
+| Tile global route | no overflow | 71 after ten iterations with the 64 um spine, at the spine's east edge beside the channel; about 95,000 after one iteration with the 52 um spine and the fence kept through the tree; detailed route at 12 violations (Rect Only at three trunk buffers) after 17 iterations, stopped unfinished | tile-route-1, tile-cts-4 | open |
 | Tile setup and hold after the tree | 0 ps | setup -11.8 ps at SS, hold -0.3 ps after 3,524 delay cells (placement estimates) | tile-route-1 | missed |
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
@@ -81,7 +81,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 - The partition's last setup misses (-6.9 ps, 3 endpoints from `u_correct/op_low` to `u_result/entries`, whose cells are already SLVT or held by hold slack), its hold miss (-8.1 ps on one scan hop between two `u_result` clock gate segments, which needs a delay cell) and its clock slew (64.9 ps on 17 `u_result` flop clock pins). Each needs another reroute (`runs/part-eco-2.rst`).
 - The partition's IR drop (0.71% against 0.5%). The limits add 2.0 mW to each SRAM on top of the 3.0 mW that its Liberty view gives, so the run assumes 5.0 mW against the 2 mW of the requirements.
-- The tile's detailed route, GDS and whole `signoff` run. Its global route leaves an overflow of 71 to the detailed router (`runs/tile-route-1.rst`). The tile was placed against the partition views from before the ECO round.
+- The tile's detailed route, GDS and whole `signoff` run. Its global route leaves an overflow of 71 to the detailed router, and the detailed route held 12 Rect Only violations where the trunk's double-width rule meets three buffer pins (`runs/tile-route-1.rst`). The tile was placed against the partition views from before the ECO round.
 - Clock insertion and skew over both levels. The tile's trunk reaches the partition pins at about 292 ps, the partition adds 201 to 317 ps, and the gated spine flops spread over 136 ps; the partition's own tree sets the tile's insertion (`runs/tile-cts-4.rst`).
 - Bank B0's SRAM clocks are 15 to 64 ps ahead of their registers, against 30 to 50 ps.
 - Flat timing, clock, IR and scan checks on final views, and the hand-off views of the tile.
