@@ -29,6 +29,6 @@ The tree's own non-default rule (double spacing, on 428 nets) was removed on the
 
 Before the tree, the balance stage reads the partition pins at 313.5 ps and the spine's taps at 490 to 558 ps, against the partition pins plus the partition's 289.6 ps (603.1 ps). It then adds five stages of 20 ps ahead of the flop tap. The partition's own insertion therefore sets the tile's insertion, and hold at the ports: the command inputs need 185 ps of hold delay at SS, because the budget counts from the mean arrival with the early derate (543 ps) and the latest gated input register is clocked at 697 ps with the late one.
 
-Decision for the next tile run: spine 64 um (from 52), fence 100 um tall (from 80), the joining of fenced buffers and delay cells in ``flow/scripts/tile_fence_join.tcl``, no double-spacing rule from the tree builder, hold margin 5 ps.
+Decision for the next tile run: spine 64 um (from 52), fence 100 um tall (from 80), the joining of fenced buffers and delay cells in ``flow/scripts/tile_fence_join.tcl``, no double-spacing rule from the tree builder, hold margin 5 ps. In the run that followed (tile-route-1) the legalizer could not move buffers out of the taller fence, so the joining script was dropped and the fence is released before the tree instead.
 
 Not run: a global route of the changed tile at more than one iteration on this database, and any timing at FF.
