@@ -172,8 +172,11 @@ foreach inst $::tile_clock_buffers {
 }
 $root_net setDoNotTouch 1
 
-# double width and spacing on the trunk, which halves its resistance
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# double spacing on the trunk, and double width on M6 and M7, which halves
+# its resistance there. With double width on M4 and M5 as well, the
+# detailed route kept 12 Rect Only violations where the wide wires met the
+# pins of three trunk buffers and the clk port (tile-route-1).
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
 foreach inst $::tile_clock_buffers {
   set input [[$inst findITerm A] getNet]
   assign_ndr -ndr clock_trunk -net [$input getName]
