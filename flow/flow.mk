@@ -26,7 +26,7 @@ TILE_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_ECO_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-abstract part-abstract-placed part-report tile-synth-placed
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-abstract part-abstract-placed part-report tile-synth-placed
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-report
 
@@ -49,8 +49,19 @@ part-final: part-route
 	$(PART_MAKE) finish
 
 # last setup and hold misses and unbuffered output ports, mended on the
-# routed database
-ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=62 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R
+# routed database in two rounds of edits, routing, extraction and
+# threshold-voltage changes
+ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=62 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+  ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_INPUT_SPEF=6_0_eco_in.spef ECO_REROUTE=all ECO_VT_OUTPUT=6_1_fill
+# The first round's full reroute left clock pins at 72 ps at the slow corner
+# (64.9 ps at the typical one, against 60) and one scan hop 8 ps short of
+# hold (part-signoff-2). The second round's clock limit is taken at the slow
+# corner, which the flow loads, with room for the typical one. The second
+# round is not yet part of part-eco: with the nets of every pin near an edit
+# rerouted, its detailed route stopped on DRT-1231 (part-eco-3).
+ECO2_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=58 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+  ECO_ROUND=eco2 ECO_INPUT=6_0_eco2_in ECO_INPUT_SPEF=6_0_eco2_in.spef ECO_REROUTE=local ECO_REROUTE_RADIUS=10 \
+  ECO_SETUP_FLOPS=1 ECO_VT_OUTPUT=6_1_fill
 part-eco: part-final
 	mkdir -p $(PART_ECO_DIR)
 	cp $(PART_RESULTS_DIR)/6_final.odb $(PART_ECO_DIR)/6_0_eco_in.odb
@@ -61,6 +72,18 @@ part-eco: part-final
 	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
 	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(PART_ECO_MAKE) do-6_final.sdc do-6_report do-gds
+
+# a second round on the first round's results; the flavor changes leave the
+# wires, so the first round's extraction still serves
+part-eco2:
+	cp $(PART_ECO_DIR)/6_1_fill.odb $(PART_ECO_DIR)/6_0_eco2_in.odb
+	cp $(PART_ECO_DIR)/6_1_fill.sdc $(PART_ECO_DIR)/6_0_eco2_in.sdc
+	cp $(PART_ECO_DIR)/6_0_eco_route.spef $(PART_ECO_DIR)/6_0_eco2_in.spef
+	$(PART_ECO_MAKE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco2_edit
+	$(PART_ECO_MAKE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2
+	$(PART_ECO_MAKE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco2_rcx
+	$(PART_ECO_MAKE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco2_vt
 	$(PART_ECO_MAKE) do-6_final.sdc do-6_report do-gds
 
 # one session a corner, so that each view keeps its own clock-to-output

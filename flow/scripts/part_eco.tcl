@@ -1,5 +1,11 @@
+# Second session of an ECO round: the new and resized cells are legalized
+# and the nets routed again, every signal net (ECO_REROUTE = all) or those
+# with a pin within ECO_REROUTE_RADIUS um of a moved cell (ECO_REROUTE =
+# near), or only those whose pins all lie there (ECO_REROUTE = local); the
+# edited nets are rerouted in each case.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_edit.odb 6_0_eco_in.sdc
+set round $::env(ECO_ROUND)
+load_design 6_0_${round}_edit.odb $::env(ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -9,8 +15,8 @@ proc read_names {name} {
   close $channel
   return $names
 }
-set edited_nets [read_names 6_0_eco_nets.txt]
-set edited_cells [read_names 6_0_eco_cells.txt]
+set edited_nets [read_names 6_0_${round}_nets.txt]
+set edited_cells [read_names 6_0_${round}_cells.txt]
 
 # only the new and resized cells move
 remove_fillers
@@ -37,14 +43,75 @@ foreach name $edited_cells {
   }
 }
 
-# Every signal net is routed afresh on the unchanged placement. Rerouting
-# only the edited nets, and then also every net within 2 um of a moved
-# cell, stopped both times in detailed routing on DRT-1231 (no access
-# point) at a scan input with no edited cell within 3 um, most likely
-# because kept wires of untouched nets covered its access points.
+# In the first round every signal net is routed afresh on the unchanged
+# placement (all). Rerouting only the edited nets, and then also every net
+# within 2 um of a moved cell, stopped both times in detailed routing on
+# DRT-1231 (no access point) at a scan input with no edited cell within
+# 3 um, most likely because kept wires of untouched nets covered its access
+# points. The full reroute took about an hour and a half and changed the
+# wires of every path. A later round with a handful of new cells reroutes
+# the nets of every pin within a wider radius of them (near). That stopped
+# on DRT-1231 at a scan-enable pin of u_accum far from every edit, on a
+# scan-enable net that the radius had taken in by one of its pins
+# (part-eco-3), so local takes only the nets whose pins all lie within the
+# radius, besides the edited nets.
 set edited_nets [lsort -unique $edited_nets]
 set rerouted 0
-foreach net [$block getNets] {
+if {$::env(ECO_REROUTE) eq "all"} {
+  set nets [$block getNets]
+} else {
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr {round($::env(ECO_REROUTE_RADIUS) * $dbu)}]
+  set boxes {}
+  foreach name $edited_cells {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
+      [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
+  }
+  set near [dict create]
+  set inside [dict create]
+  foreach name $edited_nets {
+    dict set near $name 1
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set hit 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      dict set inside [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set near [$net getName] 1
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $near] {
+    set net [$block findNet $name]
+    if {$::env(ECO_REROUTE) eq "local" && [lsearch -exact $edited_nets $name] < 0} {
+      set outside 0
+      foreach iterm [$net getITerms] {
+        if {![dict exists $inside [[$iterm getInst] getName]]} {
+          set outside 1
+          break
+        }
+      }
+      if {$outside || [llength [$net getBTerms]]} {
+        continue
+      }
+    }
+    lappend nets $net
+  }
+}
+foreach net $nets {
   if {![$net isSpecial]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -57,11 +124,11 @@ puts "eco: [llength $edited_cells] cells placed, [llength $edited_nets] nets edi
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -congestion_iterations 30
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${round}_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_${round}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_route.sdc
+write_db $::env(RESULTS_DIR)/6_0_${round}_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_${round}_route.sdc

@@ -1,7 +1,13 @@
+# First session of an ECO round on the routed partition: edits in the
+# database, written with the lists of nets and cells that the second session
+# routes and legalizes. ECO_ROUND names the round, its files
+# (6_0_ROUND_*) and its new cells; ECO_INPUT is the database and SDC that it
+# starts from and ECO_INPUT_SPEF their extraction.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+set round $::env(ECO_ROUND)
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
 }
 set_propagated_clock [all_clocks]
 
@@ -50,6 +56,47 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
 }
 
+# With ECO_SETUP_FLOPS = 1, a capturing flop of a path below the margin
+# moves to SLVT as well, for its shorter setup time, where the hold slack at
+# its data pins and its outputs leaves the hold margin and 10 ps.
+if {[info exists ::env(ECO_SETUP_FLOPS)] && $::env(ECO_SETUP_FLOPS)} {
+  set plan {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(SDFH.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+      continue
+    }
+    set worst_hold 1e9
+    foreach flop_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $flop_pin is_clock]} {
+        continue
+      }
+      set hold [get_property $flop_pin slack_min]
+      if {$hold ne "" && $hold < $worst_hold} {
+        set worst_hold $hold
+      }
+    }
+    if {$worst_hold < $::env(ECO_HOLD_MARGIN) + 10.0} {
+      puts [format "eco: %s kept for its hold slack of %.1f ps" [$inst getName] $worst_hold]
+      continue
+    }
+    dict set plan [$inst getName] [list $inst [[ord::get_db] findMaster ${stem}SL]]
+  }
+  dict for {name change} $plan {
+    lassign $change inst master
+    if {$master ne "NULL"} {
+      puts "eco: capturing flop $name [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+    }
+  }
+  report_slack "capturing flops to SLVT,"
+}
+
 # output ports driven straight from logic
 # A port's net must run from a buffer of its own, so that the chip's load
 # never meets a flop or the partition's logic. Repair may not take the
@@ -76,8 +123,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  set buffer [odb::dbInst_create $block $port_buffer "eco_port_buffer_$added"]
-  set port_net [odb::dbNet_create $block "eco_port_net_$added"]
+  set buffer [odb::dbInst_create $block $port_buffer "${round}_port_buffer_$added"]
+  set port_net [odb::dbNet_create $block "${round}_port_net_$added"]
   $bterm disconnect
   $bterm connect $port_net
   lappend touched [$net getName] [$port_net getName]
@@ -152,10 +199,10 @@ set index 0
 foreach split $splits {
   lassign $split name pins x y driver_slew
   set net [$block findNet $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] eco_clock_buffer_$index]
-  set far_net [odb::dbNet_create $block eco_clock_net_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] ${round}_clock_buffer_$index]
+  set far_net [odb::dbNet_create $block ${round}_clock_net_$index]
   lappend touched $name [$far_net getName]
-  lappend moved eco_clock_buffer_$index
+  lappend moved ${round}_clock_buffer_$index
   $far_net setSigType CLOCK
   foreach pin $pins {
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
@@ -166,7 +213,7 @@ foreach split $splits {
   [$buffer findITerm Y] connect $far_net
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  puts [format "eco: eco_clock_buffer_%d on %d far pins of %s (driver edge %.1f ps)" $index [llength $pins] $name $driver_slew]
+  puts [format "eco: %s_clock_buffer_%d on %d far pins of %s (driver edge %.1f ps)" $round $index [llength $pins] $name $driver_slew]
   incr index
 }
 dict for {name master} $resizes {
@@ -209,8 +256,8 @@ foreach miss $misses {
     continue
   }
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $delay_master eco_hold_buffer_$index]
-  set delayed [odb::dbNet_create $block eco_hold_net_$index]
+  set buffer [odb::dbInst_create $block $delay_master ${round}_hold_buffer_$index]
+  set delayed [odb::dbNet_create $block ${round}_hold_net_$index]
   $iterm disconnect
   $iterm connect $delayed
   [$buffer findITerm A] connect $net
@@ -227,11 +274,11 @@ global_connect
 report_slack "edited"
 
 # nets whose wires no longer match their pins, and cells to legalize
-set channel [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+set channel [open $::env(RESULTS_DIR)/6_0_${round}_nets.txt w]
 puts $channel [join [lsort -unique $touched] "\n"]
 close $channel
-set channel [open $::env(RESULTS_DIR)/6_0_eco_cells.txt w]
+set channel [open $::env(RESULTS_DIR)/6_0_${round}_cells.txt w]
 puts $channel [join [lsort -unique $moved] "\n"]
 close $channel
 puts "eco: [llength [lsort -unique $touched]] nets edited"
-write_db $::env(RESULTS_DIR)/6_0_eco_edit.odb
+write_db $::env(RESULTS_DIR)/6_0_${round}_edit.odb

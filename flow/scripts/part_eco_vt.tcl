@@ -9,10 +9,12 @@
 # of -1,397 ps after the first pass, and kept it when the pass was taken
 # back; with those buffers left out and the changes made after all queries
 # the passes behaved.
+# It writes ECO_VT_OUTPUT (.odb and .sdc).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_route.odb 6_0_eco_route.sdc
+set round $::env(ECO_ROUND)
+load_design 6_0_${round}_route.odb 6_0_${round}_route.sdc
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_${round}_route.spef
 }
 set_propagated_clock [all_clocks]
 
@@ -162,5 +164,5 @@ puts "eco: $total cells one flavor faster for setup, $kept left for their hold s
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 10 -format end
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/$::env(ECO_VT_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_VT_OUTPUT).sdc
