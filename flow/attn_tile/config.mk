@@ -129,4 +129,4 @@ export SKIP_LAST_GASP = 1
 # The stock metrics take about five minutes a stage here, and the tile's own
 # reports cover them.
 export SKIP_REPORT_METRICS = 1
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/tile_layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/tile_final_pre.tcl
