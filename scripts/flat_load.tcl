@@ -152,9 +152,12 @@ if {!$parasitics} {
     set section ""
     set crossing {}
     set gaps {}
+    set bare {}
     foreach line [split $text \n] {
         if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
             set section [expr {$partly eq "" ? "none" : "partial"}]
+        } elseif {$section eq "none" && [regexp {^ (\S.*)$} $line -> driver]} {
+            lappend bare $driver
         } elseif {$section eq "partial" && [regexp {^ (\S.*)$} $line -> driver]} {
             set driver_scope [scope_of $driver]
         } elseif {$section eq "partial" && [regexp {^  (\S.*)$} $line -> load]} {
@@ -166,13 +169,42 @@ if {!$parasitics} {
         }
     }
     set gaps [dict filter $gaps script {driver value} { expr {![dict exists $crossing $driver]} }]
-    puts "parasitics: [expr {[llength $spef_files] / 2}] SPEF files, $unannotated drivers unannotated,\
-        $partial partially, of which [dict size $crossing] at partition pins ($label)"
+    # A driver whose net has no load has no wire, and no SPEF names it: an unread input port, or an
+    # output that nothing reads. Those are counted apart; any other driver without parasitics fails.
+    set loadless 0
+    set unread {}
+    foreach driver $bare {
+        set object [get_pins -quiet $driver]
+        if {[llength $object]} {
+            set net [get_nets -quiet -of_objects $object]
+        } elseif {[llength [get_ports -quiet $driver]]} {
+            set net [get_nets -quiet $driver]
+        } else {
+            fail "unparsed parasitic annotation report: no pin or port $driver"
+        }
+        set loads 0
+        if {[llength $net] && $net ne "NULL"} {
+            set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+            incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+        }
+        if {$loads == 0} {
+            incr loadless
+        } else {
+            lappend unread $driver
+        }
+    }
+    if {$loadless + [llength $unread] != $unannotated} {
+        fail "unparsed parasitic annotation report: $unannotated unannotated drivers, [expr {$loadless + [llength $unread]}] listed"
+    }
+    set bare $unread
+    set unannotated [llength $unread]
+    puts "parasitics: [expr {[llength $spef_files] / 2}] SPEF files, $unannotated drivers unannotated besides\
+        $loadless with no load, $partial partially, of which [dict size $crossing] at partition pins ($label)"
     if {[dict size $crossing] + [dict size $gaps] != $partial} {
         fail "unparsed parasitic annotation report: $partial partial drivers, [dict size $crossing] + [dict size $gaps] listed"
     }
     if {$unannotated > 0 || [dict size $gaps] > 0} {
-        fail "the SPEF files leave $unannotated drivers unannotated and [dict size $gaps] partly, first [lindex [dict keys $gaps] 0]"
+        fail "the SPEF files leave $unannotated drivers unannotated (first [lindex $bare 0]) and [dict size $gaps] partly (first [lindex [dict keys $gaps] 0])"
     }
 }
 
