@@ -111,6 +111,20 @@ if {$::env(ECO_REROUTE) eq "all"} {
     lappend nets $net
   }
 }
+# The nets of the pins in ECO_REROUTE_PINS are routed afresh too: the
+# detailed route of a round stopped on DRT-1231 (no access point) at each of
+# them while their kept wires stood.
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+  foreach name [split [string trim $::env(ECO_REROUTE_PINS)]] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 954 "ECO_REROUTE_PINS names no pin $name"
+    }
+    lappend nets [$iterm getNet]
+  }
+}
 foreach net $nets {
   if {![$net isSpecial]} {
     set wire [$net getWire]
