@@ -177,3 +177,21 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 71 after ten iterations
      - 12 Rect Only after 17 iterations, unfinished
      - 331.722 x 432.000 um die
+   * - tile-route-2
+     - attn_tile
+     - rebuilt against the ECO's partition views: route, GDS, whole signoff run
+     - -114.3 ps
+     - -8.37 ns
+     - -25.1 ps (FF)
+     - 155 after ten iterations
+     - 0 router violations; 0 in 300 of 1,496 windows
+     - 9,324 um2 cells, 81% of the core with the partitions
+   * - part-eco-3
+     - attn_part
+     - second ECO round: edits, partial reroute
+     - 0.0 ps (edit estimate)
+     - 
+     - +3.1 ps (edit estimate)
+     - 
+     - stopped twice on DRT-1231
+     - 

@@ -2,9 +2,9 @@
 
 Helike-ATTN is the decode-attention tile of a data-center inference accelerator. Four mirrored hardened partitions (`attn_part`, each one decode engine and four KV banks of two 256 x 64 SRAMs) sit around a spine in the top level (`attn_tile`) that holds the 16-bank crossbar, its arbiters, the page tracker, the fill distribution, the command distribution, the result packing and the register ring node. It is built for ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 5% OCV.
 
-![tile after its clock tree at run tile-route-1: the four partition blocks around the 64 um spine, cell density in the spine, margins and channel](runs/img/tile-route-1.png)
+![routed tile at run tile-route-2 (picture of the flow's final report): the four partition blocks around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-route-2.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share; that run's verdict line reads FAIL only because three pending rows had nothing left under them, and those rows were then removed. The tile, with its spine widened to 64 um, is placed, has its clock tree and routes globally with an overflow of 71; its detailed route came down to 12 violations at three trunk buffers and was stopped unfinished (tile-route-1), so it has no GDS and no whole `signoff` run. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `ce9e38b` and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. A second ECO round for those misses (`make part-eco2`) stopped twice in its detailed route on DRT-1231 (part-eco-3) and is not part of the partition's result. The tile, rebuilt against the partition's ECO views, routes with no violation and has a GDS (tile-route-2); its first whole `signoff` run fails on setup (-114 ps at SS), hold (-25 ps at FF), pin slew (912 pins at SS), clock port skew and slew, the IR drop (7.1%) and two scan ports without a buffer, while routing, DRC, LVS, equivalence, gate-level simulation, placement, size and the bench pass. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `86ad795` to the route and of `02c11fd` for its final report and GDS, and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -20,21 +20,23 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Partition clock slew | 60 ps | 64.9 ps at TT on 17 u_result flop clock pins (68.7 ps on 14 before the ECO round) | part-signoff-2 | missed |
 | Partition ports and gate-level simulation | sign-off | electrical passes with the ECO's port buffers; gatesim passes on the final netlist | part-signoff-2 | met |
 | Partition DRC, LVS, routing, antennas | sign-off | no violation in the 55 of 273 windows checked; metal and vias traced to the cell pins; 0 router violations after the ECO's reroute | part-signoff-2 | met |
-| Placed timing, tile | WNS -47 ps or better at SS, func | +14.7 ps (ideal clock), routed partition views before the ECO round | tile-route-1 | met |
-| Tile global route | no overflow | 71 after ten iterations with the 64 um spine, at the spine's east edge beside the channel; about 95,000 after one iteration with the 52 um spine and the fence kept through the tree; detailed route at 12 violations (Rect Only at three trunk buffers) after 17 iterations, stopped unfinished | tile-route-1, tile-cts-4 | open |
-| Tile setup and hold after the tree | 0 ps | setup -11.8 ps at SS, hold -0.3 ps after 3,524 delay cells (placement estimates) | tile-route-1 | missed |
+| Placed timing, tile | WNS -47 ps or better at SS, func | +2.0 ps (ideal clock) against the ECO's partition views | tile-route-2 | met |
+| Tile route | no violation | global route overflow 155 after ten iterations, at the spine's east edge beside the channel; detailed route 0 violations after 24 iterations, 0 antenna violations; `signoff` routing: 0 opens, shorts or rule violations | tile-route-2 | met |
+| Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the stock classes in 300 of 1,496 windows; metal and vias traced to the pins; equivalent with `scan_en` = 0; gatesim passes | tile-route-2 | met |
+| Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup -114.3 ps at SS (326 endpoints; TT and FF pass), hold -25.1 ps at FF (260 endpoints) and -10.8 ps at TT (1) | tile-route-2 | missed |
+| Tile pin slew and ports | 320 ps; a buffer at every port | 912 pins over at SS (worst 614 ps), no repair after the route; `scan_out[4]` and `scan_out[5]` driven straight from flops | tile-route-2 | missed |
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
 | Partition utilization | 53%, aspect about 1.6 | 54.72% after the ECO round; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on the final partition | part-signoff-2 | met, outline not yet fixed at RTL freeze |
-| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 12 um channel | tile-route-1 | channel met |
+| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 12 um channel; `make check-channels` PASS on the routed tile | tile-route-2 | channel met |
 | Scan shift | every chain shifts | the partition's 4 chains on its final database after the ECO round, 0 wrong bits (`make scan-shift-part`, two-state, untimed) | part-signoff-2 | met at the partition, tile open |
-| Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages, tightest +58.5 ps on placed estimates | own checks | met in simulation, timing open |
-| Clock insertion and skew | 595 ps, 100 ps over both levels | partition flops 275 ps mean, skew 74.6 ps (part-signoff-1); tile partition pins at 292 ps and spine flops at 542 to 679 ps at SS (estimate), so partition flops at about 493 to 610 ps | part-signoff-1, tile-route-1 | missed |
+| Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages, tightest +31.9 ps (`u_xbar/u_grant`) on the final views (`make check-latency`; SRAM stages estimates) | own checks on tile-route-2 | met |
+| Clock insertion and skew | 595 ps, 100 ps over both levels | tile's own clock pins: mean 538 ps, skew 103.6 ps at SS; port skew 53.6 ps on one port register (47.15 allowed); clock slew 119 ps on 2 pins (60 allowed); partition flops 277 ps mean, skew 93.3 ps (part-signoff-2); the flat figure over both levels is not yet read | tile-route-2, part-signoff-2 | missed |
 | SRAM clock offset | 30 to 50 ps ahead of the bank registers | 34 to 44 ps for B1 to B3, 15 to 64 ps for B0, no hold buffer on an SRAM input | part-cts-1 | B0 open |
 | SLVT share | at most 35% of cells | 21.3% partition after the tree, 28.2% spine placed | part-cts-1, tile-place-2 | met so far |
-| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | partition 0.71% VDD, 0.62% VSS, with SRAMs at 5.0 mW each (estimate, abstract SRAM model) | part-signoff-2 | partition missed, tile not run |
-| Power | reported | partition 57.8 mW at TT in the workload (estimate: SRAMs from Liberty and the limits) | part-signoff-2 | reported |
+| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | partition 0.71% VDD, 0.62% VSS, with SRAMs at 5.0 mW each (estimate, abstract SRAM model); tile 7.08% VSS, 3.94% VDD over `u_part_sw`, with bumps at 50 um | part-signoff-2, tile-route-2 | missed |
+| Power | reported | tile 263.3 mW at TT in the workload, 231.1 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-route-2, part-signoff-2 | reported |
 
 The partition and spine are larger than planned, mostly in registers that the specification requires: the response buffers and credits of every read port, the full result buffer of each engine, and the crossbar's data and queue registers. Both are within the size bar of `signoff`. The sizes are recorded per module in `runs/tile-place-2.rst` and `runs/part-place-1.rst`.
 
@@ -73,17 +75,19 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make model` | the Murphi models and their planted faults |
 | `make cases` | regenerates `tests/cases/` |
 
-`make signoff` has not yet been run to its end from a clean checkout; the partition's stages up to its first whole `signoff` run were run one by one. The own checks have run only on placed databases and synthesized netlists, and their figures there are estimates.
+`make signoff` has not yet been run to its end from a clean checkout; the partition's stages up to its first whole `signoff` run were run one by one. Of the own layout checks on the final views of tile-route-2 and part-signoff-2, the SLVT share, the channels, the partition outline and latency timing (10 stages, tightest +31.9 ps) pass, and flat timing fails (setup -114.3 ps at SS, hold -72.4 ps at FF over both levels, against -25.1 ps that `signoff` reads at the tile through the partition's timing view). The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (unread inputs such as the upper `kv_tkeep` bits), which `scripts/flat_load.tcl` now counts apart. The own simulation checks on the final tile netlist have not run.
 
 `build/` holds every generated file and is never committed.
 
 ## Open items
 
-- The partition's last setup misses (-6.9 ps, 3 endpoints from `u_correct/op_low` to `u_result/entries`, whose cells are already SLVT or held by hold slack), its hold miss (-8.1 ps on one scan hop between two `u_result` clock gate segments, which needs a delay cell) and its clock slew (64.9 ps on 17 `u_result` flop clock pins). Each needs another reroute (`runs/part-eco-2.rst`).
+- The tile's timing. The tree step balanced the spine taps against a trunk estimate (`set_wire_rc -clock -layer M5`) about 90 ps slower than the routed trunk on M6 and M7, so the taps got uneven delay (7, 7 and 4 stages of 20 ps); the skew between them and the hold cells placed against the estimated skew make most of the setup miss of -114 ps and of the hold misses at the partitions' read data ports (`runs/tile-route-2.rst`). The next tree step needs a clock wire model that matches the routed trunk.
+- The tile's pin slew (912 pins over 320 ps with no repair after the route), its clock port skew and clock slew, and the buffers missing at `scan_out[4]` and `scan_out[5]`, where `flow/scripts/scan_stitch.tcl` ends the tile's own chains on a flop.
+- The tile's IR drop (7.08% on VSS, 3.94% on VDD against 2%), worst over `u_part_sw`; not yet analysed.
+- The partition's last setup misses (-6.9 ps, 3 endpoints), its hold miss (-8.1 ps on one scan hop) and its clock slew (64.9 ps on 17 pins). The second ECO round that mends them in its edits stopped twice on DRT-1231 at `u_accum/entry[444]` SE (`runs/part-eco-3.rst`).
 - The partition's IR drop (0.71% against 0.5%). The limits add 2.0 mW to each SRAM on top of the 3.0 mW that its Liberty view gives, so the run assumes 5.0 mW against the 2 mW of the requirements.
-- The tile's detailed route, GDS and whole `signoff` run. Its global route leaves an overflow of 71 to the detailed router, and the detailed route held 12 Rect Only violations where the trunk's double-width rule meets three buffer pins (`runs/tile-route-1.rst`). The tile was placed against the partition views from before the ECO round.
-- Clock insertion and skew over both levels. The tile's trunk reaches the partition pins at about 292 ps, the partition adds 201 to 317 ps, and the gated spine flops spread over 136 ps; the partition's own tree sets the tile's insertion (`runs/tile-cts-4.rst`).
 - Bank B0's SRAM clocks are 15 to 64 ps ahead of their registers, against 30 to 50 ps.
-- Flat timing, clock, IR and scan checks on final views, and the hand-off views of the tile.
+- Flat timing over both levels: hold -72.4 ps at FF from partition read data registers into `u_xbar/u_north`, whose clocks come 120 ps later through the balance's delay stages; the tile's own run reads -25.1 ps on the same ports through the partition's timing view, which hides about 47 ps of it (`runs/tile-route-2.rst`).
+- The clock report over both levels, the IR share, the tile scan shift and the reset x-check on the final netlists, and the hand-off views of the tile.
 - Eight surviving mutants: the reasons for the tile's five are in `doc/testbench.rst`, and the partition's three have no new test yet.
 - The RTL is not frozen, and the outline is not fixed.
