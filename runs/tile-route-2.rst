@@ -96,7 +96,19 @@ From ``u_res/g_engine[0].u_buffer/in_valid`` (clock at 585 ps from the flops' ta
 
 The routed trunk is much faster than the tree step estimated: ``clk_trunk_1`` takes 37 ps at sign-off against 68 to 78 ps in the tree step's estimate (``set_wire_rc -clock -layer M5``), and ``clk_fork`` is reached at 164 ps against about 254 ps. The balance, which matched the spine taps to the partition pins plus the partition's 312.8 ps on those estimates, so added delay that the routed tree does not need, and added it unevenly (7 stages at the flops' tap, 4 at the wide gates' tap). The resulting skew between the taps, and the hold cells that the repair placed against the estimated skew, are most of the setup miss and of the hold misses at the partitions' read data ports. The next tree step needs a clock wire model that matches the routed trunk (its double width on M6 and M7), or a balance against the trunk's extracted delay.
 
+Final report again, and a second sign-off run of some checks
+------------------------------------------------------------
+
+``flow/scripts/tile_final_pre.tcl`` (the final report's hook) now joins supply pins that are on no net to VDD or VSS, held cells included: 280,606 pins, the fill cells among them, which the report's own ``global_connect`` would have joined, and the 18 held delay cells, which it had passed over. The final report and the GDS were run again on the same routed database (20 minutes); the geometry is unchanged. Its comment was made exact after this run, with no change to what it does.
+
+``signoff run signoff/attn_tile.toml --only grid,ir,structure,crossings,power --record`` on the result (own ``--out``): grid, structure (28 unread inputs listed), crossings and power pass; ir is open at 7.08% (49.5 mV) on VSS and 3.94% (27.6 mV) on VDD against 2%, both worst over ``u_part_sw`` near (69.6, 106.7) um, with the 54 and 56 bump points at 50 um. The cause of the drop, and why VSS drops nearly twice as much as VDD, is not yet analysed.
+
+Own checks on the final views
+-----------------------------
+
+Run on this record's sign-off folder and part-signoff-2's: ``make check-slvt``, ``check-channels``, ``check-outline`` and ``check-latency`` pass (10 stages from the request register to the lane operand registers, the tightest +31.9 ps at ``u_xbar/u_grant/bank_rd_addr_n``; the SRAM stages rest on its typical view and are estimates). ``make check-flat-timing`` fails: setup -114.3 ps at SS (138 endpoints) and hold -71.3 ps at SS and -72.4 ps at FF (1,835 endpoints) in func, -52.0 ps in shift at FF. Its worst hold path runs from ``u_part_nw/g_bank[2].u_bank/rd_data[54]`` (clock at 292 ps at FF, inside the partition) to ``u_xbar/u_north/bank_data[182]`` (clock at 412 ps, behind the flops' tap and its 7 delay stages). The tile's own run, which times the partition through its timing view, reads -25.1 ps on these ports, so the view hides about 47 ps of hold there. The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (the upper ``kv_tkeep`` bits among them); ``scripts/flat_load.tcl`` now counts those apart. ``make check-clocks`` fails: insertion 451.8 to 638.3 ps at SS over both levels (spine flops 527.0 to 638.3 ps at ``u_res/res_data[197]``, partition flops 468.8 to 569.8 ps, SRAMs 451.8 to 491.9 ps), spread 186.6 ps, against 595 and 100 ps; 24 of the 32 SRAM clocks stand more than 50 ps (up to 58.5 ps) ahead of their driving registers, outside the plan's 30 to 50 ps, and 8 within it. ``make check-ir-share CHECK_TILE_SIGNOFF=build/signoff/attn_tile_fix`` fails: VDD 3.94% at the tile and 0.71% in the partition (4.65% in all), VSS 7.08% and 0.62% (7.70%), against 2.0%, 0.5% and 2.5%.
+
 Not run
 -------
 
-Flat timing, the clock report over both levels, latency timing, the SLVT share, channels and the IR share were not run on this result in this record; the tile scan shift and the reset x-check on its final netlist neither.
+The tile scan shift and the reset x-check on the final netlist, and the hand-off views. No change was made to the layout after the first sign-off run apart from the supply connections.

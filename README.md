@@ -32,8 +32,8 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 12 um channel; `make check-channels` PASS on the routed tile | tile-route-2 | channel met |
 | Scan shift | every chain shifts | the partition's 4 chains on its final database after the ECO round, 0 wrong bits (`make scan-shift-part`, two-state, untimed) | part-signoff-2 | met at the partition, tile open |
 | Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages, tightest +31.9 ps (`u_xbar/u_grant`) on the final views (`make check-latency`; SRAM stages estimates) | own checks on tile-route-2 | met |
-| Clock insertion and skew | 595 ps, 100 ps over both levels | tile's own clock pins: mean 538 ps, skew 103.6 ps at SS; port skew 53.6 ps on one port register (47.15 allowed); clock slew 119 ps on 2 pins (60 allowed); partition flops 277 ps mean, skew 93.3 ps (part-signoff-2); the flat figure over both levels is not yet read | tile-route-2, part-signoff-2 | missed |
-| SRAM clock offset | 30 to 50 ps ahead of the bank registers | 34 to 44 ps for B1 to B3, 15 to 64 ps for B0, no hold buffer on an SRAM input | part-cts-1 | B0 open |
+| Clock insertion and skew | 595 ps, 100 ps over both levels | 451.8 to 638.3 ps at SS over both levels (spine flops up to 638.3, partition flops 468.8 to 569.8, SRAMs 451.8 to 491.9), spread 186.6 ps (`make check-clocks` on the final views); tile's own run: port skew 53.6 ps on one port register (47.15 allowed), clock slew 119 ps on 2 pins (60 allowed) | tile-route-2 | missed |
+| SRAM clock offset | 30 to 50 ps ahead of the bank registers | on the final views over both levels, 8 of 32 SRAMs within (from 40.8 ps) and 24 at 52.3 to 58.5 ps ahead (`make check-clocks`) | tile-route-2 | missed |
 | SLVT share | at most 35% of cells | 21.3% partition after the tree, 28.2% spine placed | part-cts-1, tile-place-2 | met so far |
 | Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | partition 0.71% VDD, 0.62% VSS, with SRAMs at 5.0 mW each (estimate, abstract SRAM model); tile 7.08% VSS, 3.94% VDD over `u_part_sw`, with bumps at 50 um | part-signoff-2, tile-route-2 | missed |
 | Power | reported | tile 263.3 mW at TT in the workload, 231.1 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-route-2, part-signoff-2 | reported |
@@ -75,7 +75,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make model` | the Murphi models and their planted faults |
 | `make cases` | regenerates `tests/cases/` |
 
-`make signoff` has not yet been run to its end from a clean checkout; the partition's stages up to its first whole `signoff` run were run one by one. Of the own layout checks on the final views of tile-route-2 and part-signoff-2, the SLVT share, the channels, the partition outline and latency timing (10 stages, tightest +31.9 ps) pass, and flat timing fails (setup -114.3 ps at SS, hold -72.4 ps at FF over both levels, against -25.1 ps that `signoff` reads at the tile through the partition's timing view). The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (unread inputs such as the upper `kv_tkeep` bits), which `scripts/flat_load.tcl` now counts apart. The own simulation checks on the final tile netlist have not run.
+`make signoff` has not yet been run to its end from a clean checkout; the partition's stages up to its first whole `signoff` run were run one by one. Of the own layout checks on the final views of tile-route-2 and part-signoff-2, the SLVT share, the channels, the partition outline and latency timing (10 stages, tightest +31.9 ps) pass; the clock report (insertion 638.3 ps, spread 186.6 ps) and the IR share (VSS 7.70% in all) fail, and so does flat timing (setup -114.3 ps at SS, hold -72.4 ps at FF over both levels, against -25.1 ps that `signoff` reads at the tile through the partition's timing view). The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (unread inputs such as the upper `kv_tkeep` bits), which `scripts/flat_load.tcl` now counts apart. The own simulation checks on the final tile netlist have not run.
 
 `build/` holds every generated file and is never committed.
 
@@ -86,8 +86,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 - The tile's IR drop (7.08% on VSS, 3.94% on VDD against 2%), worst over `u_part_sw`; not yet analysed.
 - The partition's last setup misses (-6.9 ps, 3 endpoints), its hold miss (-8.1 ps on one scan hop) and its clock slew (64.9 ps on 17 pins). The second ECO round that mends them in its edits stopped twice on DRT-1231 at `u_accum/entry[444]` SE (`runs/part-eco-3.rst`).
 - The partition's IR drop (0.71% against 0.5%). The limits add 2.0 mW to each SRAM on top of the 3.0 mW that its Liberty view gives, so the run assumes 5.0 mW against the 2 mW of the requirements.
-- Bank B0's SRAM clocks are 15 to 64 ps ahead of their registers, against 30 to 50 ps.
+- 24 of the 32 SRAM clocks are 52.3 to 58.5 ps ahead of their registers on the final views, against 30 to 50 ps.
 - Flat timing over both levels: hold -72.4 ps at FF from partition read data registers into `u_xbar/u_north`, whose clocks come 120 ps later through the balance's delay stages; the tile's own run reads -25.1 ps on the same ports through the partition's timing view, which hides about 47 ps of it (`runs/tile-route-2.rst`).
-- The clock report over both levels, the IR share, the tile scan shift and the reset x-check on the final netlists, and the hand-off views of the tile.
+- Clock insertion over both levels (638.3 ps against 595) and its spread (186.6 ps against 100); the IR share (VDD 4.65%, VSS 7.70% in all against 2.5%).
+- The tile scan shift and the reset x-check on the final netlists, and the hand-off views of the tile.
 - Eight surviving mutants: the reasons for the tile's five are in `doc/testbench.rst`, and the partition's three have no new test yet.
 - The RTL is not frozen, and the outline is not fixed.
