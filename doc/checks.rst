@@ -77,7 +77,7 @@ Every input has a default at the standard place, and ``scripts/checks.mk`` passe
 Flat session
 ------------
 
-The three Tcl scripts run in OpenSTA and share ``scripts/flat_load.tcl``. A session reads the platform's Liberty files of one corner (the WC or BC lists of the RVT, LVT and SLVT flavors, with ``fakeram_256x64.lib``), the partition's final netlist and then the tile's, and links ``attn_tile`` with all four copies of the partition. It reads the partition's SPEF once for each copy with ``-path``, then the tile's. Any warning of the link, of a SPEF or of the constraints fails the session, and so does a driver that is left without parasitics. OpenSTA joins the two files at a partition pin, yet it lists the loads beyond the pin as unannotated, so the session counts these nets apart and fails on any other load without parasitics. On a net that the tile drives into a partition, the short wire from the pin to the partition's input buffer is left out (below 1 fF and 2 ps on the placed databases). The session then reads ``constraints/attn_tile_func.sdc`` or ``constraints/attn_tile_shift.sdc`` with ``clock_tree_built`` set, derates ``fakeram_256x64`` by 10% as sign-off does for a macro that has only a typical view, propagates the clocks and turns on on-chip variation with the recovery, removal and clock gating checks. It reads the SPEF files again after the constraints, because the timer keeps the nets that it reduced before ``set_load``. Every figure that passes through an SRAM rests on that typical view and is an estimate.
+The three Tcl scripts run in OpenSTA and share ``scripts/flat_load.tcl``. A session reads the platform's Liberty files of one corner (the WC or BC lists of the RVT, LVT and SLVT flavors, with ``fakeram_256x64.lib``), the partition's final netlist and then the tile's, and links ``attn_tile`` with all four copies of the partition. It reads the partition's SPEF once for each copy with ``-path``, then the tile's. Any warning of the link, of a SPEF or of the constraints fails the session, and so does a driver that is left without parasitics, except a driver whose net has no load (an unread input such as the upper ``kv_tkeep`` bits, or an output that nothing reads), which has no wire and no SPEF entry and is counted apart. OpenSTA joins the two files at a partition pin, yet it lists the loads beyond the pin as unannotated, so the session counts these nets apart and fails on any other load without parasitics. On a net that the tile drives into a partition, the short wire from the pin to the partition's input buffer is left out (below 1 fF and 2 ps on the placed databases). The session then reads ``constraints/attn_tile_func.sdc`` or ``constraints/attn_tile_shift.sdc`` with ``clock_tree_built`` set, derates ``fakeram_256x64`` by 10% as sign-off does for a macro that has only a typical view, propagates the clocks and turns on on-chip variation with the recovery, removal and clock gating checks. It reads the SPEF files again after the constraints, because the timer keeps the nets that it reduced before ``set_load``. Every figure that passes through an SRAM rests on that typical view and is an estimate.
 
 ``flat_timing.tcl`` starts one such session for each mode and corner, four side by side on one thread each, and writes their logs with the worst setup and hold paths to ``build/checks/flat_timing/``. The clock and latency checks use one session at the slow corner in mode func.
 
