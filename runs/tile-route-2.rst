@@ -108,7 +108,9 @@ Own checks on the final views
 
 Run on this record's sign-off folder and part-signoff-2's: ``make check-slvt``, ``check-channels``, ``check-outline`` and ``check-latency`` pass (10 stages from the request register to the lane operand registers, the tightest +31.9 ps at ``u_xbar/u_grant/bank_rd_addr_n``; the SRAM stages rest on its typical view and are estimates). ``make check-flat-timing`` fails: setup -114.3 ps at SS (138 endpoints) and hold -71.3 ps at SS and -72.4 ps at FF (1,835 endpoints) in func, -52.0 ps in shift at FF. Its worst hold path runs from ``u_part_nw/g_bank[2].u_bank/rd_data[54]`` (clock at 292 ps at FF, inside the partition) to ``u_xbar/u_north/bank_data[182]`` (clock at 412 ps, behind the flops' tap and its 7 delay stages). The tile's own run, which times the partition through its timing view, reads -25.1 ps on these ports, so the view hides about 47 ps of hold there. The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (the upper ``kv_tkeep`` bits among them); ``scripts/flat_load.tcl`` now counts those apart. ``make check-clocks`` fails: insertion 451.8 to 638.3 ps at SS over both levels (spine flops 527.0 to 638.3 ps at ``u_res/res_data[197]``, partition flops 468.8 to 569.8 ps, SRAMs 451.8 to 491.9 ps), spread 186.6 ps, against 595 and 100 ps; 24 of the 32 SRAM clocks stand more than 50 ps (up to 58.5 ps) ahead of their driving registers, outside the plan's 30 to 50 ps, and 8 within it. ``make check-ir-share CHECK_TILE_SIGNOFF=build/signoff/attn_tile_fix`` fails: VDD 3.94% at the tile and 0.71% in the partition (4.65% in all), VSS 7.08% and 0.62% (7.70%), against 2.0%, 0.5% and 2.5%.
 
+``make scan-shift-tile`` on the final tile database and the partition's final database passes: 6 chains (4 of 9,984 to 9,988 flops through the four partitions, 11,319 and 174 flops of the spine's two clocks), 22,702 bits shifted a chain, 0 wrong (two-state, untimed).
+
 Not run
 -------
 
-The tile scan shift and the reset x-check on the final netlist, and the hand-off views. No change was made to the layout after the first sign-off run apart from the supply connections.
+The reset x-check on the final netlist, and the hand-off views. No change was made to the layout after the first sign-off run apart from the supply connections.

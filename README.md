@@ -30,7 +30,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
 | Partition utilization | 53%, aspect about 1.6 | 54.72% after the ECO round; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on the final partition | part-signoff-2 | met, outline not yet fixed at RTL freeze |
 | Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 12 um channel; `make check-channels` PASS on the routed tile | tile-route-2 | channel met |
-| Scan shift | every chain shifts | the partition's 4 chains on its final database after the ECO round, 0 wrong bits (`make scan-shift-part`, two-state, untimed) | part-signoff-2 | met at the partition, tile open |
+| Scan shift | every chain shifts | the partition's 4 chains on its final database after the ECO round, and the tile's 6 chains (4 through the four partitions, 2 of the spine) on the final tile, 0 wrong bits (`make scan-shift-part`, `make scan-shift-tile`, two-state, untimed) | part-signoff-2, tile-route-2 | met |
 | Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages, tightest +31.9 ps (`u_xbar/u_grant`) on the final views (`make check-latency`; SRAM stages estimates) | own checks on tile-route-2 | met |
 | Clock insertion and skew | 595 ps, 100 ps over both levels | 451.8 to 638.3 ps at SS over both levels (spine flops up to 638.3, partition flops 468.8 to 569.8, SRAMs 451.8 to 491.9), spread 186.6 ps (`make check-clocks` on the final views); tile's own run: port skew 53.6 ps on one port register (47.15 allowed), clock slew 119 ps on 2 pins (60 allowed) | tile-route-2 | missed |
 | SRAM clock offset | 30 to 50 ps ahead of the bank registers | on the final views over both levels, 8 of 32 SRAMs within (from 40.8 ps) and 24 at 52.3 to 58.5 ps ahead (`make check-clocks`) | tile-route-2 | missed |
@@ -75,7 +75,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make model` | the Murphi models and their planted faults |
 | `make cases` | regenerates `tests/cases/` |
 
-`make signoff` has not yet been run to its end from a clean checkout; the partition's stages up to its first whole `signoff` run were run one by one. Of the own layout checks on the final views of tile-route-2 and part-signoff-2, the SLVT share, the channels, the partition outline and latency timing (10 stages, tightest +31.9 ps) pass; the clock report (insertion 638.3 ps, spread 186.6 ps) and the IR share (VSS 7.70% in all) fail, and so does flat timing (setup -114.3 ps at SS, hold -72.4 ps at FF over both levels, against -25.1 ps that `signoff` reads at the tile through the partition's timing view). The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (unread inputs such as the upper `kv_tkeep` bits), which `scripts/flat_load.tcl` now counts apart. The own simulation checks on the final tile netlist have not run.
+`make signoff` has not yet been run to its end from a clean checkout; the partition's stages up to its first whole `signoff` run were run one by one. Of the own layout checks on the final views of tile-route-2 and part-signoff-2, the SLVT share, the channels, the partition outline and latency timing (10 stages, tightest +31.9 ps) pass; the clock report (insertion 638.3 ps, spread 186.6 ps) and the IR share (VSS 7.70% in all) fail, and so does flat timing (setup -114.3 ps at SS, hold -72.4 ps at FF over both levels, against -25.1 ps that `signoff` reads at the tile through the partition's timing view). The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (unread inputs such as the upper `kv_tkeep` bits), which `scripts/flat_load.tcl` now counts apart. Of the own simulation checks on the final tile, the scan shift passes (6 chains, 0 wrong bits).
 
 `build/` holds every generated file and is never committed.
 
@@ -89,6 +89,6 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 - 24 of the 32 SRAM clocks are 52.3 to 58.5 ps ahead of their registers on the final views, against 30 to 50 ps.
 - Flat timing over both levels: hold -72.4 ps at FF from partition read data registers into `u_xbar/u_north`, whose clocks come 120 ps later through the balance's delay stages; the tile's own run reads -25.1 ps on the same ports through the partition's timing view, which hides about 47 ps of it (`runs/tile-route-2.rst`).
 - Clock insertion over both levels (638.3 ps against 595) and its spread (186.6 ps against 100); the IR share (VDD 4.65%, VSS 7.70% in all against 2.5%).
-- The tile scan shift and the reset x-check on the final netlists, and the hand-off views of the tile.
+- The reset x-check on the final netlists, and the hand-off views of the tile.
 - Eight surviving mutants: the reasons for the tile's five are in `doc/testbench.rst`, and the partition's three have no new test yet.
 - The RTL is not frozen, and the outline is not fixed.
