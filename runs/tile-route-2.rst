@@ -110,7 +110,9 @@ Run on this record's sign-off folder and part-signoff-2's: ``make check-slvt``, 
 
 ``make scan-shift-tile`` on the final tile database and the partition's final database passes: 6 chains (4 of 9,984 to 9,988 flops through the four partitions, 11,319 and 174 flops of the spine's two clocks), 22,702 bits shifted a chain, 0 wrong (two-state, untimed).
 
+``make reset-xcheck-final`` on the tile's and the partition's final netlists passes: 200 ``clk`` and 38 ``ring_clk`` edges after the reset with no unknown value on a judged output; ``scan_out`` is not judged.
+
 Not run
 -------
 
-The reset x-check on the final netlist, and the hand-off views. No change was made to the layout after the first sign-off run apart from the supply connections.
+The hand-off views. No change was made to the layout after the first sign-off run apart from the supply connections.

@@ -75,7 +75,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make model` | the Murphi models and their planted faults |
 | `make cases` | regenerates `tests/cases/` |
 
-`make signoff` has not yet been run to its end from a clean checkout; the partition's stages up to its first whole `signoff` run were run one by one. Of the own layout checks on the final views of tile-route-2 and part-signoff-2, the SLVT share, the channels, the partition outline and latency timing (10 stages, tightest +31.9 ps) pass; the clock report (insertion 638.3 ps, spread 186.6 ps) and the IR share (VSS 7.70% in all) fail, and so does flat timing (setup -114.3 ps at SS, hold -72.4 ps at FF over both levels, against -25.1 ps that `signoff` reads at the tile through the partition's timing view). The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (unread inputs such as the upper `kv_tkeep` bits), which `scripts/flat_load.tcl` now counts apart. Of the own simulation checks on the final tile, the scan shift passes (6 chains, 0 wrong bits).
+`make signoff` has not yet been run to its end from a clean checkout; the partition's stages up to its first whole `signoff` run were run one by one. Of the own layout checks on the final views of tile-route-2 and part-signoff-2, the SLVT share, the channels, the partition outline and latency timing (10 stages, tightest +31.9 ps) pass; the clock report (insertion 638.3 ps, spread 186.6 ps) and the IR share (VSS 7.70% in all) fail, and so does flat timing (setup -114.3 ps at SS, hold -72.4 ps at FF over both levels, against -25.1 ps that `signoff` reads at the tile through the partition's timing view). The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (unread inputs such as the upper `kv_tkeep` bits), which `scripts/flat_load.tcl` now counts apart. Of the own simulation checks on the final tile, the scan shift (6 chains, 0 wrong bits) and the reset x-check (200 clk and 38 ring_clk edges after the reset, no unknown control output; `scan_out` not judged) pass.
 
 `build/` holds every generated file and is never committed.
 
@@ -89,6 +89,6 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 - 24 of the 32 SRAM clocks are 52.3 to 58.5 ps ahead of their registers on the final views, against 30 to 50 ps.
 - Flat timing over both levels: hold -72.4 ps at FF from partition read data registers into `u_xbar/u_north`, whose clocks come 120 ps later through the balance's delay stages; the tile's own run reads -25.1 ps on the same ports through the partition's timing view, which hides about 47 ps of it (`runs/tile-route-2.rst`).
 - Clock insertion over both levels (638.3 ps against 595) and its spread (186.6 ps against 100); the IR share (VDD 4.65%, VSS 7.70% in all against 2.5%).
-- The reset x-check on the final netlists, and the hand-off views of the tile.
+- The hand-off views of the tile.
 - Eight surviving mutants: the reasons for the tile's five are in `doc/testbench.rst`, and the partition's three have no new test yet.
 - The RTL is not frozen, and the outline is not fixed.
