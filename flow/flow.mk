@@ -57,8 +57,9 @@ ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=62 ECO_SETUP_MAR
 # (64.9 ps at the typical one, against 60) and one scan hop 8 ps short of
 # hold (part-signoff-2). The second round's clock limit is taken at the slow
 # corner, which the flow loads, with room for the typical one. The second
-# round is not yet part of part-eco: with the nets of every pin near an edit
-# rerouted, its detailed route stopped on DRT-1231 (part-eco-3).
+# round is not yet part of part-eco: its detailed route stopped twice on
+# DRT-1231 at u_accum/entry[444] SE, whose net is now rerouted as well, and
+# has not yet run to its end (part-eco-3).
 ECO2_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=58 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
   ECO_ROUND=eco2 ECO_INPUT=6_0_eco2_in ECO_INPUT_SPEF=6_0_eco2_in.spef ECO_REROUTE=local ECO_REROUTE_RADIUS=10 ECO_REROUTE_PINS='u_accum/entry\[444\]$$$$_DFF_P_/SE' \
   ECO_SETUP_FLOPS=1 ECO_VT_OUTPUT=6_1_fill

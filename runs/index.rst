@@ -193,5 +193,5 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - +3.1 ps (edit estimate)
      - 
-     - stopped twice on DRT-1231
+     - stopped twice on DRT-1231; third attempt at 2,045 in its second iteration, stopped unfinished
      - 

@@ -30,4 +30,8 @@ Reroute
      - stopped on DRT-1231 at the same pin after 34 min of the first iteration (3 threads)
    * - ``local``, and the net of that pin (``ECO_REROUTE_PINS``), as the sign-off notes advise
      - 5,907
-     - see the run table
+     - passed that pin: the first iteration ended after 37 min (6 threads) with 3,529 violations, the second stood at 2,045 at 70% after 22 min; stopped there at the end of the session, so no routed database, extraction, flavor pass or GDS
+
+The first try of the third attempt stopped at once on FLW-0954, since the pin name's ``$`` was taken by the inner make; the make variable is now escaped for both make levels.
+
+Not run: the round to its end, its GDS and views, and a sign-off run of its result. The partition's result stays that of the first round (part-signoff-2), and the tile of tile-route-2 was built and signed off against it.

@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![routed tile at run tile-route-2 (picture of the flow's final report): the four partition blocks around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-route-2.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. A second ECO round for those misses (`make part-eco2`) stopped twice in its detailed route on DRT-1231 (part-eco-3) and is not part of the partition's result. The tile, rebuilt against the partition's ECO views, routes with no violation and has a GDS (tile-route-2); its first whole `signoff` run fails on setup (-114 ps at SS), hold (-25 ps at FF), pin slew (912 pins at SS), clock port skew and slew, the IR drop (7.1%) and two scan ports without a buffer, while routing, DRC, LVS, equivalence, gate-level simulation, placement, size and the bench pass. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `86ad795` to the route and of `02c11fd` for its final report and GDS, and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. A second ECO round for those misses (`make part-eco2`) stopped twice in its detailed route on DRT-1231, and a third attempt was stopped unfinished (part-eco-3); it is not part of the partition's result. The tile, rebuilt against the partition's ECO views, routes with no violation and has a GDS (tile-route-2); its first whole `signoff` run fails on setup (-114 ps at SS), hold (-25 ps at FF), pin slew (912 pins at SS), clock port skew and slew, the IR drop (7.1%) and two scan ports without a buffer, while routing, DRC, LVS, equivalence, gate-level simulation, placement, size and the bench pass. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `86ad795` to the route and of `02c11fd` for its final report and GDS, and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -84,7 +84,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 - The tile's timing. The tree step balanced the spine taps against a trunk estimate (`set_wire_rc -clock -layer M5`) about 90 ps slower than the routed trunk on M6 and M7, so the taps got uneven delay (7, 7 and 4 stages of 20 ps); the skew between them and the hold cells placed against the estimated skew make most of the setup miss of -114 ps and of the hold misses at the partitions' read data ports (`runs/tile-route-2.rst`). The next tree step needs a clock wire model that matches the routed trunk.
 - The tile's pin slew (912 pins over 320 ps with no repair after the route), its clock port skew and clock slew, and the buffers missing at `scan_out[4]` and `scan_out[5]`, where `flow/scripts/scan_stitch.tcl` ends the tile's own chains on a flop.
 - The tile's IR drop (7.08% on VSS, 3.94% on VDD against 2%), worst over `u_part_sw`; not yet analysed.
-- The partition's last setup misses (-6.9 ps, 3 endpoints), its hold miss (-8.1 ps on one scan hop) and its clock slew (64.9 ps on 17 pins). The second ECO round that mends them in its edits stopped twice on DRT-1231 at `u_accum/entry[444]` SE (`runs/part-eco-3.rst`).
+- The partition's last setup misses (-6.9 ps, 3 endpoints), its hold miss (-8.1 ps on one scan hop) and its clock slew (64.9 ps on 17 pins). The second ECO round that mends them in its edits stopped twice on DRT-1231 at `u_accum/entry[444]` SE; with that pin's net rerouted too it passed there and stood at 2,045 violations in its second iteration when it was stopped unfinished (`runs/part-eco-3.rst`).
 - The partition's IR drop (0.71% against 0.5%). The limits add 2.0 mW to each SRAM on top of the 3.0 mW that its Liberty view gives, so the run assumes 5.0 mW against the 2 mW of the requirements.
 - 24 of the 32 SRAM clocks are 52.3 to 58.5 ps ahead of their registers on the final views, against 30 to 50 ps.
 - Flat timing over both levels: hold -72.4 ps at FF from partition read data registers into `u_xbar/u_north`, whose clocks come 120 ps later through the balance's delay stages; the tile's own run reads -25.1 ps on the same ports through the partition's timing view, which hides about 47 ps of it (`runs/tile-route-2.rst`).
