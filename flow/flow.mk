@@ -52,7 +52,7 @@ part-final: part-route
 # routed database in two rounds of edits, routing, extraction and
 # threshold-voltage changes
 ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=62 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
-  ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_INPUT_SPEF=6_0_eco_in.spef ECO_REROUTE=all ECO_VT_OUTPUT=6_1_fill
+  ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_INPUT_SPEF=6_0_eco_in.spef ECO_REROUTE=all ECO_VT_OUTPUT=6_0_eco_vt
 # The first round's full reroute left clock pins at 72 ps at the slow corner
 # (64.9 ps at the typical one, against 60) and one scan hop 8 ps short of
 # hold (part-signoff-2). The second round's clock limit is taken at the slow
@@ -73,13 +73,16 @@ part-eco: part-final
 	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
 	$(PART_ECO_MAKE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	cp $(PART_ECO_DIR)/6_0_eco_vt.odb $(PART_ECO_DIR)/6_1_fill.odb
+	cp $(PART_ECO_DIR)/6_0_eco_vt.sdc $(PART_ECO_DIR)/6_1_fill.sdc
 	$(PART_ECO_MAKE) do-6_final.sdc do-6_report do-gds
 
-# a second round on the first round's results; the flavor changes leave the
+# a second round on the first round's results, which it takes from the first
+# round's own output, so that it can run again; the flavor changes leave the
 # wires, so the first round's extraction still serves
 part-eco2:
-	cp $(PART_ECO_DIR)/6_1_fill.odb $(PART_ECO_DIR)/6_0_eco2_in.odb
-	cp $(PART_ECO_DIR)/6_1_fill.sdc $(PART_ECO_DIR)/6_0_eco2_in.sdc
+	cp $(PART_ECO_DIR)/6_0_eco_vt.odb $(PART_ECO_DIR)/6_0_eco2_in.odb
+	cp $(PART_ECO_DIR)/6_0_eco_vt.sdc $(PART_ECO_DIR)/6_0_eco2_in.sdc
 	cp $(PART_ECO_DIR)/6_0_eco_route.spef $(PART_ECO_DIR)/6_0_eco2_in.spef
 	$(PART_ECO_MAKE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco2_edit
 	$(PART_ECO_MAKE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2
