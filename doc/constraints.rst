@@ -45,6 +45,8 @@ In func ``scan_en`` is held at 0 and in shift at 1. Every clock has 30 ps of set
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. The partition flow SDC leaves ``clk`` undriven, because ``write_timing_model`` would count the port's driver into every arc of the partition's abstract (about 25 ps). The partition's mode files drive ``clk`` themselves.
 
+Each corner's timing view of the partition is written in an OpenROAD session of its own (``make part-abstract``). ``write_timing_model`` gives each output a single clock-to-output arc, taken from the latest register behind the port with the late derates, which a top uses for hold as well. On the first routed tile this hid about 47 ps of hold at the read data ports (-25.1 ps through the view, -72.4 ps in flat timing). ``flow/scripts/part_view_min.tcl`` therefore adds a second arc to each output, in a session of the same corner, whose delays are the first arc's less the difference between the late and the early arrival at the port (up to 42.9 ps at FF and 76.7 ps at SS, at ``bank_rd_data``). OpenSTA takes the larger arc for setup and the smaller for hold. It merges two arcs that have the same pins, type and condition, and it switches an arc without a condition off under case analysis once another arc has one, so each arc carries a condition that always holds (``clk | !clk`` on the late arc, the first scalar data input on the early one). The early arc is exact at the 10 fF load of the SDC and keeps the late arc's slope at other loads.
+
 Port budgets count from the mean clock arrival at the registers, which ``at_mean_arrival`` in the sign-off helper gives. Before the clock tree it returns the clock alone. After the tree it adds a reference pin, the register clock pin nearest the mean at every corner, so the flow must source the flow SDC again after clock tree synthesis with ``::clock_tree_built`` set to 1. Minimum delays are 0 on every port.
 
 Tile ports

@@ -90,11 +90,16 @@ part-eco2:
 	$(PART_ECO_MAKE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco2_vt
 	$(PART_ECO_MAKE) do-6_final.sdc do-6_report do-gds
 
-# one session a corner, so that each view keeps its own clock-to-output
+# one session a corner, so that each view keeps its own clock-to-output;
+# part_view_min.tcl then adds each output's early clock-to-output, in a
+# session of the same corner
+PART_VIEW = $(PART_ECO_MAKE) $(2) CORNERS=$(1) do-generate_abstract && \
+  $(PART_ECO_MAKE) $(2) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_view_min.tcl RUN_LOG_NAME_STEM=view_min_$(1)
+
 part-abstract: part-eco
-	$(PART_ECO_MAKE) CORNERS=slow do-generate_abstract
-	$(PART_ECO_MAKE) CORNERS=fast do-generate_abstract
-	$(PART_ECO_MAKE) CORNERS=typ do-generate_abstract
+	$(call PART_VIEW,slow)
+	$(call PART_VIEW,fast)
+	$(call PART_VIEW,typ)
 
 # CI synthesizes the tile against the placed partition, so that the landing
 # checks need no routed partition. part-abstract writes the routed views
@@ -102,9 +107,9 @@ part-abstract: part-eco
 part-abstract-placed: part-place
 	mkdir -p $(PART_ECO_DIR)
 	cp $(PART_RESULTS_DIR)/3_place.odb $(PART_RESULTS_DIR)/3_place.sdc $(PART_ECO_DIR)/
-	$(PART_ECO_MAKE) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(PART_ECO_MAKE) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(PART_ECO_MAKE) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract
+	$(call PART_VIEW,slow,ABSTRACT_SOURCE=3_place)
+	$(call PART_VIEW,fast,ABSTRACT_SOURCE=3_place)
+	$(call PART_VIEW,typ,ABSTRACT_SOURCE=3_place)
 
 tile-synth-placed: part-abstract-placed
 	$(TILE_MAKE) synth
