@@ -79,6 +79,9 @@ export PLACE_REPAIR_TNS = 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/soften_blockages.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair_legal.tcl
 export SCAN_CHAIN_DOMAINS = - - - - clk ring_clk
+# The tile's own chains end on a flop, which would drive scan_out straight
+# (tile-route-2's electrical check); the stitch puts this buffer at the port.
+export SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # The placement optimizer after legalization moves cells out of the arbiter
 # fence (DPL-0008), so it is left out at the tile.
 export ENABLE_DPO = 0
@@ -123,6 +126,12 @@ export REMOVE_ABC_BUFFERS = 1
 # 5 ps above the 8 ps hold uncertainty; at 10 ps hold repair added 7,320
 # delay cells to the spine, at 5 ps 6,443 (tile-cts-4).
 export HOLD_SLACK_MARGIN = 5
+# Slew and load margins for every repair_design (placement, and after the
+# tree in tile_cts_post.tcl): routed wires came out longer than the
+# placement estimate, and tile-route-2 missed the 320 ps slew limit on 912
+# pins at SS with no margin.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export SKIP_LAST_GASP = 1
 
 # reports

@@ -236,7 +236,29 @@ foreach domain [lsort -unique $domains] {
         }
       }
     }
-    $target connect $previous
+    if {$target eq $bterm && [info exists ::env(SCAN_PORT_BUFFER)] && $::env(SCAN_PORT_BUFFER) ne ""} {
+      # no port buffer: the chain's last flop would drive the port and its
+      # wire straight, so a buffer goes beside the port
+      set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+      if {$master eq "NULL"} {
+        utl::error FLW 923 "no cell $::env(SCAN_PORT_BUFFER)"
+      }
+      set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $previous
+      if {[$bterm getNet] eq "NULL"} {
+        $bterm connect [odb::dbNet_create $block "scan_out_${chain}_port"]
+      }
+      [$buffer findITerm Y] connect [$bterm getNet]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "scan: port buffer [$buffer getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+    } else {
+      $target connect $previous
+    }
     puts "scan: chain $chain on $domain, [llength $ordered] flops"
   }
 }

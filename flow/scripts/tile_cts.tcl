@@ -138,13 +138,19 @@ foreach iterm $gates {
     lappend narrow $iterm
   }
 }
+# The flops' and narrow gates' taps hang on one buffer, clk_spine, so that
+# the delay which the balance adds for both stands ahead of it and is common
+# to the paths between them. The wide gates' subtrees are the deepest, and
+# their tap stays on the fork.
+set spine_net [add_clock_buffer clk_spine $trunk_master $fork_x $fork_y $fork_net]
 set taps {}
 set tree_nets {}
 foreach {name sinks} [list clk_tap_flops $flops clk_tap_gates $narrow clk_tap_wide_gates $wide] {
   if {![llength $sinks]} {
     continue
   }
-  set tap [add_clock_buffer $name $trunk_master $fork_x $fork_y $fork_net]
+  set tap [add_clock_buffer $name $trunk_master $fork_x $fork_y \
+    [expr {$name eq "clk_tap_wide_gates" ? $fork_net : $spine_net}]]
   lappend taps $tap
   lappend tree_nets [$tap getName]
   foreach iterm $sinks {

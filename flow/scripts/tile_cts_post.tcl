@@ -8,6 +8,15 @@ detailed_placement
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/scripts/tile_clock_report.tcl
 
+# Slew and load repair again on the built tree, with the margins of the
+# configuration: the route after tile-route-2's tree, which had none, left
+# 912 pins over the 320 ps limit at SS (long wires from partition outputs,
+# the crossbar queues' selects, the scan enables), and the tile's global
+# route has no repair stage of its own.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 # Either repair can be left out while the spine's worst paths are beyond
 # what sizing and buffering can close.
 if {!$::env(TILE_SKIP_SETUP_REPAIR)} {

@@ -13,11 +13,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # upper grid over the whole tile
-# M9 carries each rail on a 50 um pitch under its bumps, VDD from x = 25 um
-# and VSS from x = 50 um.
+# M8 and M9 straps are 2 um wide, the deck's widest, and each rail has one
+# every 12.5 um on M8 and every 25 um on M9. With 1.6 um straps at 25 and
+# 50 um the partitions' supply pins stood 3.2% (VSS) and 3.9% (VDD) below
+# the bumps, most of it in the lateral run of M8 and M9 (0.4 ohm a square)
+# over a partition's 82 mA (tile-route-2, bumps on the crossings).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 11.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.25
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 11.5
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
