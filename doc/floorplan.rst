@@ -352,18 +352,20 @@ Power grid
      - straps over the whole tile, joined to the partitions' M6 pins
    * - M8
      - horizontal
-     - 1.6
-     - 25
+     - 2.0
+     - 12.5 for each rail
      - straps
    * - M9
      - vertical
-     - 1.6
-     - 50 for each rail
-     - straps under the bumps
+     - 2.0
+     - 25 for each rail
+     - straps, bumps on every second one
 
 The V6 arrays between M6 and M7 use a cut pitch of 0.34 x 0.08 um and the V8 arrays between M8 and M9 a pitch of 0.114 um, because the default arrays break the kit's via spacing rules. The platform gives M8 and M9 no resistance, so the extraction rules' values (8.4e-3 and 8.9e-3) are set before the final report.
 
-The grid is fed from bumps on a 50 um pitch for each rail. A VDD bump sits on every VDD strap of M9 at y = 25, 75, 125 um and so on, and a VSS bump on every VSS strap at y = 50, 100, 150 um and so on, 25 um from the nearest VDD strap. ``flow/scripts/tile_sources.tcl`` writes these feed points after the grid is built, in the form of the sign-off configuration's ``power.sources``, to ``reports/asap7/attn_tile/base/power_sources.toml`` under the tile's work directory. The static drop allowed for the tile's own grid down to the partition pins is 2.0% of the supply.
+The grid is fed from bumps on a 50 um pitch for each rail, 63 for VDD and 63 for VSS. Each bump stands on a crossing of an M9 strap and an M8 strap of its own rail, so its current reaches M8 through the via array under it, and each rail's array is centred on the die. The nearest bumps of the two rails stand 12.5 um apart in x and 6.25 um in y. ``flow/scripts/tile_sources.tcl`` writes these feed points after the grid is built, in the form of the sign-off configuration's ``power.sources``, to ``reports/asap7/attn_tile/base/power_sources.toml`` under the tile's work directory. The static drop allowed for the tile's own grid down to the partition pins is 2.0% of the supply.
+
+M8 and M9 are 0.4 ohm a square in sign-off and may be at most 2 um wide, so the upper grid gains conductance only by its pitch. The first routed tile had 1.6 um straps at 25 um (M8) and 50 um (M9) with the VSS bumps 12.5 um from the nearest VSS M8 strap, and dropped 7.08% on VSS and 3.94% on VDD. With the bumps on the crossings alone the same layout read 3.16% and 3.86%, and with the present grid the placed tile reads 2.08% and 2.62% (estimates on placement, with the cell powers of the first routed tile). The worst drop then lies at the partitions. In the drop analysis's currents each partition's current enters its M6 supply pins along the partition's vertical centre line, so the M6 pin between that line and the nearest M7 strap of the rail, and that strap's via array, carry most of it. The routed tile (tile-route-3) reads 2.63% on VDD and 2.09% on VSS in sign-off.
 
 Scan
 ~~~~
@@ -393,12 +395,33 @@ The trunk and its fork are built by ``flow/scripts/tile_cts.tcl`` before the tre
 
 These are the figures of run tile-cts-3 with the 52 um spine. The trunk is 371.1 um long, so it takes three steps of 123.7 um. The trunk and turn buffers are ``BUFx16f`` and the leaf buffers ``BUFx24``, all SLVT. The trunk's nets have a rule of double width and spacing on M4 to M7, which halves their resistance, and the trunk's cells and nets are marked don't-touch, so neither the tree builder nor repair changes them.
 
-Three tap buffers at the fork carry the spine's registers on ``clk``: the ungated flops (5,927), the clock gates that drive 64 flops or fewer (188 gates, 2,056 flops) and the wider gates (20 gates, 3,120 flops). The tree builder works only on the three tap nets, on the output of each of the 208 gates and on ``ring_clk`` (174 flops at the south end), with the SLVT buffers in ``TILE_TREE_BUFFERS``. Clock wires are estimated as M5 (19 ohm/um) rather than with the platform's 51 ohm/um.
+Three tap buffers carry the spine's registers on ``clk``: the ungated flops (6,199), the clock gates that drive 64 flops or fewer (188 gates, 2,056 flops) and the wider gates (20 gates, 3,064 flops). The first two hang on ``clk_spine``, a buffer at the fork, and the third hangs on the fork itself, because the wide gates' subtrees are the deepest. The tree builder works only on the three tap nets, on the output of each of the 208 gates and on ``ring_clk`` (174 flops at the south end), with the SLVT buffers in ``TILE_TREE_BUFFERS``. Clock wires are estimated as M5 (19 ohm/um) rather than with the platform's 51 ohm/um.
 
 Balance
 ~~~~~~~
 
-The partition's flops are clocked later than its clock pin by the partition's own insertion, which is read from the clock pin's clock tree path in the partition's slow Liberty view (the mean of its minimum and maximum). ``TILE_PART_INSERTION`` overrides it. After the tree, ``flow/scripts/tile_clock_balance.tcl`` brings the mean arrival of each tap's registers to the arrival at the partition pins plus that insertion, by ``BUFx2`` stages placed ahead of a tap buffer. When the spine's registers are the later ones, the stages go ahead of both turn buffers instead. The target is the larger of the two figures, and it rises only where a group has passed it. The first round adds whole stages below each gap, at an assumed 20 ps a stage, and later rounds round to the nearest stage with the measured delay (21 to 26 ps at SS). The port budgets are then read again against the built tree, hold is repaired and the cells are legalized.
+The partition's flops are clocked later than its clock pin by the partition's own insertion, which is read from the clock pin's clock tree path in the partition's slow Liberty view (the mean of its minimum and maximum). ``TILE_PART_INSERTION`` overrides it. After the tree, ``flow/scripts/tile_clock_balance.tcl`` fixes a target in its first round, the arrival at the partition pins plus that insertion or the latest tap's mean, whichever is later. It then brings each group of spine registers (the free flops of a tap, or the registers of one clock gate) to the target by ``BUFx2`` stages at three levels. Stages that every group below ``clk_spine`` needs go ahead of ``clk_spine``, so they are common to the paths between those groups and the on-chip variation derates do not count them as skew. What a tap's groups all still need goes ahead of the tap, and what a gate's registers still need goes ahead of the gate's clock pin. A group later than the target is left as it is. When the spine is the earlier side, the stages go ahead of both turn buffers instead. The first round adds whole stages below each gap, at an assumed 20 ps a stage, and later rounds round the gates' stages to the nearest one with the delay measured on the flops' tap (21.3 ps at SS). The port budgets are then read again against the built tree, slew and load are repaired, setup and hold are repaired and the cells are legalized.
+
+The balance of tile-route-2 put 7, 7 and 4 stages ahead of each tap on its own and left the gated groups where the tree builder put them. Its worst setup path, from the flops' tap to a wide gate, lost about 46 ps to the derates on the unshared part of the tree. In tile-route-3 the balance put 5 stages ahead of ``clk_spine``, 1 ahead of the flops' tap and 339 ahead of clock gates (127 gates in the first round) in four rounds, the last of which added none. The figures below are on placement estimates at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - tile-route-2
+     - tile-route-3
+   * - Partition pins
+     - 292 ps
+     - 292.3 to 293.4 ps
+   * - Spine flops, ungated
+     - 596 to 647 ps
+     - 601.6 to 630.8 ps
+   * - Spine flops, gated
+     - 562 to 669 ps
+     - 599.6 to 630.2 ps
+   * - Group means
+     - 565 to 649 ps
+     - 595.7 to 614.2 ps
 
 The first tree was built on an abstract of the placed partition, before its own tree existed. Its timing arcs therefore carry no insertion, so the tile was balanced with ``TILE_PART_INSERTION`` set to 0 and the partition pins, not the spine's taps, took most of the delay stages (15 ahead of each turn buffer, 3, 1 and 2 ahead of the three taps). The legalizer moved the fork and tap buffers 19 um east of the centre line, since the arbiter fence fills the middle of the spine. Arrivals after the tree, on placement parasitics, are given below.
 

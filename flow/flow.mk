@@ -28,7 +28,7 @@ TILE_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-abstract part-abstract-placed part-report tile-synth-placed
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-report
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-report
 
 part-synth:
 	$(PART_MAKE) synth
@@ -158,6 +158,16 @@ tile-cts: $(TILE_CTS_ODB)
 tile-route: $(TILE_ROUTE_ODB)
 
 tile-final: $(TILE_FINAL_GDS)
+
+# hand-off views of the tile: LEF and one Liberty a corner, each in its own
+# session and with the early clock-to-output arcs
+TILE_VIEW = $(TILE_MAKE) CORNERS=$(1) do-generate_abstract && \
+  $(TILE_MAKE) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_view_min.tcl RUN_LOG_NAME_STEM=view_min_$(1)
+
+tile-views: $(TILE_FINAL_GDS)
+	$(call TILE_VIEW,slow)
+	$(call TILE_VIEW,fast)
+	$(call TILE_VIEW,typ)
 
 tile-report: $(TILE_FINAL_GDS)
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_module.tcl

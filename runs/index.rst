@@ -193,5 +193,14 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - +3.1 ps (edit estimate)
      - 
-     - stopped twice on DRT-1231; third attempt at 2,045 in its second iteration, stopped unfinished
+     - stopped on DRT-1231 twice, and a fourth time in its third iteration (618 left); third attempt stopped unfinished at 2,045
      - 
+   * - tile-route-3
+     - attn_tile
+     - rebuilt from the grid step: common clock delay and gate trims, repair margins, scan port buffers, wider M8 and M9; route, GDS, whole signoff run
+     - -65.7 ps
+     - -4.20 ns
+     - -23.6 ps (FF, with the views' early arcs)
+     - 234 after ten iterations
+     - 0 router violations after 9 iterations; 0 in 300 of 1,496 windows
+     - 9,435 um2 cells

@@ -32,6 +32,8 @@ Reroute
      - 5,907
      - passed that pin: the first iteration ended after 37 min (6 threads) with 3,529 violations, the second stood at 2,045 at 70% after 22 min; stopped there at the end of the session, so no routed database, extraction, flavor pass or GDS
 
+A fourth attempt ran the same settings from the first round's result again, at 5 threads beside tile-route-3 (held for an hour while CI ran). Its first iteration again ended with 3,529 violations, the second with 730, and the third stopped at 70% (618 violations) on DRT-1231 at ``u_value_buffer/g_word[1].word_q[28]`` D, another pin far from every edit.
+
 The first try of the third attempt stopped at once on FLW-0954, since the pin name's ``$`` was taken by the inner make; the make variable is now escaped for both make levels.
 
-Not run: the round to its end, its GDS and views, and a sign-off run of its result. The partition's result stays that of the first round (part-signoff-2), and the tile of tile-route-2 was built and signed off against it.
+Not run: the round to its end, its GDS and views, and a sign-off run of its result. The partition's result stays that of the first round (part-signoff-2), and the tiles of tile-route-2 and tile-route-3 were built and signed off against it. A partial reroute of this partition has now stopped on DRT-1231 three times, each time at a pin that none of the edits touched; the next attempt is the full reroute of the first round (``ECO_REROUTE = all``), which took about an hour and a half there.

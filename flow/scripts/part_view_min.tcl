@@ -1,4 +1,4 @@
-# Early clock-to-output arcs for one corner's timing view of the partition
+# Early clock-to-output arcs for one corner's timing view of a hardened level
 #
 # write_timing_model gives each output one rising_edge arc, from the late
 # (setup) path: the latest register behind the port, with the late derates
@@ -21,7 +21,7 @@
 # takes an arc without a condition for a default that case analysis on any
 # conditioned arc switches off. Each of the two arcs therefore gets a
 # condition that always holds, on a pin of its own: the late arc on the
-# clock, the early arc on the first scalar input that is not a clock. In
+# first clock, the early arc on the first scalar input that is not a clock. In
 # OpenSTA this gave the late value for setup and the early one for hold,
 # with and without case analysis on reset or scan enable.
 #
@@ -59,8 +59,8 @@ set clock_pins [lsort [lmap port [all_inputs] {
 set other_pins [lsort [lmap port [all_inputs -no_clocks] {
   set name [get_full_name $port]
   expr {[string first "\[" $name] < 0 ? $name : [continue]}}]]
-if {[llength $clock_pins] != 1 || ![llength $other_pins]} {
-  utl::error FLW 966 "conditions need one clock input and one scalar input: '$clock_pins', '[lindex $other_pins 0]'"
+if {![llength $clock_pins] || ![llength $other_pins]} {
+  utl::error FLW 966 "conditions need a clock input and a scalar input: '$clock_pins', '[lindex $other_pins 0]'"
 }
 set late_condition "[lindex $clock_pins 0] | ![lindex $clock_pins 0]"
 set early_condition "[lindex $other_pins 0] | ![lindex $other_pins 0]"

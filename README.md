@@ -2,9 +2,9 @@
 
 Helike-ATTN is the decode-attention tile of a data-center inference accelerator. Four mirrored hardened partitions (`attn_part`, each one decode engine and four KV banks of two 256 x 64 SRAMs) sit around a spine in the top level (`attn_tile`) that holds the 16-bank crossbar, its arbiters, the page tracker, the fill distribution, the command distribution, the result packing and the register ring node. It is built for ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 5% OCV.
 
-![routed tile at run tile-route-2 (picture of the flow's final report): the four partition blocks around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-route-2.png)
+![routed tile at run tile-route-3 (picture of the flow's final report): the four partition blocks around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-route-3.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. The partition is routed, has had its ECO round (`make part-eco`: netlist edits, a reroute of every signal net, threshold-voltage changes) and a GDS, and its whole `signoff` run after the round (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. A second ECO round for those misses (`make part-eco2`) stopped twice in its detailed route on DRT-1231, and a third attempt was stopped unfinished (part-eco-3); it is not part of the partition's result. The tile, rebuilt against the partition's ECO views, routes with no violation and has a GDS (tile-route-2); its first whole `signoff` run fails on setup (-114 ps at SS), hold (-25 ps at FF), pin slew (912 pins at SS), clock port skew and slew, the IR drop (7.1%) and two scan ports without a buffer, while routing, DRC, LVS, equivalence, gate-level simulation, placement, size and the bench pass. The RTL is not frozen. Figures below come from the RTL of commit `26d6cb0` (function unchanged since `7be4ba0`), the partition flow of commit `db400ff`, the tile flow of commit `86ad795` to the route and of `02c11fd` for its final report and GDS, and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no RTL change, and a later change needs a reason from a report, a review or a failing test. The partition is routed, has had its ECO round (`make part-eco`) and a GDS, and its whole `signoff` run (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. Its timing views now carry an early clock-to-output arc on every output, so that the tile reads hold at the partition outputs with the earliest register. The tile was rebuilt (tile-route-3) with the spine's common clock delay ahead of one buffer and a trim on each clock gate, repair margins, port buffers on its own scan outputs and a wider upper grid; it routes with no violation and has a GDS. Its whole `signoff` run passes routing, DRC, LVS, equivalence, gate-level simulation, placement, size, power, the bench and the clock checks (port skew and clock slew, missed in tile-route-2), and leaves setup (-65.7 ps at SS, from -114.3), hold (-23.6 ps at FF), pin slew (75 pins at SS, from 912) and the IR drop (2.63% VDD, 2.09% VSS, from 7.08%) open. It ended in SIGNOFF FAIL because the pending row of the clocks check, with nothing left under it, was still listed; the row is removed. Figures below come from the RTL of commit `26d6cb0`, the partition flow of commit `db400ff` with the views of `20942da`, the tile flow of commit `b35925f`, and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -20,23 +20,23 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Partition clock slew | 60 ps | 64.9 ps at TT on 17 u_result flop clock pins (68.7 ps on 14 before the ECO round) | part-signoff-2 | missed |
 | Partition ports and gate-level simulation | sign-off | electrical passes with the ECO's port buffers; gatesim passes on the final netlist | part-signoff-2 | met |
 | Partition DRC, LVS, routing, antennas | sign-off | no violation in the 55 of 273 windows checked; metal and vias traced to the cell pins; 0 router violations after the ECO's reroute | part-signoff-2 | met |
-| Placed timing, tile | WNS -47 ps or better at SS, func | +2.0 ps (ideal clock) against the ECO's partition views | tile-route-2 | met |
-| Tile route | no violation | global route overflow 155 after ten iterations, at the spine's east edge beside the channel; detailed route 0 violations after 24 iterations, 0 antenna violations; `signoff` routing: 0 opens, shorts or rule violations | tile-route-2 | met |
-| Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the stock classes in 300 of 1,496 windows; metal and vias traced to the pins; equivalent with `scan_en` = 0; gatesim passes | tile-route-2 | met |
-| Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup -114.3 ps at SS (326 endpoints; TT and FF pass), hold -25.1 ps at FF (260 endpoints) and -10.8 ps at TT (1) | tile-route-2 | missed |
-| Tile pin slew and ports | 320 ps; a buffer at every port | 912 pins over at SS (worst 614 ps), no repair after the route; `scan_out[4]` and `scan_out[5]` driven straight from flops | tile-route-2 | missed |
+| Placed timing, tile | WNS -47 ps or better at SS, func | +3.5 ps (ideal clock) against the ECO's partition views | tile-route-3 | met |
+| Tile route | no violation | global route overflow 234 after ten iterations, at the spine's east edge beside the channel; detailed route 0 violations after 9 iterations; `signoff` routing: 0 opens, shorts or rule violations | tile-route-3 | met |
+| Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the 16 stock classes in 300 of 1,496 windows; metal and vias traced to the pins; 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim passes | tile-route-3 | met |
+| Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup -65.7 ps at SS (173 endpoints; TT and FF pass), hold -23.6 ps at FF (373 endpoints), -10.3 ps at TT (11), -3.5 ps at SS (1), with the partition views' early arcs; tile-route-2: -114.3 ps and -25.1 ps without them | tile-route-3 | missed |
+| Tile pin slew and ports | 320 ps; a buffer at every port | 75 pins over at SS (worst 388 ps), 7 at TT, 39 at FF, with no repair after the route; every port buffered | tile-route-3 | slew missed, ports met |
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
 | Partition utilization | 53%, aspect about 1.6 | 54.72% after the ECO round; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on the final partition | part-signoff-2 | met, outline not yet fixed at RTL freeze |
-| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 12 um channel; `make check-channels` PASS on the routed tile | tile-route-2 | channel met |
-| Scan shift | every chain shifts | the partition's 4 chains on its final database after the ECO round, and the tile's 6 chains (4 through the four partitions, 2 of the spine) on the final tile, 0 wrong bits (`make scan-shift-part`, `make scan-shift-tile`, two-state, untimed) | part-signoff-2, tile-route-2 | met |
-| Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages, tightest +31.9 ps (`u_xbar/u_grant`) on the final views (`make check-latency`; SRAM stages estimates) | own checks on tile-route-2 | met |
-| Clock insertion and skew | 595 ps, 100 ps over both levels | 451.8 to 638.3 ps at SS over both levels (spine flops up to 638.3, partition flops 468.8 to 569.8, SRAMs 451.8 to 491.9), spread 186.6 ps (`make check-clocks` on the final views); tile's own run: port skew 53.6 ps on one port register (47.15 allowed), clock slew 119 ps on 2 pins (60 allowed) | tile-route-2 | missed |
-| SRAM clock offset | 30 to 50 ps ahead of the bank registers | on the final views over both levels, 8 of 32 SRAMs within (from 40.8 ps) and 24 at 52.3 to 58.5 ps ahead (`make check-clocks`) | tile-route-2 | missed |
-| SLVT share | at most 35% of cells | 21.3% partition after the tree, 28.2% spine placed | part-cts-1, tile-place-2 | met so far |
-| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | partition 0.71% VDD, 0.62% VSS, with SRAMs at 5.0 mW each (estimate, abstract SRAM model); tile 7.08% VSS, 3.94% VDD over `u_part_sw`, with bumps at 50 um | part-signoff-2, tile-route-2 | missed |
-| Power | reported | tile 263.3 mW at TT in the workload, 231.1 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-route-2, part-signoff-2 | reported |
+| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 12 um channel; `make check-channels` PASS on the routed tile | tile-route-3 | channel met |
+| Scan shift | every chain shifts | the partition's 4 chains on its final database after the ECO round, and the tile's 6 chains (4 through the four partitions, 2 of the spine, each now ending in a port buffer) on the final tile, 0 wrong bits (`make scan-shift-part`, `make scan-shift-tile`, two-state, untimed) | part-signoff-2, tile-route-3 | met |
+| Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages, tightest +76.6 ps (`u_xbar/u_grant`) on the final views (`make check-latency`; SRAM stages estimates) | own checks on tile-route-3 | met |
+| Clock insertion and skew | 595 ps, 100 ps over both levels | 452.6 to 617.2 ps at SS over both levels (spine flops 567.0 to 617.2, partition flops 469.6 to 571.4, SRAMs 452.6 to 493.5), spread 164.7 ps (`make check-clocks` on the final views; tile-route-2: 638.3 and 186.6 ps); the tile's own `signoff` clocks check passes (port skew, clock slew) | tile-route-3 | missed |
+| SRAM clock offset | 30 to 50 ps ahead of the bank registers | on the final views over both levels, 8 of 32 SRAMs within (from 40.8 ps) and 24 at 52.3 to 58.5 ps ahead (`make check-clocks`); set inside the partition, unchanged by the tile | tile-route-3 | missed |
+| SLVT share | at most 35% of cells | 22.2% partition, 26.1% spine, 23.0% of the whole tile on the final netlists (`make check-slvt`) | part-signoff-2, tile-route-3 | met |
+| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | tile 2.63% VDD (at `u_part_se`), 2.09% VSS (at `u_part_nw`) with 63 bumps a rail at 50 um; partition 0.71% VDD, 0.62% VSS, with SRAMs at 5.0 mW each (estimate, abstract SRAM model); 3.34% and 2.72% through both levels (`make check-ir-share`) | tile-route-3, part-signoff-2 | missed |
+| Power | reported | tile 264.0 mW at TT in the workload, 231.1 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-route-3, part-signoff-2 | reported |
 
 The partition and spine are larger than planned, mostly in registers that the specification requires: the response buffers and credits of every read port, the full result buffer of each engine, and the crossbar's data and queue registers. Both are within the size bar of `signoff`. The sizes are recorded per module in `runs/tile-place-2.rst` and `runs/part-place-1.rst`.
 
@@ -61,34 +61,35 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run`, which runs it on 8 threads, took about 57 minutes from a clean clone of commit `6418bf6` with an empty HOME; on 4 threads, from commit `04fac49`, it took 62 minutes (bench 10 minutes, coverage 10, mutants 21, the partition's flow and both `--early` runs the rest). The aim is 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run`, which runs it on 8 threads, took 63 minutes from a clean clone of commit `b35925f` with an empty HOME, beside the tile's detailed route (10 threads), and about 57 minutes alone from commit `6418bf6`; on 4 threads, from commit `04fac49`, it took 62 minutes (bench 10 minutes, coverage 10, mutants 21, the partition's flow and both `--early` runs the rest). The aim is 20 minutes.
 
 | Command | Result |
 |---|---|
 | `make ci` | the landing checks above |
 | `make part-place`, `make tile-place` | placement of each level under `build/flow/` |
 | `make part-cts`, `make part-route`, `make part-final` | the partition's later stages and its GDS |
-| `make part-eco`, `make part-abstract` | the ECO round on the routed partition in flow variant `eco` (netlist edits; a reroute of every signal net; an extraction; threshold-voltage changes on the routed database), and from it the LEF and Liberty that the tile reads (one session a corner) |
+| `make part-eco`, `make part-abstract` | the ECO round on the routed partition in flow variant `eco` (netlist edits; a reroute of every signal net; an extraction; threshold-voltage changes on the routed database), and from it the LEF and Liberty that the tile reads (one session a corner, then `flow/scripts/part_view_min.tcl` adds each output's early clock-to-output in a session of the same corner) |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's later stages from its placed database |
+| `make tile-views` | the tile's LEF and Liberty (slow, typical, fast) from its routed database, with early clock-to-output arcs |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `own-layout-checks` and `own-sim-checks` |
 | `make own-layout-checks`, `make own-sim-checks` | the project's own checks (`doc/checks.rst`, `doc/testbench.rst`), each with a self-test on a bad input |
 | `make model` | the Murphi models and their planted faults |
 | `make cases` | regenerates `tests/cases/` |
 
-`make signoff` has not yet been run to its end from a clean checkout; the partition's stages up to its first whole `signoff` run were run one by one. Of the own layout checks on the final views of tile-route-2 and part-signoff-2, the SLVT share, the channels, the partition outline and latency timing (10 stages, tightest +31.9 ps) pass; the clock report (insertion 638.3 ps, spread 186.6 ps) and the IR share (VSS 7.70% in all) fail, and so does flat timing (setup -114.3 ps at SS, hold -72.4 ps at FF over both levels, against -25.1 ps that `signoff` reads at the tile through the partition's timing view). The flat sessions first stopped on 2,798 drivers with no load and no SPEF entry (unread inputs such as the upper `kv_tkeep` bits), which `scripts/flat_load.tcl` now counts apart. Of the own simulation checks on the final tile, the scan shift (6 chains, 0 wrong bits) and the reset x-check (200 clk and 38 ring_clk edges after the reset, no unknown control output; `scan_out` not judged) pass.
+`make signoff` has not yet been run to its end from a clean checkout; the tile of tile-route-3 was run stage by stage from its grid step on the synthesized netlist of tile-route-2 (the RTL and the tile's synthesis settings are unchanged since). Of the own layout checks on the final views of tile-route-3 and part-signoff-2, the SLVT share, the channels, the partition outline and latency timing pass; the clock report (insertion 617.2 ps, spread 164.7 ps), the IR share and flat timing (setup -65.7 ps at SS, hold -62.4 ps at FF over both levels) fail. Of the own simulation checks on the final tile, the scan shift (6 chains, 0 wrong bits) and the reset x-check (no unknown control output; `scan_out` not judged) pass.
 
 `build/` holds every generated file and is never committed.
 
 ## Open items
 
-- The tile's timing. The tree step balanced the spine taps against a trunk estimate (`set_wire_rc -clock -layer M5`) about 90 ps slower than the routed trunk on M6 and M7, so the taps got uneven delay (7, 7 and 4 stages of 20 ps); the skew between them and the hold cells placed against the estimated skew make most of the setup miss of -114 ps and of the hold misses at the partitions' read data ports (`runs/tile-route-2.rst`). The next tree step needs a clock wire model that matches the routed trunk.
-- The tile's pin slew (912 pins over 320 ps with no repair after the route), its clock port skew and clock slew, and the buffers missing at `scan_out[4]` and `scan_out[5]`, where `flow/scripts/scan_stitch.tcl` ends the tile's own chains on a flop.
-- The tile's IR drop (7.08% on VSS, 3.94% on VDD against 2%), worst over `u_part_sw`; not yet analysed.
-- The partition's last setup misses (-6.9 ps, 3 endpoints), its hold miss (-8.1 ps on one scan hop) and its clock slew (64.9 ps on 17 pins). The second ECO round that mends them in its edits stopped twice on DRT-1231 at `u_accum/entry[444]` SE; with that pin's net rerouted too it passed there and stood at 2,045 violations in its second iteration when it was stopped unfinished (`runs/part-eco-3.rst`).
+- The tile's setup (-65.7 ps at SS, 173 endpoints) and hold (-23.6 ps at FF, 373 endpoints). The worst setup paths launch behind the flops' tap, whose tree is eight `BUFx24` levels deep (252 ps below the tap), and are captured behind a wide clock gate, so the two clocks share only the trunk and the derates take 92 ps between them; the data go through a 120-load select in `u_res`. The hold misses are partition read data into `u_xbar`, whose capture registers are clocked against the mean of the partition's registers while the earliest of them launch about 76 ps sooner at FF. The repair after the tree ran on placement estimates, and nothing repairs after the route. Next: an ECO stage on the routed tile (hold cells and sizing on the extracted parasitics), setup repair over all failing endpoints after the tree, and regional taps for the flops so that their tree is shallower (`runs/tile-route-3.rst`).
+- The tile's pin slew (75 pins over 320 ps at SS, worst 388 ps), which the same ECO stage must repair.
+- The tile's IR drop (2.63% on VDD, 2.09% on VSS against 2%), at the partitions: the analysis feeds each partition's current into its M6 supply pins along the partition's centre line, and the M6 pin from there to the nearest M7 strap of the rail (up to 1.7 um) and its via array carry most of the drop. The bumps' position and the upper grid were mended in tile-route-3 (from 7.08%). Next: more M7 straps over the partitions, or a partition grid whose M6 pins meet the tile's M7 straps more often.
+- Flat timing over both levels: setup -65.7 ps at SS and hold -62.4 ps at FF in func (`make check-flat-timing`), against -23.6 ps that `signoff` reads at the tile through the partition's timing view, now with its early arcs. The flat sessions leave 4,384 nets at partition pins partially annotated, which drops part of their wire delay; the difference is not yet separated.
+- The partition's last setup misses (-6.9 ps, 3 endpoints), its hold miss (-8.1 ps on one scan hop) and its clock slew (64.9 ps on 17 pins). The second ECO round was run again beside the tile (`make part-eco2`, 5 threads) and was still in its detailed route at the end of the session; it is not part of the partition's result (`runs/part-eco-3.rst`).
 - The partition's IR drop (0.71% against 0.5%). The limits add 2.0 mW to each SRAM on top of the 3.0 mW that its Liberty view gives, so the run assumes 5.0 mW against the 2 mW of the requirements.
 - 24 of the 32 SRAM clocks are 52.3 to 58.5 ps ahead of their registers on the final views, against 30 to 50 ps.
-- Flat timing over both levels: hold -72.4 ps at FF from partition read data registers into `u_xbar/u_north`, whose clocks come 120 ps later through the balance's delay stages; the tile's own run reads -25.1 ps on the same ports through the partition's timing view, which hides about 47 ps of it (`runs/tile-route-2.rst`).
-- Clock insertion over both levels (638.3 ps against 595) and its spread (186.6 ps against 100); the IR share (VDD 4.65%, VSS 7.70% in all against 2.5%).
-- The hand-off views of the tile.
+- Clock insertion over both levels (617.2 ps against 595) and its spread (164.7 ps against 100), most of it inside the partition (its flops span 100 ps and its SRAMs stand up to 58 ps ahead of them).
+- The tile's hand-off views are written (`make tile-views`) but belong to a tile that is not signed off, and nothing but the script that wrote them has read them back.
 - Eight surviving mutants: the reasons for the tile's five are in `doc/testbench.rst`, and the partition's three have no new test yet.
-- The RTL is not frozen, and the outline is not fixed.
+- The outline is not fixed. The routed partition stands at 54.72% (aspect 1.601); at 53% with the same cells and macros its core would be about 128.8 x 206.0 um, which needs a new partition and tile layout.
