@@ -28,6 +28,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_RESULTS)/attn_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_RESULTS)/attn_part_fast.lib
+# the typical view serves the hand-off views alone (make tile-views)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PART_RESULTS)/attn_part_typ.lib
 
 # synthesis
 export CORNER = WC
