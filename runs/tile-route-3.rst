@@ -89,7 +89,7 @@ Sign-off
      - 7.08% VSS, 3.94% VDD
      - 2.09% VSS (14.7 mV at ``u_part_nw``), 2.63% VDD (18.4 mV at ``u_part_se``)
 
-``SIGNOFF FAIL attn_tile`` in 72 minutes (the deck ran on 300 of 1,496 windows). Pass: lock, placement, size (42,755 cells against 48,000), design, structure, crossings, grid, equiv (267 outputs and 11,493 registers), macros, parasitics, corners, bench (16 of 16), coverage (99.6% of lines, 99.0% of branches), mutants (96.7%, control 80%), exceptions, constrained, sdc, power (264.0 mW at TT, 231.1 of it in the partitions; estimate), lvs, gatesim, rtl, routing (0 opens, shorts or rule violations on 58,752 nets), drc, goals. Open on their pending rows: slack, electrical, ir, levels. The clocks check failed only on its pending row, which had nothing left under it (port skew 36.3 ps against 47.15, insertion 547 ps and skew 60.2 ps among the tile's registers); the row was removed after the run, and ``signoff run --only clocks`` with its own ``--out`` was run on the same layout afterwards (see below).
+``SIGNOFF FAIL attn_tile`` in 72 minutes (the deck ran on 300 of 1,496 windows). Pass: lock, placement, size (42,755 cells against 48,000), design, structure, crossings, grid, equiv (267 outputs and 11,493 registers), macros, parasitics, corners, bench (16 of 16), coverage (99.6% of lines, 99.0% of branches), mutants (96.7%, control 80%), exceptions, constrained, sdc, power (264.0 mW at TT, 231.1 of it in the partitions; estimate), lvs, gatesim, rtl, routing (0 opens, shorts or rule violations on 58,752 nets), drc, goals. Open on their pending rows: slack, electrical, ir, levels. The clocks check failed only on its pending row, which had nothing left under it (port skew 36.3 ps against 47.15, insertion 547 ps and skew 60.2 ps among the tile's registers); the row was removed after the run, and ``signoff run signoff/attn_tile.toml --only clocks -j 8`` with its own ``--out`` then passed on the same layout (16 of 16 items, 18 minutes). No whole run was repeated after that change.
 
 Worst paths
 -----------
