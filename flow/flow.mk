@@ -93,8 +93,9 @@ part-eco2:
 # one session a corner, so that each view keeps its own clock-to-output;
 # part_view_min.tcl then adds each output's early clock-to-output, in a
 # session of the same corner
-PART_VIEW = $(PART_ECO_MAKE) $(2) CORNERS=$(1) do-generate_abstract && \
-  $(PART_ECO_MAKE) $(2) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_view_min.tcl RUN_LOG_NAME_STEM=view_min_$(1)
+LEVEL_VIEW = $(1) CORNERS=$(2) do-generate_abstract && \
+  $(1) CORNERS=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_view_min.tcl RUN_LOG_NAME_STEM=view_min_$(2)
+PART_VIEW = $(call LEVEL_VIEW,$(PART_ECO_MAKE) $(2),$(1))
 
 part-abstract: part-eco
 	$(call PART_VIEW,slow)
@@ -159,15 +160,12 @@ tile-route: $(TILE_ROUTE_ODB)
 
 tile-final: $(TILE_FINAL_GDS)
 
-# hand-off views of the tile: LEF and one Liberty a corner, each in its own
-# session and with the early clock-to-output arcs
-TILE_VIEW = $(TILE_MAKE) CORNERS=$(1) do-generate_abstract && \
-  $(TILE_MAKE) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_view_min.tcl RUN_LOG_NAME_STEM=view_min_$(1)
+# hand-off views of the tile, made as the partition's are
 
 tile-views: $(TILE_FINAL_GDS)
-	$(call TILE_VIEW,slow)
-	$(call TILE_VIEW,fast)
-	$(call TILE_VIEW,typ)
+	$(call LEVEL_VIEW,$(TILE_MAKE),slow)
+	$(call LEVEL_VIEW,$(TILE_MAKE),fast)
+	$(call LEVEL_VIEW,$(TILE_MAKE),typ)
 
 tile-report: $(TILE_FINAL_GDS)
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_module.tcl
