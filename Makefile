@@ -60,5 +60,5 @@ signoff:
 signoff-part: part-abstract
 	$(SIGNOFF) run signoff/attn_part.toml -j $(NUM_CORES) --out build/signoff/attn_part
 
-signoff-tile: tile-final
+signoff-tile: tile-eco
 	$(SIGNOFF) run signoff/attn_tile.toml -j $(NUM_CORES) --out build/signoff/attn_tile

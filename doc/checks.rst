@@ -62,10 +62,10 @@ Every input has a default at the standard place, and ``scripts/checks.mk`` passe
      - ``build/signoff/attn_tile``
      - as above
    * - ``CHECK_PART_ODB``
-     - ``build/flow/attn_part/results/asap7/attn_part/base/6_final.odb``
+     - ``build/flow/attn_part/results/asap7/attn_part/eco/6_final.odb``
      - utilization and aspect
    * - ``CHECK_TILE_ODB``
-     - ``build/flow/attn_tile/results/asap7/attn_tile/base/6_final.odb``
+     - ``build/flow/attn_tile/results/asap7/attn_tile/eco/6_final.odb``
      - channels
    * - ``CHECK_LOG_DIR``
      - ``build/checks``

@@ -28,7 +28,7 @@ TILE_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-abstract part-abstract-placed part-report tile-synth-placed
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-report
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-report
 
 part-synth:
 	$(PART_MAKE) synth
@@ -56,12 +56,12 @@ ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=62 ECO_SETUP_MAR
 # The first round's full reroute left clock pins at 72 ps at the slow corner
 # (64.9 ps at the typical one, against 60) and one scan hop 8 ps short of
 # hold (part-signoff-2). The second round's clock limit is taken at the slow
-# corner, which the flow loads, with room for the typical one. The second
-# round is not yet part of part-eco: its detailed route stopped twice on
-# DRT-1231 at u_accum/entry[444] SE, whose net is now rerouted as well, and
-# has not yet run to its end (part-eco-3).
+# corner, which the flow loads, with room for the typical one. Its partial
+# reroutes stopped three times on DRT-1231 at pins far from every edit
+# (part-eco-3), so it routes every signal net afresh, as the first round
+# does. The second round is not yet part of part-eco.
 ECO2_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=58 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
-  ECO_ROUND=eco2 ECO_INPUT=6_0_eco2_in ECO_INPUT_SPEF=6_0_eco2_in.spef ECO_REROUTE=local ECO_REROUTE_RADIUS=10 ECO_REROUTE_PINS='u_accum/entry\[444\]$$$$_DFF_P_/SE' \
+  ECO_ROUND=eco2 ECO_INPUT=6_0_eco2_in ECO_INPUT_SPEF=6_0_eco2_in.spef ECO_REROUTE=all \
   ECO_SETUP_FLOPS=1 ECO_VT_OUTPUT=6_1_fill
 part-eco: part-final
 	mkdir -p $(PART_ECO_DIR)
@@ -154,6 +154,29 @@ $(TILE_FINAL_GDS): $(TILE_ROUTE_ODB)
 	$(TILE_MAKE) do-finish
 	$(TILE_MAKE) do-gds
 
+# Last setup, hold and slew misses of the routed tile, mended on its own
+# extraction in a flow variant of its own, whose final report and GDS are
+# the tile's results (tile-eco-1).
+TILE_ECO_VARIANT = eco
+TILE_ECO_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(TILE_ECO_VARIANT)
+TILE_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=$(TILE_ECO_VARIANT)
+TILE_ECO_GDS = $(TILE_ECO_DIR)/6_final.gds
+TILE_ECO_SETTINGS = ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_REPEATER=BUFx4f_ASAP7_75t_L \
+  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R"
+
+$(TILE_ECO_GDS): $(TILE_FINAL_GDS)
+	mkdir -p $(TILE_ECO_DIR)
+	cp $(TILE_RESULTS_DIR)/6_final.odb $(TILE_ECO_DIR)/6_0_eco_in.odb
+	cp $(TILE_RESULTS_DIR)/6_final.sdc $(TILE_ECO_DIR)/6_0_eco_in.sdc
+	cp $(TILE_RESULTS_DIR)/6_final.spef $(TILE_ECO_DIR)/6_0_eco_in.spef
+	cp $(TILE_RESULTS_DIR)/6_final.sdc $(TILE_ECO_DIR)/5_route.sdc
+	$(TILE_ECO_MAKE) $(TILE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TILE_ECO_MAKE) do-6_final.sdc do-6_report do-gds
+
+tile-eco: $(TILE_ECO_GDS)
+
 tile-cts: $(TILE_CTS_ODB)
 
 tile-route: $(TILE_ROUTE_ODB)
@@ -162,10 +185,10 @@ tile-final: $(TILE_FINAL_GDS)
 
 # hand-off views of the tile, made as the partition's are
 
-tile-views: $(TILE_FINAL_GDS)
-	$(call LEVEL_VIEW,$(TILE_MAKE),slow)
-	$(call LEVEL_VIEW,$(TILE_MAKE),fast)
-	$(call LEVEL_VIEW,$(TILE_MAKE),typ)
+tile-views: $(TILE_ECO_GDS)
+	$(call LEVEL_VIEW,$(TILE_ECO_MAKE),slow)
+	$(call LEVEL_VIEW,$(TILE_ECO_MAKE),fast)
+	$(call LEVEL_VIEW,$(TILE_ECO_MAKE),typ)
 
 tile-report: $(TILE_FINAL_GDS)
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_module.tcl

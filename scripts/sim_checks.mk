@@ -4,12 +4,13 @@ SIM_CHECKS ?= build/sim_checks
 SIM_PART_RESULTS ?= build/flow/attn_part/results/asap7/attn_part/base
 SIM_PART_FINAL ?= build/flow/attn_part/results/asap7/attn_part/eco
 SIM_TILE_RESULTS ?= build/flow/attn_tile/results/asap7/attn_tile/base
+SIM_TILE_FINAL ?= build/flow/attn_tile/results/asap7/attn_tile/eco
 SIM_PART_ODB ?= $(SIM_PART_FINAL)/6_final.odb
-SIM_TILE_ODB ?= $(SIM_TILE_RESULTS)/6_final.odb
+SIM_TILE_ODB ?= $(SIM_TILE_FINAL)/6_final.odb
 SIM_PART_NETLIST ?= $(SIM_PART_RESULTS)/1_2_yosys.v
 SIM_TILE_NETLIST ?= $(SIM_TILE_RESULTS)/1_2_yosys.v
 SIM_PART_FINAL_NETLIST ?= $(SIM_PART_FINAL)/6_final.v
-SIM_TILE_FINAL_NETLIST ?= $(SIM_TILE_RESULTS)/6_final.v
+SIM_TILE_FINAL_NETLIST ?= $(SIM_TILE_FINAL)/6_final.v
 
 .PHONY: own-sim-checks scan-shift scan-shift-part scan-shift-tile scan-shift-self-test
 .PHONY: reset-xcheck reset-xcheck-synth reset-xcheck-final reset-xcheck-self-test read-latency read-latency-self-test

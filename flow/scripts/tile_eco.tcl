@@ -1,0 +1,319 @@
+# repair of the routed tile on its own extraction
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set touched {}
+set moved {}
+
+proc report_state {label} {
+  puts [format "eco: %s setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps, %d pins over %.0f ps" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min] \
+    [llength [slow_pins $::env(ECO_SLEW_LIMIT)]] $::env(ECO_SLEW_LIMIT)]
+}
+
+# Pins whose slowest edge over the loaded corners exceeds a limit. The
+# partitions' views carry no transition limit, so the timer leaves their
+# input pins out of its own count, but the partitions were built for the
+# edge of a port buffer and the same limit holds there.
+proc slow_pins {limit} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells *]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Cells on clock nets, clock gates, held cells and the partitions keep
+# their masters.
+proc swappable {iterm} {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getSigType] eq "CLOCK" && [$load isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+report_state "extracted"
+
+# setup by threshold voltage
+# A cell keeps its footprint and pins when it changes flavor, so its wires
+# stay. The cells of every path below the margin are collected before any
+# change, since a change invalidates the timer's paths.
+proc setup_by_flavor {label} {
+  set margin $::env(ECO_SETUP_MARGIN)
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set plan [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set iterm [lindex [sta::sta_to_db_pin [get_property $point pin]] 0]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || ![swappable $iterm]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+          set faster [[ord::get_db] findMaster ${stem}SL]
+          if {$faster ne "NULL"} {
+            dict set plan [$inst getName] [list $inst $faster]
+          }
+        }
+      }
+    }
+    dict for {name change} $plan {
+      lassign $change inst master
+      $inst swapMaster $master
+    }
+    report_state "$label pass $pass, [dict size $plan] cells to SLVT,"
+    if {![dict size $plan]} {
+      break
+    }
+  }
+}
+setup_by_flavor "setup"
+
+# slow edges
+# A driver whose own edge is slow is replaced by the same cell two sizes
+# up. Where the wire slows a fast edge, or the driver is already the
+# largest, a partition or a port, a buffer halfway between the driver and
+# the middle of the loads takes them over.
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set repeater [$db findMaster $::env(ECO_REPEATER)]
+set index 0
+proc larger_masters {master} {
+  if {![regexp {^(.*)x([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base size fraction suffix flavor]} {
+    return {}
+  }
+  set found {}
+  foreach candidate {1 2 3 4 5 6 8 10 12 16 24} {
+    if {$candidate <= $size} {
+      continue
+    }
+    foreach tail {"" f} {
+      set other [[ord::get_db] findMaster ${base}x${candidate}${tail}${flavor}]
+      if {$other ne "NULL" && [llength [$other getMTerms]] == [llength [$master getMTerms]]} {
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
+
+set slow [slow_pins $slew_limit]
+if {![catch {sta::max_slew_violation_count} count]} {
+  puts "eco: $count slew limit violations by the timer's own count"
+}
+set ranked {}
+foreach pin $slow {
+  lappend ranked [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+foreach entry [lrange [lsort -real -index 0 -decreasing $ranked] 0 19] {
+  puts [format "eco: slew %.1f ps at %s" {*}$entry]
+}
+set slow_nets [dict create]
+foreach pin $slow {
+  lassign [sta::sta_to_db_pin $pin] iterm bterm
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set slow_nets [[$iterm getNet] getName] 1
+  }
+}
+puts "eco: [dict size $slow_nets] nets with a pin over [format %.0f $slew_limit] ps"
+set resizes [dict create]
+set splits {}
+foreach name [dict keys $slow_nets] {
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver [net_driver $net]
+  set larger {}
+  if {$driver ne "NULL" && [swappable $driver]} {
+    set driver_pin [lindex [get_pins -of_objects [get_nets $name] -filter "direction==output"] 0]
+    if {[get_property $driver_pin slew_max] > 0.7 * $slew_limit} {
+      set larger [larger_masters [[$driver getInst] getMaster]]
+    }
+  }
+  if {[llength $larger]} {
+    dict set resizes [[$driver getInst] getName] [lindex $larger [expr {min(1, [llength $larger] - 1)}]]
+  } else {
+    lappend splits $name
+  }
+}
+dict for {name master} $resizes {
+  set inst [$block findInst $name]
+  puts "eco: $name [[$inst getMaster] getName] to [$master getName]"
+  $inst swapMaster $master
+  lappend moved $name
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+foreach name $splits {
+  set net [$block findNet $name]
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $repeater eco_repeater_$index]
+  set far_net [odb::dbNet_create $block eco_repeater_net_$index]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($x + $driver_x) / 2.0}]
+    set y [expr {($y + $driver_y) / 2.0}]
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend touched $name [$far_net getName]
+  lappend moved [$buffer getName]
+  puts "eco: [$buffer getName] on [llength $loads] pins of $name"
+  incr index
+}
+report_state "slow edges mended,"
+setup_by_flavor "setup again,"
+
+# hold by delay cells
+# Every register input below the hold margin at a loaded corner gets a
+# delay cell in front of it, sized by the miss, where its setup slack can
+# pay for it. A second pass adds to the inputs that are still short.
+set hold_cells $::env(ECO_HOLD_CELLS)
+set added 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set misses {}
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
+      lappend misses [list [lindex [sta::sta_to_db_pin $pin] 0] [get_full_name $pin] $hold [get_property $pin slack_max]]
+    }
+  }
+  puts "eco: pass $pass, [llength $misses] register inputs below $::env(ECO_HOLD_MARGIN) ps of hold"
+  if {![llength $misses]} {
+    break
+  }
+  set inserted 0
+  foreach miss $misses {
+    lassign $miss iterm name hold setup
+    set need [expr {$::env(ECO_HOLD_MARGIN) - $hold}]
+    set step [expr {min([llength $hold_cells] - 1, int($need / $::env(ECO_HOLD_STEP)))}]
+    if {$setup < $::env(ECO_HOLD_SETUP_GUARD) + 3.0 * $need} {
+      puts [format "eco: hold at %s left, %.1f ps short with %.1f ps of setup slack" $name $need $setup]
+      continue
+    }
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $hold_cells $step]] eco_hold_$added]
+    set delayed [odb::dbNet_create $block eco_hold_net_$added]
+    $iterm disconnect
+    $iterm connect $delayed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend touched [$net getName] [$delayed getName]
+    lappend moved [$buffer getName]
+    incr added
+    incr inserted
+  }
+  report_state "hold pass $pass, $inserted delay cells,"
+  if {!$inserted} {
+    break
+  }
+}
+global_connect
+
+# legalization of the new and resized cells alone
+set locked {}
+set names [lsort -unique $moved]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -sorted -exact $names [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of the changed nets and of every net on a moved cell
+foreach name $names {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set rerouted 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: [llength $names] cells placed, [llength [lsort -unique $touched]] nets edited, $rerouted wires removed"
+
+global_route -end_incremental -allow_congestion -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# the final report of the variant starts from here
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
