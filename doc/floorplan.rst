@@ -451,7 +451,12 @@ Before any delay stage, the trunk and branches bring the clock to the partition 
 Routing
 ~~~~~~~
 
-Signals route on M2 to M7 and clock nets on M4 to M7, the platform's lowest clock layer. The platform derates every routing layer by 25% for global routing, which leaves 0.81 to 1.07 million track lengths on each of M2 to M5 and about 0.5 million on M6 and M7. Repair after global routing is left out while the spine misses setup by a quarter of the period. The first global route of the tile, on the tree above, still had overflow after its 30 extra iterations. It then dropped the double-width rule from 26 clock nets, the fork's and the last trunk net among them, began a second round and was stopped there after about 45 minutes. The congestion map, detailed routing, fill and the final reports are not yet run.
+Signals route on M2 to M7 and clock nets on M4 to M7, the platform's lowest clock layer. Global routing keeps 70% of the M2 tracks, 90% of M3 and M5, 80% of M4 and M6 and 95% of M7 (``flow/scripts/tile_fastroute.tcl``), because the tile's wiring runs north to south in and beside the spine. It runs ten congestion iterations and leaves what overflow remains to the detailed router. In run tile-route-3 that was 234 at the spine's east edge beside the channel, on the bank write data to the east partitions, and the detailed route ended with no violation after nine iterations. Repair after global routing is left out, and so is the stage's incremental route around power recovery, which ignores these settings and stopped on the overflow in run tile-route-1.
+
+Repair of the routed tile
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The misses that remain after the route are mended on the routed database in a flow variant of its own (``make tile-eco``, ``flow/scripts/tile_eco.tcl``), with the parasitics that the final report extracted. Setup is repaired first, by moving every cell on a path below 10 ps of slack to SLVT, which keeps the cell's footprint and wires. A net with a pin over 288 ps (the 320 ps limit less 10%) at either corner then gets a driver two sizes larger where the driver's own edge is slow, and otherwise a ``BUFx4f`` halfway between the driver and the middle of its loads. The partition inputs count here, although their views carry no transition limit, because the partitions were built for the edge of a port buffer. Hold is repaired last with ``HB1`` to ``HB4`` delay cells, one size for every 15 ps of the miss against a 5 ps margin, in front of the register input where its setup slack exceeds 20 ps plus three times the miss, and otherwise in front of the last input pin on the hold path that has that much. The new and resized cells are legalized with every other cell locked, every signal net is routed afresh, globally and in detail, and the result is extracted again for a last round of flavor changes (``flow/scripts/part_eco_vt.tcl``), which needs no new route. A global route of the changed nets alone, around the kept guides of the others, gave some of them detours that cost 3.2 ns of setup (run tile-eco-1).
 
 Clock plan
 ----------

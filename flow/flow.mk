@@ -156,15 +156,18 @@ $(TILE_FINAL_GDS): $(TILE_ROUTE_ODB)
 
 # Last setup, hold and slew misses of the routed tile, mended on its own
 # extraction in a flow variant of its own, whose final report and GDS are
-# the tile's results (tile-eco-1).
+# the tile's results: edits and a route of every net along its guide, an
+# extraction of the result and flavor changes on it, as in the partition's
+# round (tile-eco-1).
 TILE_ECO_VARIANT = eco
 TILE_ECO_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(TILE_ECO_VARIANT)
 TILE_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=$(TILE_ECO_VARIANT)
 TILE_ECO_GDS = $(TILE_ECO_DIR)/6_final.gds
-TILE_ECO_SETTINGS = ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 \
+TILE_ECO_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 \
   ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_REPEATER=BUFx4f_ASAP7_75t_L \
-  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 \
-  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R"
+  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=all \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_VT_OUTPUT=6_1_fill
 
 $(TILE_ECO_GDS): $(TILE_FINAL_GDS)
 	mkdir -p $(TILE_ECO_DIR)
@@ -173,6 +176,8 @@ $(TILE_ECO_GDS): $(TILE_FINAL_GDS)
 	cp $(TILE_RESULTS_DIR)/6_final.spef $(TILE_ECO_DIR)/6_0_eco_in.spef
 	cp $(TILE_RESULTS_DIR)/6_final.sdc $(TILE_ECO_DIR)/5_route.sdc
 	$(TILE_ECO_MAKE) $(TILE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TILE_ECO_MAKE) $(TILE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
+	$(TILE_ECO_MAKE) $(TILE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(TILE_ECO_MAKE) do-6_final.sdc do-6_report do-gds
 
 tile-eco: $(TILE_ECO_GDS)

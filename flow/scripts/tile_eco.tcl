@@ -65,7 +65,9 @@ proc swappable {iterm} {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if {$::env(ECO_REROUTE) ne "all"} {
+  global_route -start_incremental
+}
 report_state "extracted"
 
 # setup by threshold voltage
@@ -225,8 +227,8 @@ setup_by_flavor "setup again,"
 
 # hold by delay cells
 # Every register input below the hold margin at a loaded corner gets a
-# delay cell in front of it, sized by the miss, where its setup slack can
-# pay for it. A second pass adds to the inputs that are still short.
+# delay cell, sized by the miss, where setup slack can pay for it. A later
+# pass adds to the inputs that are still short.
 set hold_cells $::env(ECO_HOLD_CELLS)
 set added 0
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -234,21 +236,43 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach pin [all_registers -data_pins] {
     set hold [get_property $pin slack_min]
     if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
-      lappend misses [list [lindex [sta::sta_to_db_pin $pin] 0] [get_full_name $pin] $hold [get_property $pin slack_max]]
+      lappend misses [list $pin [lindex [sta::sta_to_db_pin $pin] 0] [get_full_name $pin] $hold [get_property $pin slack_max]]
     }
   }
   puts "eco: pass $pass, [llength $misses] register inputs below $::env(ECO_HOLD_MARGIN) ps of hold"
   if {![llength $misses]} {
     break
   }
+  # Where the register input has too little setup slack, the delay goes in
+  # front of the last input pin on the earliest path that has enough; the
+  # paths that set up late come in elsewhere.
   set inserted 0
   foreach miss $misses {
-    lassign $miss iterm name hold setup
+    lassign $miss endpoint iterm name hold setup
     set need [expr {$::env(ECO_HOLD_MARGIN) - $hold}]
     set step [expr {min([llength $hold_cells] - 1, int($need / $::env(ECO_HOLD_STEP)))}]
-    if {$setup < $::env(ECO_HOLD_SETUP_GUARD) + 3.0 * $need} {
-      puts [format "eco: hold at %s left, %.1f ps short with %.1f ps of setup slack" $name $need $setup]
-      continue
+    set room [expr {$::env(ECO_HOLD_SETUP_GUARD) + 3.0 * $need}]
+    if {$setup < $room} {
+      set iterm NULL
+      set path [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+      foreach point [lrange [lreverse [get_property $path points]] 1 end-1] {
+        set pin [get_property $point pin]
+        set candidate [lindex [sta::sta_to_db_pin $pin] 0]
+        if {$candidate eq "NULL" || ![$candidate isInputSignal] || [get_property $pin is_clock]
+            || [[$candidate getMTerm] getSigType] eq "CLOCK" || [[[$candidate getInst] getMaster] isBlock]} {
+          continue
+        }
+        set pin_setup [get_property $pin slack_max]
+        if {$pin_setup ne "" && $pin_setup >= $room} {
+          set iterm $candidate
+          puts [format "eco: hold at %s %.1f ps short, delay in front of %s with %.1f ps of setup slack" $name $need [get_full_name $pin] $pin_setup]
+          break
+        }
+      }
+      if {$iterm eq "NULL"} {
+        puts [format "eco: hold at %s left, %.1f ps short with %.1f ps of setup slack" $name $need $setup]
+        continue
+      }
     }
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $hold_cells $step]] eco_hold_$added]
@@ -296,8 +320,24 @@ foreach name $names {
     }
   }
 }
+# An incremental detailed route that kept the other nets' wires stopped in
+# its third iteration on DRT-1231 (no access point) at a scan input in
+# u_res, as the partition's partial reroutes did. With every wire removed
+# but the incremental global route, changed nets took long detours (one
+# result net 6.7 times its old capacitance), and command and result paths
+# missed setup by up to 3.2 ns (tile-eco-1). With ECO_REROUTE = all every
+# signal net is therefore routed afresh, globally and in detail.
 set rerouted 0
-foreach name [lsort -unique $touched] {
+set nets [lsort -unique $touched]
+if {$::env(ECO_REROUTE) eq "all"} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+}
+foreach name $nets {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -307,13 +347,17 @@ foreach name [lsort -unique $touched] {
 }
 puts "eco: [llength $names] cells placed, [llength [lsort -unique $touched]] nets edited, $rerouted wires removed"
 
-global_route -end_incremental -allow_congestion -verbose
+if {$::env(ECO_REROUTE) eq "all"} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  global_route -end_incremental -allow_congestion -verbose
+}
+write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# the final report of the variant starts from here
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_route.sdc

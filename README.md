@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![routed tile at run tile-route-3 (picture of the flow's final report): the four partition blocks around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-route-3.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no RTL change, and a later change needs a reason from a report, a review or a failing test. The partition is routed, has had its ECO round (`make part-eco`) and a GDS, and its whole `signoff` run (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. Its timing views now carry an early clock-to-output arc on every output, so that the tile reads hold at the partition outputs with the earliest register. The tile was rebuilt (tile-route-3) with the spine's common clock delay ahead of one buffer and a trim on each clock gate, repair margins, port buffers on its own scan outputs and a wider upper grid; it routes with no violation and has a GDS. Its whole `signoff` run passes routing, DRC, LVS, equivalence, gate-level simulation, placement, size, power, the bench and the clock checks (port skew and clock slew, missed in tile-route-2), and leaves setup (-65.7 ps at SS, from -114.3), hold (-23.6 ps at FF), pin slew (75 pins at SS, from 912) and the IR drop (2.63% VDD, 2.09% VSS, from 7.08%) open. It ended in SIGNOFF FAIL because the pending row of the clocks check, with nothing left under it, was still listed; the row is removed, and `signoff run --only clocks` on the same layout then passed (16 of 16). Every other check that did not pass failed only on its pending row. Figures below come from the RTL of commit `26d6cb0`, the partition flow of commit `db400ff` with the views of `20942da`, the tile flow of commit `b35925f`, and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no RTL change, and a later change needs a reason from a report, a review or a failing test. The partition is routed, has had its ECO round (`make part-eco`) and a GDS, and its whole `signoff` run (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. Its timing views now carry an early clock-to-output arc on every output, so that the tile reads hold at the partition outputs with the earliest register. The tile was rebuilt (tile-route-3) with the spine's common clock delay ahead of one buffer and a trim on each clock gate, repair margins, port buffers on its own scan outputs and a wider upper grid; it routes with no violation and has a GDS. Its whole `signoff` run passes routing, DRC, LVS, equivalence, gate-level simulation, placement, size, power, the bench and the clock checks (port skew and clock slew, missed in tile-route-2), and leaves setup (-65.7 ps at SS, from -114.3), hold (-23.6 ps at FF), pin slew (75 pins at SS, from 912) and the IR drop (2.63% VDD, 2.09% VSS, from 7.08%) open. It ended in SIGNOFF FAIL because the pending row of the clocks check, with nothing left under it, was still listed; the row is removed, and `signoff run --only clocks` on the same layout then passed (16 of 16). Every other check that did not pass failed only on its pending row. A repair stage on the routed tile (`make tile-eco`, run tile-eco-1) now mends setup by flavor changes, slow edges by larger drivers and repeaters, and hold by delay cells on the tile's own extraction; its results are not yet signed off and the figures below are still those of tile-route-3. Figures below come from the RTL of commit `26d6cb0`, the partition flow of commit `db400ff` with the views of `20942da`, the tile flow of commit `b35925f`, and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run`, which runs it on 8 threads, took about 52 minutes from a clean clone of commit `c34481f` with an empty HOME (beside a sign-off run of the clocks and the tile's views), 63 minutes from commit `b35925f` beside the tile's detailed route, and about 57 minutes alone from commit `6418bf6`; on 4 threads, from commit `04fac49`, it took 62 minutes (bench 10 minutes, coverage 10, mutants 21, the partition's flow and both `--early` runs the rest). The aim is 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run`, which runs it on 8 threads, took about 58 minutes from a clean clone of commit `8faed41` with an empty HOME (beside two detailed routes), about 52 minutes from commit `c34481f` (beside a sign-off run of the clocks and the tile's views), 63 minutes from commit `b35925f` beside the tile's detailed route, and about 57 minutes alone from commit `6418bf6`; on 4 threads, from commit `04fac49`, it took 62 minutes (bench 10 minutes, coverage 10, mutants 21, the partition's flow and both `--early` runs the rest). The aim is 20 minutes.
 
 | Command | Result |
 |---|---|
@@ -70,6 +70,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make part-cts`, `make part-route`, `make part-final` | the partition's later stages and its GDS |
 | `make part-eco`, `make part-abstract` | the ECO round on the routed partition in flow variant `eco` (netlist edits; a reroute of every signal net; an extraction; threshold-voltage changes on the routed database), and from it the LEF and Liberty that the tile reads (one session a corner, then `flow/scripts/part_view_min.tcl` adds each output's early clock-to-output in a session of the same corner) |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's later stages from its placed database |
+| `make tile-eco` | the repair of the routed tile in flow variant `eco` (flavor changes, larger drivers, repeaters and delay cells on its own extraction, a new route of every net, an extraction and a last round of flavor changes), whose results `signoff` and the own checks read |
 | `make tile-views` | the tile's LEF and Liberty (slow, typical, fast) from its routed database, with early clock-to-output arcs |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `own-layout-checks` and `own-sim-checks` |
 | `make own-layout-checks`, `make own-sim-checks` | the project's own checks (`doc/checks.rst`, `doc/testbench.rst`), each with a self-test on a bad input |
