@@ -204,3 +204,30 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 234 after ten iterations
      - 0 router violations after 9 iterations; 0 in 300 of 1,496 windows
      - 9,435 um2 cells
+   * - part-eco-4
+     - attn_part
+     - second ECO round with a full reroute, flavor pass, final report, GDS (variant ``eco2``); ``signoff --only slack,clocks``
+     - -17.9 ps
+     - -0.02 ns
+     - -0.7 ps (FF)
+     - 
+     - 0 router violations after 7 iterations
+     - 18 cells placed
+   * - tile-eco-1
+     - attn_tile
+     - repair of the routed tile (408 cells to SLVT, 448 larger drivers, 102 repeaters, 1,400 delay cells), full reroute, flavor pass, final report, GDS; ``signoff --only slack,electrical,clocks``
+     - -4.8 ps
+     - -0.01 ns
+     - -6.1 ps (FF)
+     - 105 after ten iterations
+     - 0 router violations after 15 iterations; deck not run
+     - 1,950 cells placed or resized
+   * - tile-ir-1
+     - attn_tile
+     - drop analysis of three M7 layouts on tile-route-3's layout (estimates)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.75% VDD and VSS with wide M7 straps every 5.4 um over the partitions

@@ -1,10 +1,14 @@
 include = "signoff/attn_part.limits.toml"
 design = "designs/attn_part.json"
 
+# the flow variant of the routed partition (-D variant=eco2 for the second ECO round)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/attn_part/results/asap7/attn_part/base/1_2_yosys.v"
-odb = "build/flow/attn_part/results/asap7/attn_part/eco/6_final.odb"
-gds = "build/flow/attn_part/results/asap7/attn_part/eco/6_final.gds"
+odb = "build/flow/attn_part/results/asap7/attn_part/$variant/6_final.odb"
+gds = "build/flow/attn_part/results/asap7/attn_part/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

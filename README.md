@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![routed tile at run tile-route-3 (picture of the flow's final report): the four partition blocks around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-route-3.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no RTL change, and a later change needs a reason from a report, a review or a failing test. The partition is routed, has had its ECO round (`make part-eco`) and a GDS, and its whole `signoff` run (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. Its timing views now carry an early clock-to-output arc on every output, so that the tile reads hold at the partition outputs with the earliest register. The tile was rebuilt (tile-route-3) with the spine's common clock delay ahead of one buffer and a trim on each clock gate, repair margins, port buffers on its own scan outputs and a wider upper grid; it routes with no violation and has a GDS. Its whole `signoff` run passes routing, DRC, LVS, equivalence, gate-level simulation, placement, size, power, the bench and the clock checks (port skew and clock slew, missed in tile-route-2), and leaves setup (-65.7 ps at SS, from -114.3), hold (-23.6 ps at FF), pin slew (75 pins at SS, from 912) and the IR drop (2.63% VDD, 2.09% VSS, from 7.08%) open. It ended in SIGNOFF FAIL because the pending row of the clocks check, with nothing left under it, was still listed; the row is removed, and `signoff run --only clocks` on the same layout then passed (16 of 16). Every other check that did not pass failed only on its pending row. A repair stage on the routed tile (`make tile-eco`, run tile-eco-1) now mends setup by flavor changes, slow edges by larger drivers and repeaters, and hold by delay cells on the tile's own extraction; its results are not yet signed off and the figures below are still those of tile-route-3. Figures below come from the RTL of commit `26d6cb0`, the partition flow of commit `db400ff` with the views of `20942da`, the tile flow of commit `b35925f`, and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no RTL change, and a later change needs a reason from a report, a review or a failing test. The partition is routed, has had its ECO round (`make part-eco`) and a GDS, and its whole `signoff` run (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. Its timing views now carry an early clock-to-output arc on every output, so that the tile reads hold at the partition outputs with the earliest register. The tile was rebuilt (tile-route-3) with the spine's common clock delay ahead of one buffer and a trim on each clock gate, repair margins, port buffers on its own scan outputs and a wider upper grid; it routes with no violation and has a GDS. Its whole `signoff` run passes routing, DRC, LVS, equivalence, gate-level simulation, placement, size, power, the bench and the clock checks (port skew and clock slew, missed in tile-route-2), and leaves setup (-65.7 ps at SS, from -114.3), hold (-23.6 ps at FF), pin slew (75 pins at SS, from 912) and the IR drop (2.63% VDD, 2.09% VSS, from 7.08%) open. It ended in SIGNOFF FAIL because the pending row of the clocks check, with nothing left under it, was still listed; the row is removed, and `signoff run --only clocks` on the same layout then passed (16 of 16). Every other check that did not pass failed only on its pending row. A repair stage on the routed tile (`make tile-eco`, run tile-eco-1) then changed flavors for setup, sized up drivers or added repeaters for slow edges and added delay cells for hold on the tile's own extraction, routed every net afresh and changed flavors once more. On its result, `signoff run --only slack,electrical,clocks` reads setup -4.8 ps at SS (2 endpoints), hold -6.1 ps at FF (9 endpoints) and slew over the limit on 74 pins at SS, and passes the clock checks; the other checks were not run on it, so the rest of the table still gives tile-route-3. Figures below come from the RTL of commit `26d6cb0`, the partition flow of commit `db400ff` with the views of `20942da`, the tile flow of commit `b35925f` with its repair stage as in commit `3c20bbc`, and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -23,8 +23,8 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Placed timing, tile | WNS -47 ps or better at SS, func | +3.5 ps (ideal clock) against the ECO's partition views | tile-route-3 | met |
 | Tile route | no violation | global route overflow 234 after ten iterations, at the spine's east edge beside the channel; detailed route 0 violations after 9 iterations; `signoff` routing: 0 opens, shorts or rule violations | tile-route-3 | met |
 | Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the 16 stock classes in 300 of 1,496 windows; metal and vias traced to the pins; 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim passes | tile-route-3 | met |
-| Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup -65.7 ps at SS (173 endpoints; TT and FF pass), hold -23.6 ps at FF (373 endpoints), -10.3 ps at TT (11), -3.5 ps at SS (1), with the partition views' early arcs; tile-route-2: -114.3 ps and -25.1 ps without them | tile-route-3 | missed |
-| Tile pin slew and ports | 320 ps; a buffer at every port | 75 pins over at SS (worst 388 ps), 7 at TT, 39 at FF, with no repair after the route; every port buffered | tile-route-3 | slew missed, ports met |
+| Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup -4.8 ps at SS (2 endpoints, TNS -9.2 ps), hold -6.1 ps at FF (9 endpoints, partition read data into `u_xbar`) after the repair stage; tile-route-3: -65.7 ps (173 endpoints) and -23.6 ps (373), with the partition views' early arcs | tile-eco-1 (`--only slack,electrical,clocks`), tile-route-3 | missed |
+| Tile pin slew and ports | 320 ps; a buffer at every port | 74 pins over at SS (worst 451 ps at a placement buffer's input; 60 of them are loads of one new repeater, a `BUFx4f` on a 120-load select in `u_res`), 37 at TT, 36 at FF after the repair stage; tile-route-3: 75, 7 and 39; every port buffered | tile-eco-1, tile-route-3 | slew missed, ports met |
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
@@ -83,11 +83,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 ## Open items
 
-- The tile's setup (-65.7 ps at SS, 173 endpoints) and hold (-23.6 ps at FF, 373 endpoints). The worst setup paths launch behind the flops' tap, whose tree is eight `BUFx24` levels deep (252 ps below the tap), and are captured behind a wide clock gate, so the two clocks share only the trunk and the derates take 92 ps between them; the data go through a 120-load select in `u_res`. The hold misses are partition read data into `u_xbar`, whose capture registers are clocked against the mean of the partition's registers while the earliest of them launch about 76 ps sooner at FF. The repair after the tree ran on placement estimates, and nothing repairs after the route. Next: an ECO stage on the routed tile (hold cells and sizing on the extracted parasitics), setup repair over all failing endpoints after the tree, and regional taps for the flops so that their tree is shallower (`runs/tile-route-3.rst`).
-- The tile's pin slew (75 pins over 320 ps at SS, worst 388 ps), which the same ECO stage must repair.
-- The tile's IR drop (2.63% on VDD, 2.09% on VSS against 2%), at the partitions: the analysis feeds each partition's current into its M6 supply pins along the partition's centre line, and the M6 pin from there to the nearest M7 strap of the rail (up to 1.7 um) and its via array carry most of the drop. The bumps' position and the upper grid were mended in tile-route-3 (from 7.08%). Next: more M7 straps over the partitions, or a partition grid whose M6 pins meet the tile's M7 straps more often.
+- The tile's setup (-4.8 ps at SS, 2 endpoints) and hold (-6.1 ps at FF, 9 endpoints, partition read data into `u_xbar`) after the repair stage (tile-eco-1), from -65.7 ps and -23.6 ps in tile-route-3. Only the slack, electrical and clocks checks were run on the repaired tile. Next: a second round of delay cells and flavor changes on its own extraction, and regional taps for the spine's flops so that their tree is shallower than eight `BUFx24` levels (`runs/tile-route-3.rst`).
+- The tile's pin slew (74 pins over 320 ps at SS, worst 451 ps). The repair stage judged the slow edges on tile-route-3's wires before its full reroute, and its repeater on a 120-load select in `u_res` is too small (60 of the pins). Next: repeaters sized by their load, and the slew repair repeated on the rerouted tile.
+- The tile's IR drop (2.63% on VDD, 2.09% on VSS against 2%), at the partitions: the analysis feeds each partition's current into its M6 supply pins along the partition's centre line, and the M6 pin from there to the nearest M7 strap of the rail (up to 1.7 um) and its via array carry most of the drop. The bumps' position and the upper grid were mended in tile-route-3 (from 7.08%). Sign-off's own analysis of tile-route-3 with the grid rebuilt by hand read 1.75% on both rails with M7 straps of 1.088 um every 5.4 um for each rail over the partitions alone, and 2.06% VDD with the present straps at half their pitch over the whole tile (estimates, run tile-ir-1). Next: those straps in the tile's grid step, which needs a new placement, tree and route of the tile.
 - Flat timing over both levels: setup -65.7 ps at SS and hold -62.4 ps at FF in func (`make check-flat-timing`), against -23.6 ps that `signoff` reads at the tile through the partition's timing view, now with its early arcs. The flat sessions leave 4,384 nets at partition pins partially annotated, which drops part of their wire delay; the difference is not yet separated.
-- The partition's last setup misses (-6.9 ps, 3 endpoints), its hold miss (-8.1 ps on one scan hop) and its clock slew (64.9 ps on 17 pins). The second ECO round was run again beside the tile (`make part-eco2`, 5 threads) and was still in its detailed route at the end of the session; it is not part of the partition's result (`runs/part-eco-3.rst`).
+- The partition's last setup misses (-6.9 ps, 3 endpoints), its hold miss (-8.1 ps on one scan hop) and its clock slew (64.9 ps on 17 pins). The second ECO round, now with a full reroute (`make part-eco2`, run part-eco-4 in variant `eco2`), routes clean and passes the clock checks with hold at -0.7 ps, but its reroute costs the `u_correct` to `u_result` paths 11 ps (setup -17.9 ps, `--only slack,clocks`), so the first round's partition stays the one that the tile reads.
 - The partition's IR drop (0.71% against 0.5%). The limits add 2.0 mW to each SRAM on top of the 3.0 mW that its Liberty view gives, so the run assumes 5.0 mW against the 2 mW of the requirements.
 - 24 of the 32 SRAM clocks are 52.3 to 58.5 ps ahead of their registers on the final views, against 30 to 50 ps.
 - Clock insertion over both levels (617.2 ps against 595) and its spread (164.7 ps against 100), most of it inside the partition (its flops span 100 ps and its SRAMs stand up to 58 ps ahead of them).
