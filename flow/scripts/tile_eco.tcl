@@ -8,7 +8,6 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set touched {}
 set moved {}
 
