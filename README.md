@@ -61,7 +61,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run`, which runs it on 8 threads, took about 58 minutes from a clean clone of commit `8faed41` with an empty HOME (beside two detailed routes), about 52 minutes from commit `c34481f` (beside a sign-off run of the clocks and the tile's views), 63 minutes from commit `b35925f` beside the tile's detailed route, and about 57 minutes alone from commit `6418bf6`; on 4 threads, from commit `04fac49`, it took 62 minutes (bench 10 minutes, coverage 10, mutants 21, the partition's flow and both `--early` runs the rest). The aim is 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run`, which runs it on 8 threads, took about 45 minutes from a clean clone of commit `84d54c2` with an empty HOME, about 58 minutes from commit `8faed41` (beside two detailed routes), about 52 minutes from commit `c34481f` (beside a sign-off run of the clocks and the tile's views), 63 minutes from commit `b35925f` beside the tile's detailed route, and about 57 minutes alone from commit `6418bf6`; on 4 threads, from commit `04fac49`, it took 62 minutes (bench 10 minutes, coverage 10, mutants 21, the partition's flow and both `--early` runs the rest). The aim is 20 minutes.
 
 | Command | Result |
 |---|---|
