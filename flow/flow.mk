@@ -180,7 +180,32 @@ $(TILE_ECO_GDS): $(TILE_FINAL_GDS)
 	$(TILE_ECO_MAKE) $(TILE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(TILE_ECO_MAKE) do-6_final.sdc do-6_report do-gds
 
-tile-eco: $(TILE_ECO_GDS)
+# A second round on the first round's result: a delay cell for each hold
+# miss that the flavor pass left, the first round's margins widened by what
+# its reroute cost, repeaters sized by their loads, and denser M7 straps
+# over the partitions for the drop at their supply pins (tile-eco-2).
+TILE_ECO2_VARIANT = eco2
+TILE_ECO2_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(TILE_ECO2_VARIANT)
+TILE_ECO2_MAKE = $(TILE_MAKE) FLOW_VARIANT=$(TILE_ECO2_VARIANT)
+TILE_ECO2_GDS = $(TILE_ECO2_DIR)/6_final.gds
+TILE_ECO2_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco2 ECO_SETUP_MARGIN=15 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=15 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
+  ECO_HOLD_MARGIN=8 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=all \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_GRID=$(CURDIR)/flow/scripts/tile_pdn_partition.tcl ECO_VT_OUTPUT=6_1_fill
+
+$(TILE_ECO2_GDS): $(TILE_ECO_GDS)
+	mkdir -p $(TILE_ECO2_DIR)
+	cp $(TILE_ECO_DIR)/6_final.odb $(TILE_ECO2_DIR)/6_0_eco_in.odb
+	cp $(TILE_ECO_DIR)/6_final.sdc $(TILE_ECO2_DIR)/6_0_eco_in.sdc
+	cp $(TILE_ECO_DIR)/6_final.spef $(TILE_ECO2_DIR)/6_0_eco_in.spef
+	cp $(TILE_ECO_DIR)/6_final.sdc $(TILE_ECO2_DIR)/5_route.sdc
+	$(TILE_ECO2_MAKE) $(TILE_ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TILE_ECO2_MAKE) $(TILE_ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
+	$(TILE_ECO2_MAKE) $(TILE_ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(TILE_ECO2_MAKE) do-6_final.sdc do-6_report do-gds
+
+tile-eco: $(TILE_ECO2_GDS)
 
 tile-cts: $(TILE_CTS_ODB)
 

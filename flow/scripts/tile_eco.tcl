@@ -8,6 +8,8 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+# names of new cells and nets, one prefix a round
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 set touched {}
 set moved {}
 
@@ -131,6 +133,25 @@ proc larger_masters {master} {
   return $found
 }
 
+# Loads of a net with more than ECO_REPEATER_LOADS of them are split by
+# position into groups of that size at most, each behind a repeater of its
+# own at the group's centre: one BUFx4f on 120 loads of a select in u_res
+# left 60 of them at 451 ps (tile-eco-1).
+set group_size [expr {[info exists ::env(ECO_REPEATER_LOADS)] ? $::env(ECO_REPEATER_LOADS) : 0}]
+proc load_groups {loads size} {
+  if {$size <= 0 || [llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [load_groups [lrange $sorted $half end] $size]]
+}
+
 set slow [slow_pins $slew_limit]
 if {![catch {sta::max_slew_violation_count} count]} {
   puts "eco: $count slew limit violations by the timer's own count"
@@ -165,9 +186,11 @@ foreach name [dict keys $slow_nets] {
       set larger [larger_masters [[$driver getInst] getMaster]]
     }
   }
+  set fanout [llength [get_pins -of_objects [get_nets $name] -filter "direction==input"]]
   if {[llength $larger]} {
     dict set resizes [[$driver getInst] getName] [lindex $larger [expr {min(1, [llength $larger] - 1)}]]
-  } else {
+  }
+  if {![llength $larger] || ($group_size > 0 && $fanout > $group_size)} {
     lappend splits $name
   }
 }
@@ -185,41 +208,46 @@ dict for {name master} $resizes {
 foreach name $splits {
   set net [$block findNet $name]
   set loads {}
-  set x 0.0
-  set y 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads $iterm
       lassign [$iterm getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
+      lappend loads [list $iterm $pin_x $pin_y]
     }
   }
   if {![llength $loads]} {
     continue
   }
-  set buffer [odb::dbInst_create $block $repeater eco_repeater_$index]
-  set far_net [odb::dbNet_create $block eco_repeater_net_$index]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $far_net
+  set groups [load_groups $loads $group_size]
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $repeater ${prefix}_repeater_$index]
+    set far_net [odb::dbNet_create $block ${prefix}_repeater_net_$index]
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      lassign $load iterm pin_x pin_y
+      $iterm disconnect
+      $iterm connect $far_net
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [llength $groups] == 1} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend touched [$far_net getName]
+    lappend moved [$buffer getName]
+    puts "eco: [$buffer getName] on [llength $group] pins of $name"
+    incr index
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $far_net
-  set x [expr {$x / [llength $loads]}]
-  set y [expr {$y / [llength $loads]}]
-  set driver [net_driver $net]
-  if {$driver ne "NULL"} {
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set x [expr {($x + $driver_x) / 2.0}]
-    set y [expr {($y + $driver_y) / 2.0}]
-  }
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  lappend touched $name [$far_net getName]
-  lappend moved [$buffer getName]
-  puts "eco: [$buffer getName] on [llength $loads] pins of $name"
-  incr index
+  lappend touched $name
 }
 report_state "slow edges mended,"
 setup_by_flavor "setup again,"
@@ -274,8 +302,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       }
     }
     set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster [lindex $hold_cells $step]] eco_hold_$added]
-    set delayed [odb::dbNet_create $block eco_hold_net_$added]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $hold_cells $step]] ${prefix}_hold_$added]
+    set delayed [odb::dbNet_create $block ${prefix}_hold_net_$added]
     $iterm disconnect
     $iterm connect $delayed
     [$buffer findITerm A] connect $net
@@ -345,6 +373,24 @@ foreach name $nets {
   }
 }
 puts "eco: [llength $names] cells placed, [llength [lsort -unique $touched]] nets edited, $rerouted wires removed"
+
+# grid additions
+# The supply wires are removed and the grid built again with the tile's
+# own grid script and ECO_GRID's additions. Signal wires must all be gone
+# by then, so this needs ECO_REROUTE = all.
+if {[info exists ::env(ECO_GRID)] && $::env(ECO_GRID) ne ""} {
+  if {$::env(ECO_REROUTE) ne "all"} {
+    utl::error FLW 970 "ECO_GRID needs ECO_REROUTE = all"
+  }
+  foreach rail {VDD VSS} {
+    foreach wire [[$block findNet $rail] getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+  source $::env(PDN_TCL)
+  source $::env(ECO_GRID)
+  pdngen
+}
 
 if {$::env(ECO_REROUTE) eq "all"} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
