@@ -95,3 +95,4 @@ if {[llength $failing]} {
     fail [join $failing ", "]
 }
 puts "PASS $check"
+exit 0

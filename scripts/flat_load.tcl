@@ -128,16 +128,35 @@ foreach partition $partitions {
 }
 
 # parasitics
-set spef_files {}
-foreach partition $partitions {
-    lappend spef_files $partition $part_dir/parasitics/$kit_corner.spef
-}
-lappend spef_files "" $tile_dir/parasitics/$kit_corner.spef
-set present [llength [lmap {path file} $spef_files { if {[file exists $file]} { set file } else continue }]]
+# Read under its instance path, a partition's SPEF left every net that
+# crosses a partition pin without parasitics on either side: a read data
+# output drove 0.6 fF in place of 26 fF inside and 11 fF in the tile. Those
+# nets therefore move into the tile's file with both sides.
+set part_spef $part_dir/parasitics/$kit_corner.spef
+set tile_spef $tile_dir/parasitics/$kit_corner.spef
+set present [llength [lmap file [list $part_spef $tile_spef] { if {[file exists $file]} { set file } else continue }]]
 set parasitics [expr {$present > 0 || !$estimate}]
+set spef_files {}
 if {!$parasitics} {
     puts "parasitics: none, wires ideal ($label)"
 } else {
+    require_file $part_spef
+    require_file $tile_spef
+    set stem [file join [setting CHECK_LOG_DIR build/checks] joined_${kit_corner}_[pid]]
+    file mkdir [file dirname $stem]
+    if {[catch {exec python3 $here/spef_stitch.py --tile $tile_spef --part $part_spef \
+                    --out-tile $stem.tile.spef --out-part $stem.part.spef} message]} {
+        file delete $stem.tile.spef $stem.part.spef
+        if {![regexp -line {^FAIL (spef_stitch: .*)$} $message -> reason]} {
+            set reason "spef_stitch: $message"
+        }
+        fail $reason
+    }
+    puts [lindex [split $message \n] end]
+    foreach partition $partitions {
+        lappend spef_files $partition $stem.part.spef
+    }
+    lappend spef_files "" $stem.tile.spef
     read_parasitics $spef_files
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -147,8 +166,8 @@ if {!$parasitics} {
         fail "unparsed parasitic annotation report"
     }
 
-    # The timer joins the two files at a partition pin but lists the loads beyond it as unannotated, so those
-    # drivers are counted apart. A load missing on the driver's own side is a gap.
+    # A driver with a load beyond a partition pin that its network does not reach is counted apart from
+    # one that misses a load on its own side. With the joined file both fail.
     set section ""
     set crossing {}
     set gaps {}
@@ -198,13 +217,13 @@ if {!$parasitics} {
     }
     set bare $unread
     set unannotated [llength $unread]
-    puts "parasitics: [expr {[llength $spef_files] / 2}] SPEF files, $unannotated drivers unannotated besides\
+    puts "parasitics: [expr {[llength $spef_files] / 2}] SPEF files, crossing nets joined, $unannotated drivers unannotated besides\
         $loadless with no load, $partial partially, of which [dict size $crossing] at partition pins ($label)"
     if {[dict size $crossing] + [dict size $gaps] != $partial} {
         fail "unparsed parasitic annotation report: $partial partial drivers, [dict size $crossing] + [dict size $gaps] listed"
     }
-    if {$unannotated > 0 || [dict size $gaps] > 0} {
-        fail "the SPEF files leave $unannotated drivers unannotated (first [lindex $bare 0]) and [dict size $gaps] partly (first [lindex [dict keys $gaps] 0])"
+    if {$unannotated > 0 || $partial > 0} {
+        fail "the SPEF files leave $unannotated drivers unannotated (first [lindex $bare 0]) and $partial partly (first [lindex [dict keys [dict merge $crossing $gaps]] 0])"
     }
 }
 
@@ -225,4 +244,5 @@ sta::set_gated_clk_checks_enabled 1
 # the timer keeps the reduced nets from before set_load, so the parasitics are read again after the constraints
 if {$parasitics} {
     read_parasitics $spef_files
+    file delete $stem.tile.spef $stem.part.spef
 }

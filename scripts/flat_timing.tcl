@@ -1,7 +1,7 @@
 set check flat_timing
 set script [info script]
 set here [file dirname [file normalize $script]]
-set self_test [list tests/cases/flat_timing_bad {read_spef -path u_part_sw .* not found}]
+set self_test [list tests/cases/flat_timing_bad {spef_stitch: .* no pin of a attn_part instance}]
 
 # one session for each mode and corner, side by side on one thread each
 if {![info exists ::env(CHECK_MODE)] && ![info exists ::env(CHECK_SELF_TEST)]} {
@@ -81,3 +81,5 @@ if {[llength $failing]} {
     fail [join $failing ", "]
 }
 puts "PASS $check"
+# a passing session ended with an error of the shell after its last line, and status 1, until it exits here
+exit 0
