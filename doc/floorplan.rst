@@ -365,7 +365,7 @@ The V6 arrays between M6 and M7 use a cut pitch of 0.34 x 0.08 um and the V8 arr
 
 The grid is fed from bumps on a 50 um pitch for each rail, 63 for VDD and 63 for VSS. Each bump stands on a crossing of an M9 strap and an M8 strap of its own rail, so its current reaches M8 through the via array under it, and each rail's array is centred on the die. The nearest bumps of the two rails stand 12.5 um apart in x and 6.25 um in y. ``flow/scripts/tile_sources.tcl`` writes these feed points after the grid is built, in the form of the sign-off configuration's ``power.sources``, to ``reports/asap7/attn_tile/base/power_sources.toml`` under the tile's work directory. The static drop allowed for the tile's own grid down to the partition pins is 2.0% of the supply.
 
-M8 and M9 are 0.4 ohm a square in sign-off and may be at most 2 um wide, so the upper grid gains conductance only by its pitch. The first routed tile had 1.6 um straps at 25 um (M8) and 50 um (M9) with the VSS bumps 12.5 um from the nearest VSS M8 strap, and dropped 7.08% on VSS and 3.94% on VDD. With the bumps on the crossings alone the same layout read 3.16% and 3.86%, and with the present grid the placed tile reads 2.08% and 2.62% (estimates on placement, with the cell powers of the first routed tile). The worst drop then lies at the partitions. In the drop analysis's currents each partition's current enters its M6 supply pins along the partition's vertical centre line, so the M6 pin between that line and the nearest M7 strap of the rail, and that strap's via array, carry most of it. The routed tile (tile-route-3) reads 2.63% on VDD and 2.09% on VSS in sign-off.
+M8 and M9 are 0.4 ohm a square in sign-off and may be at most 2 um wide, so the upper grid gains conductance only by its pitch. The first routed tile had 1.6 um straps at 25 um (M8) and 50 um (M9) with the VSS bumps 12.5 um from the nearest VSS M8 strap, and dropped 7.08% on VSS and 3.94% on VDD. With the bumps on the crossings alone the same layout read 3.16% and 3.86%, and with the present grid the placed tile reads 2.08% and 2.62% (estimates on placement, with the cell powers of the first routed tile). The worst drop then lies at the partitions. In the drop analysis's currents each partition's current enters its M6 supply pins along the partition's vertical centre line, so the M6 pin between that line and the nearest M7 strap of the rail, and that strap's via array, carry most of it. The routed tile (tile-route-3) reads 2.63% on VDD and 2.09% on VSS in sign-off. The repair stage therefore adds to the partition grid an M7 strap of each rail every 2.7 um over each partition (``flow/scripts/tile_pdn_partition.tcl``), 0.544 um wide, the widest M7 width that the technology's width table allows. The tile routes almost nothing over a partition on M7 (170 um of its 111,000 um in run tile-eco-1), so the straps take no tracks that it uses. With them the repaired tile reads 1.68% on VDD and 1.50% on VSS (tile-eco-2). In a new build of the tile these straps belong in the grid step.
 
 Scan
 ~~~~
@@ -457,6 +457,8 @@ Repair of the routed tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The misses that remain after the route are mended on the routed database in a flow variant of its own (``make tile-eco``, ``flow/scripts/tile_eco.tcl``), with the parasitics that the final report extracted. Setup is repaired first, by moving every cell on a path below 10 ps of slack to SLVT, which keeps the cell's footprint and wires. A net with a pin over 288 ps (the 320 ps limit less 10%) at either corner then gets a driver two sizes larger where the driver's own edge is slow, and otherwise a ``BUFx4f`` halfway between the driver and the middle of its loads. The partition inputs count here, although their views carry no transition limit, because the partitions were built for the edge of a port buffer. Hold is repaired last with ``HB1`` to ``HB4`` delay cells, one size for every 15 ps of the miss against a 5 ps margin, in front of the register input where its setup slack exceeds 20 ps plus three times the miss, and otherwise in front of the last input pin on the hold path that has that much. The new and resized cells are legalized with every other cell locked, every signal net is routed afresh, globally and in detail, and the result is extracted again for a last round of flavor changes (``flow/scripts/part_eco_vt.tcl``), which needs no new route. A global route of the changed nets alone, around the kept guides of the others, gave some of them detours that cost 3.2 ns of setup (run tile-eco-1).
+
+The repair runs in rounds, each on the previous round's final database and extraction in a flow variant of its own (``eco``, ``eco2``, ``eco3``). The reroute of a round changes the wires of every path, so the second round works to wider margins (setup 15 ps, hold 8 ps, slow edges at 272 ps) and splits the loads of a net with more than 16 of them by position into groups, each behind a repeater at the group's centre. Before its route, the second round also builds the grid again with the M7 straps over the partitions described under Power grid. The third round adds repeaters on the few long wires that are still slow and routes only their nets and the nets of every cell within 10 um, so that the other wires and their timing stay as they are. A partial route that kept every wire beside the edits stopped on DRT-1231 (a pin without an access point) in run tile-eco-1, and so did one with a reach of 3 um in the first attempt of run tile-eco-3.
 
 Clock plan
 ----------

@@ -28,7 +28,7 @@ TILE_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-abstract part-abstract-placed part-report tile-synth-placed
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-report
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco3 tile-views tile-report
 
 part-synth:
 	$(PART_MAKE) synth
@@ -205,7 +205,35 @@ $(TILE_ECO2_GDS): $(TILE_ECO_GDS)
 	$(TILE_ECO2_MAKE) $(TILE_ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(TILE_ECO2_MAKE) do-6_final.sdc do-6_report do-gds
 
+# A third round for the slow edges that the second round's reroute left on
+# long wires (4 pins at SS), with repeaters alone and a route of the nets
+# near them, so that the other wires stay as they are. Its partial route
+# stopped on DRT-1231 with a reach of 3 um, and its result is not yet the
+# tile's (tile-eco-3), so make tile-eco3 runs it apart.
+TILE_ECO3_VARIANT = eco3
+TILE_ECO3_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(TILE_ECO3_VARIANT)
+TILE_ECO3_MAKE = $(TILE_MAKE) FLOW_VARIANT=$(TILE_ECO3_VARIANT)
+TILE_ECO3_GDS = $(TILE_ECO3_DIR)/6_final.gds
+TILE_ECO3_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco3 ECO_SETUP_MARGIN=0 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_SLEW_BLOCK_PINS=0 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
+  ECO_HOLD_MARGIN=0 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_VT_OUTPUT=6_1_fill
+
+$(TILE_ECO3_GDS): $(TILE_ECO2_GDS)
+	mkdir -p $(TILE_ECO3_DIR)
+	cp $(TILE_ECO2_DIR)/6_final.odb $(TILE_ECO3_DIR)/6_0_eco_in.odb
+	cp $(TILE_ECO2_DIR)/6_final.sdc $(TILE_ECO3_DIR)/6_0_eco_in.sdc
+	cp $(TILE_ECO2_DIR)/6_final.spef $(TILE_ECO3_DIR)/6_0_eco_in.spef
+	cp $(TILE_ECO2_DIR)/6_final.sdc $(TILE_ECO3_DIR)/5_route.sdc
+	$(TILE_ECO3_MAKE) $(TILE_ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TILE_ECO3_MAKE) $(TILE_ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
+	$(TILE_ECO3_MAKE) $(TILE_ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(TILE_ECO3_MAKE) do-6_final.sdc do-6_report do-gds
+
 tile-eco: $(TILE_ECO2_GDS)
+
+tile-eco3: $(TILE_ECO3_GDS)
 
 tile-cts: $(TILE_CTS_ODB)
 
@@ -215,10 +243,10 @@ tile-final: $(TILE_FINAL_GDS)
 
 # hand-off views of the tile, made as the partition's are
 
-tile-views: $(TILE_ECO_GDS)
-	$(call LEVEL_VIEW,$(TILE_ECO_MAKE),slow)
-	$(call LEVEL_VIEW,$(TILE_ECO_MAKE),fast)
-	$(call LEVEL_VIEW,$(TILE_ECO_MAKE),typ)
+tile-views: $(TILE_ECO2_GDS)
+	$(call LEVEL_VIEW,$(TILE_ECO2_MAKE),slow)
+	$(call LEVEL_VIEW,$(TILE_ECO2_MAKE),fast)
+	$(call LEVEL_VIEW,$(TILE_ECO2_MAKE),typ)
 
 tile-report: $(TILE_FINAL_GDS)
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_module.tcl

@@ -231,3 +231,21 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 
      - 1.75% VDD and VSS with wide M7 straps every 5.4 um over the partitions
+   * - part-ir-1
+     - attn_part
+     - drop analysis of M5 straps at half their pitch on part-signoff-2's layout (estimates)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.26% VDD and 0.32% VSS with 0.12 um M5 straps every 2.7 um
+   * - tile-eco-2
+     - attn_tile
+     - second repair round (45 cells to SLVT, 281 larger drivers, 278 repeaters, 960 delay cells, M7 straps every 2.7 um over the partitions), full reroute, flavor pass, final report, GDS; ``signoff --only slack,electrical,ir``
+     - +6.8 ps
+     - 0
+     - +0.9 ps (FF)
+     - 99 after ten iterations
+     - 0 router violations after 9 iterations
+     - 1,504 cells placed or resized

@@ -24,9 +24,16 @@ proc report_state {label} {
 # partitions' views carry no transition limit, so the timer leaves their
 # input pins out of its own count, but the partitions were built for the
 # edge of a port buffer and the same limit holds there.
+# With ECO_SLEW_BLOCK_PINS = 0 the partitions' pins are left out, as the
+# timer's own count leaves them.
 proc slow_pins {limit} {
   set pins {}
-  foreach pin [get_pins -of_objects [get_cells *]] {
+  set cells [get_cells *]
+  if {[info exists ::env(ECO_SLEW_BLOCK_PINS)] && !$::env(ECO_SLEW_BLOCK_PINS)} {
+    set cells [lmap cell $cells {
+      expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? [continue] : $cell}}]
+  }
+  foreach pin [get_pins -of_objects $cells] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $limit} {
       lappend pins $pin
@@ -356,6 +363,41 @@ foreach name $names {
 # signal net is therefore routed afresh, globally and in detail.
 set rerouted 0
 set nets [lsort -unique $touched]
+# With ECO_REROUTE = near the signal nets of every cell within
+# ECO_REROUTE_DISTANCE of a placed cell are routed again too, since a
+# partial route stopped on DRT-1231 at a pin beside an edit whose net kept
+# its wires (tile-eco-1).
+if {$::env(ECO_REROUTE) eq "near"} {
+  set reach [expr {round($::env(ECO_REROUTE_DISTANCE) * [$block getDbUnitsPerMicron])}]
+  set areas {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set near 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            lappend nets [$net getName]
+          }
+        }
+        incr near
+        break
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  puts "eco: $near cells within $::env(ECO_REROUTE_DISTANCE) um of the placed cells"
+}
 if {$::env(ECO_REROUTE) eq "all"} {
   set nets {}
   foreach net [$block getNets] {
