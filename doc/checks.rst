@@ -65,7 +65,7 @@ Every input has a default at the standard place, and ``scripts/checks.mk`` passe
      - ``build/flow/attn_part/results/asap7/attn_part/eco/6_final.odb``
      - utilization and aspect
    * - ``CHECK_TILE_ODB``
-     - ``build/flow/attn_tile/results/asap7/attn_tile/eco2/6_final.odb``
+     - ``build/flow/attn_tile/results/asap7/attn_tile/eco3/6_final.odb``
      - channels
    * - ``CHECK_LOG_DIR``
      - ``build/checks``

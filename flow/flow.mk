@@ -31,7 +31,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-abstract part-abstract-placed part-report tile-synth-placed
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco3 tile-views tile-report
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-report
 
 part-synth:
 	$(PART_MAKE) synth
@@ -211,8 +211,8 @@ $(TILE_ECO2_GDS): $(TILE_ECO_GDS)
 # A third round for the slow edges that the second round's reroute left on
 # long wires (4 pins at SS), with repeaters alone and a route of the nets
 # near them, so that the other wires stay as they are. Its partial route
-# stopped on DRT-1231 with a reach of 3 um, and its result is not yet the
-# tile's (tile-eco-3), so make tile-eco3 runs it apart.
+# stopped on DRT-1231 with a reach of 3 um and routed clean with 10 um
+# (tile-eco-3).
 TILE_ECO3_VARIANT = eco3
 TILE_ECO3_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(TILE_ECO3_VARIANT)
 TILE_ECO3_MAKE = $(TILE_MAKE) FLOW_VARIANT=$(TILE_ECO3_VARIANT)
@@ -234,9 +234,7 @@ $(TILE_ECO3_GDS): $(TILE_ECO2_GDS)
 	$(TILE_ECO3_MAKE) $(TILE_ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(TILE_ECO3_MAKE) do-6_final.sdc do-6_report do-gds
 
-tile-eco: $(TILE_ECO2_GDS)
-
-tile-eco3: $(TILE_ECO3_GDS)
+tile-eco: $(TILE_ECO3_GDS)
 
 tile-cts: $(TILE_CTS_ODB)
 
@@ -246,10 +244,10 @@ tile-final: $(TILE_FINAL_GDS)
 
 # hand-off views of the tile, made as the partition's are
 
-tile-views: $(TILE_ECO2_GDS)
-	$(call LEVEL_VIEW,$(TILE_ECO2_MAKE),slow)
-	$(call LEVEL_VIEW,$(TILE_ECO2_MAKE),fast)
-	$(call LEVEL_VIEW,$(TILE_ECO2_MAKE),typ)
+tile-views: $(TILE_ECO3_GDS)
+	$(call LEVEL_VIEW,$(TILE_ECO3_MAKE),slow)
+	$(call LEVEL_VIEW,$(TILE_ECO3_MAKE),fast)
+	$(call LEVEL_VIEW,$(TILE_ECO3_MAKE),typ)
 
 tile-report: $(TILE_FINAL_GDS)
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_module.tcl

@@ -249,3 +249,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 99 after ten iterations
      - 0 router violations after 9 iterations
      - 1,504 cells placed or resized
+   * - tile-eco-3
+     - attn_tile
+     - third repair round (2 larger drivers, 12 repeaters) with a route of the nets within 10 um, flavor pass, final report, GDS; whole ``signoff`` run
+     - +7.1 ps
+     - 0
+     - +0.6 ps (FF)
+     - 0 (incremental)
+     - 0 router violations after 9 iterations
+     - 14 cells placed or resized

@@ -72,7 +72,9 @@ Sign-off
 
 The slack and ir checks failed only because their pending rows were still listed; the rows are removed. The four slow pins are loads of long vertical wires (113 to 150 um) with one to three loads each, driven by placement buffers (``BUFx2`` to ``BUFx5``).
 
+A whole run (``signoff run signoff/attn_tile.toml -j 6 --record``) on this database was stopped in its deck check when the third round (tile-eco-3) had passed its slack and electrical checks. Before that, lock, placement, size, design, crossings, structure, equiv, grid, parasitics, slack, corners, lvs, macros, power, coverage, bench, exceptions, clocks, constrained, sdc, rtl, ir, routing, gatesim and mutants had passed, and electrical stood open on its pending row.
+
 Not run
 -------
 
-The other checks of a whole run on this database (deck, LVS, equivalence, gate-level simulation among them), the own checks on it, and its hand-off views. The partition is unchanged.
+The deck (drc) and the goals and levels checks on this database, and the own checks on it. Its hand-off views were written (``make tile-views``) but are superseded by the third round's. The partition is unchanged.

@@ -2,7 +2,7 @@
 PYTHON ?= python3
 STA ?= sta
 CHECK_PART_ODB ?= build/flow/attn_part/results/asap7/attn_part/eco/6_final.odb
-CHECK_TILE_ODB ?= build/flow/attn_tile/results/asap7/attn_tile/eco2/6_final.odb
+CHECK_TILE_ODB ?= build/flow/attn_tile/results/asap7/attn_tile/eco3/6_final.odb
 CHECK_PART_SIGNOFF ?= build/signoff/attn_part
 CHECK_TILE_SIGNOFF ?= build/signoff/attn_tile
 CHECK_LOG_DIR ?= build/checks

@@ -1,0 +1,34 @@
+tile-eco-3: third repair round, slow long wires with a partial route
+=====================================================================
+
+After tile-eco-2 the tile passed sign-off's slack and drop checks and missed the 320 ps slew limit on 4 pins at SS (3 at TT, 1 at FF). Each is a load of a long vertical wire (113 to 150 um) with one to three loads, behind a placement buffer. The second round's full reroute had left setup at -10.7 ps before its flavor pass, so this round leaves every wire away from its edits as it is. It runs ``flow/scripts/tile_eco.tcl`` on the second round's final database and extraction in flow variant ``eco3`` (``TILE_ECO3_SETTINGS`` in ``flow/flow.mk``), 8 threads at a lower priority beside other runs.
+
+Settings
+--------
+
+Setup and hold margins are 0, so that only paths that fail are changed (there were none). Slow edges are judged at 304 ps (the limit less 5%), and the partitions' input pins are left out of the count (``ECO_SLEW_BLOCK_PINS = 0``), as the timer leaves them out. The route (``ECO_REROUTE = near``) removes the wires of the edited nets and of every signal net of a cell within ``ECO_REROUTE_DISTANCE`` of a placed cell, keeps clock nets and every other wire, and runs an incremental global route and a detailed route.
+
+Edits and route
+---------------
+
+The session read setup +6.8 ps, hold +0.9 ps and 4 pins over 320 ps, as sign-off had. It sized up 2 drivers (``place14550`` ``BUFx2`` to ``BUFx4``, one ``SDFHx1`` to ``SDFHx3``) and added 12 ``BUFx4f`` repeaters, after which no pin was over 320 ps on the old wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Reach
+     - Result
+   * - first
+     - 3 um: 1,510 cells, 2,234 wires removed
+     - detailed route: 9,458 violations after iteration 0 and 1,087 after iteration 1; iteration 2 stopped on DRT-1231 (no access point) at ``u_xbar/g_queue[0].u_queue/count[0]`` SI and ``u_xbar/g_queue[4].u_queue/head_request[10]`` SE
+   * - second
+     - 10 um: 10,087 cells, 11,304 wires removed
+     - incremental global route without overflow; detailed route 0 violations after 9 iterations (21,769, 2,589, 1,820, 246, 25, 4, 2, 2, 0) in 37 min 28 s
+
+The partial route took as long as the second round's full route (46 min on 12 threads), because the router's iterations still cover the whole tile. On the new extraction the tile read setup +7.1 ps and hold +0.5 ps, and the flavor pass changed nothing.
+
+Sign-off
+--------
+
+``signoff run signoff/attn_tile.toml -D variant=eco3 --only slack,electrical -j 4`` with its own ``--out`` (signoff 1.6d): every slack item passes (setup +7.1 ps, hold +0.6 ps), and every electrical item passes; the electrical check failed only because its pending row was still listed, and the row is removed. The whole run on this database is recorded in the README and in ``runs/signoff.csv``.
