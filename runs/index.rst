@@ -258,3 +258,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0 (incremental)
      - 0 router violations after 9 iterations
      - 14 cells placed or resized
+   * - flat-join-1
+     - both levels
+     - flat timing with the nets across partition pins joined, on tile-route-3 and tile-eco-3 with part-signoff-2
+     - -3.4 ps
+     - -0.03 ns
+     - -19.4 ps (FF, input ports)
+     - 
+     - 
+     - 
