@@ -256,8 +256,8 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - +0.6 ps (FF)
      - 0 (incremental)
-     - 0 router violations after 9 iterations
-     - 14 cells placed or resized
+     - 0 router violations after 9 iterations; 0 outside 18 stock classes in 300 of 1,496 windows
+     - 14 cells placed or resized; 9,642 um2 cells
    * - flat-join-1
      - both levels
      - flat timing with the nets across partition pins joined, on tile-route-3 and tile-eco-3 with part-signoff-2

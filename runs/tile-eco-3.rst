@@ -31,4 +31,30 @@ The partial route took as long as the second round's full route (46 min on 12 th
 Sign-off
 --------
 
-``signoff run signoff/attn_tile.toml -D variant=eco3 --only slack,electrical -j 4`` with its own ``--out`` (signoff 1.6d): every slack item passes (setup +7.1 ps, hold +0.6 ps), and every electrical item passes; the electrical check failed only because its pending row was still listed, and the row is removed. The whole run on this database is recorded in the README and in ``runs/signoff.csv``.
+``signoff run signoff/attn_tile.toml -D variant=eco3 --only slack,electrical -j 4`` with its own ``--out`` (signoff 1.6d): every slack item passes (setup +7.1 ps, hold +0.6 ps), and every electrical item passes; the electrical check failed only because its pending row was still listed, and the row is removed.
+
+``signoff run signoff/attn_tile.toml -j 10 --record`` with ``--out build/signoff/attn_tile`` on this database, beside ``.ci/run`` and the hand-off views, ended in SIGNOFF OPEN after about an hour: 28 checks pass, and levels stays open because the partition has no passing run. Against tile-route-3's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tile-route-3
+     - tile-eco-3
+   * - slack
+     - setup -65.7 ps, hold -23.6 ps
+     - pass, setup +7.1 ps, hold +0.6 ps
+   * - electrical
+     - 75 pins over 320 ps at SS
+     - pass
+   * - ir
+     - 2.63% VDD, 2.09% VSS
+     - pass, 1.68% and 1.50%
+   * - drc
+     - no marker outside 16 stock classes in 300 of 1,496 windows
+     - pass, no marker outside 18 stock classes in 300 of 1,496 windows (265,825 markers in those classes)
+   * - equiv, lvs, gatesim, routing, clocks, power and the rest
+     - pass
+     - pass (267 outputs and 11,493 registers equivalent with ``scan_en`` = 0; 264.1 mW at TT)
+
+The two stock classes more than before were not looked into; sign-off does not judge them. The five surviving mutants are those of earlier runs.

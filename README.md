@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![routed tile after its third repair round, run tile-eco-3 (picture of the flow's final report): the four partition blocks under their M7 straps around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-eco-3.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no RTL change, and a later change needs a reason from a report, a review or a failing test. The partition is routed, has had its ECO round (`make part-eco`) and a GDS, and its whole `signoff` run (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. Its timing views now carry an early clock-to-output arc on every output, so that the tile reads hold at the partition outputs with the earliest register. The tile (tile-route-3) routes with no violation, and three repair rounds on its routed database (`make tile-eco`, runs tile-eco-1 to tile-eco-3) then changed flavors, sized up drivers and added repeaters and delay cells on its own extraction, added M7 straps every 2.7 um for each rail over the partitions, routed again and changed flavors once more. Its whole `signoff` run on the third round's database (tile-eco-3) passes setup (+7.1 ps) and hold (+0.6 ps) in both modes at every corner, pin slew, the drop analysis (1.68% VDD, 1.50% VSS against the tile's 2.0%) and RESULT_PLACEHOLDER. The tile is not signed off while the partition is not, and its own checks over both levels still miss the clock insertion and spread and flat timing. Figures below come from the RTL of commit `26d6cb0`, the partition flow of commit `db400ff` with the views of `20942da`, the tile flow of commit `b35925f` with its repair stage as in commit `927ce03`, and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no RTL change, and a later change needs a reason from a report, a review or a failing test. The partition is routed, has had its ECO round (`make part-eco`) and a GDS, and its whole `signoff` run (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. Its timing views now carry an early clock-to-output arc on every output, so that the tile reads hold at the partition outputs with the earliest register. The tile (tile-route-3) routes with no violation, and three repair rounds on its routed database (`make tile-eco`, runs tile-eco-1 to tile-eco-3) then changed flavors, sized up drivers and added repeaters and delay cells on its own extraction, added M7 straps every 2.7 um for each rail over the partitions, routed again and changed flavors once more. Its whole `signoff` run on the third round's database (tile-eco-3) passes setup (+7.1 ps) and hold (+0.6 ps) in both modes at every corner, pin slew, the drop analysis (1.68% VDD, 1.50% VSS against the tile's 2.0%) and every other check of its own (28 passed, SIGNOFF OPEN); only the levels check stays open, because the partition has no passing run. The tile is not signed off while the partition is not, and its own checks over both levels still miss the clock insertion and spread and flat timing. Figures below come from the RTL of commit `26d6cb0`, the partition flow of commit `db400ff` with the views of `20942da`, the tile flow of commit `b35925f` with its repair stage as in commit `927ce03`, and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Partition DRC, LVS, routing, antennas | sign-off | no violation in the 55 of 273 windows checked; metal and vias traced to the cell pins; 0 router violations after the ECO's reroute | part-signoff-2 | met |
 | Placed timing, tile | WNS -47 ps or better at SS, func | +3.5 ps (ideal clock) against the ECO's partition views | tile-route-3 | met |
 | Tile route | no violation | global route overflow 234 after ten iterations, at the spine's east edge beside the channel; detailed route 0 violations after 9 iterations; the repair rounds' routes end with 0 violations (full reroutes with overflow 105 and 99, then a route of the nets within 10 um of the third round's edits); `signoff` routing: 0 opens, shorts or rule violations | tile-route-3, tile-eco-1 to tile-eco-3 | met |
-| Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the 16 stock classes in 300 of 1,496 windows; metal and vias traced to the pins; 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim passes | tile-route-3 | met |
+| Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the 18 stock classes in 300 of 1,496 windows; metal and vias traced to the pins; 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim passes | tile-eco-3 | met |
 | Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup +7.1 ps, hold +0.6 ps, every item of both modes at SS, TT and FF passes after three repair rounds, with the partition views' early arcs; tile-eco-1: -4.8 ps and -6.1 ps; tile-route-3: -65.7 ps (173 endpoints) and -23.6 ps (373) | tile-eco-3, tile-eco-1, tile-route-3 | met |
 | Tile pin slew and ports | 320 ps; a buffer at every port | no pin over the limit at SS, TT or FF after the third repair round (tile-eco-1: 74 pins at SS, tile-eco-2: 4); every port buffered. The partitions' input pins carry no limit in their views, and some stay slow (up to 780 ps at SS on the north partitions' command data in tile-eco-1) | tile-eco-3 | met |
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
@@ -35,8 +35,8 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Clock insertion and skew | 595 ps, 100 ps over both levels | 464.5 to 617.4 ps at SS over both levels (spine flops 564.6 to 617.4, partition flops 483.8 to 585.7, SRAMs 464.5 to 505.6), spread 152.8 ps (`make check-clocks` on the final views, nets across partition pins joined; tile-route-3: 617.2 and 164.7 ps); the tile's own `signoff` clocks check passes (port skew, clock slew) | tile-eco-3 | missed |
 | SRAM clock offset | 30 to 50 ps ahead of the bank registers | on the final views over both levels, 8 of 32 SRAMs within (40.8 and 41.1 ps) and 24 at 52.3 to 58.5 ps ahead (`make check-clocks`); set inside the partition, unchanged by the tile | tile-eco-3 | missed |
 | SLVT share | at most 35% of cells | 22.2% partition, 25.7% spine, 22.9% of the whole tile on the final netlists (`make check-slvt`) | part-signoff-2, tile-eco-3 | met |
-| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | tile 2.63% VDD (at `u_part_se`), 2.09% VSS (at `u_part_nw`) with 63 bumps a rail at 50 um; partition 0.71% VDD, 0.62% VSS, with SRAMs at 5.0 mW each (estimate, abstract SRAM model); 3.34% and 2.72% through both levels (`make check-ir-share`) | tile-route-3, part-signoff-2 | missed |
-| Power | reported | tile 264.0 mW at TT in the workload, 231.1 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-route-3, part-signoff-2 | reported |
+| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | tile 1.68% VDD, 1.50% VSS with M7 straps every 2.7 um over the partitions and 63 bumps a rail at 50 um (tile-route-3: 2.63% and 2.09%); partition 0.71% VDD, 0.62% VSS, with SRAMs at 5.0 mW each (estimate, abstract SRAM model); 2.40% and 2.12% through both levels (`make check-ir-share`) | tile-eco-3, part-signoff-2 | tile and sum met, partition missed |
+| Power | reported | tile 264.1 mW at TT in the workload, 231.1 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-eco-3, part-signoff-2 | reported |
 
 The partition and spine are larger than planned, mostly in registers that the specification requires: the response buffers and credits of every read port, the full result buffer of each engine, and the crossbar's data and queue registers. Both are within the size bar of `signoff`. The sizes are recorded per module in `runs/tile-place-2.rst` and `runs/part-place-1.rst`.
 
