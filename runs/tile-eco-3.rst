@@ -58,3 +58,12 @@ Sign-off
      - pass (267 outputs and 11,493 registers equivalent with ``scan_en`` = 0; 264.1 mW at TT)
 
 The two stock classes more than before were not looked into; sign-off does not judge them. The five surviving mutants are those of earlier runs.
+
+The worst paths of the whole run (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``):
+
+.. code-block:: text
+
+   setup, SS: u_bank_write/write[1]$_SDFF_PN0_ -> u_bank_write/bank_wr_data_n[762]$_DFF_P_
+              arrival 1.4514 ns, slack 0.0071 ns (MET)
+   hold, FF:  u_part_se/eng_res_valid (early arc 178.7 ps after the partition pin)
+              -> u_res/g_engine[1].u_buffer/in_valid$_DFF_P_, slack 0.0005 ns (MET)
