@@ -158,81 +158,58 @@ $(TILE_FINAL_GDS): $(TILE_ROUTE_ODB)
 	$(TILE_MAKE) do-gds
 
 # Last setup, hold and slew misses of the routed tile, mended on its own
-# extraction in a flow variant of its own, whose final report and GDS are
-# the tile's results: edits and a route of every net along its guide, an
-# extraction of the result and flavor changes on it, as in the partition's
-# round (tile-eco-1).
-TILE_ECO_VARIANT = eco
-TILE_ECO_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(TILE_ECO_VARIANT)
-TILE_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=$(TILE_ECO_VARIANT)
-TILE_ECO_GDS = $(TILE_ECO_DIR)/6_final.gds
+# extraction in rounds, each in a flow variant of its own whose final report
+# and GDS the next round starts from: edits, a route, an extraction of the
+# result and flavor changes on it, as in the partition's round. A round's
+# arguments are its variant, the folder of the results it starts from and
+# the name of its settings.
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/attn_tile
+define TILE_ECO_ROUND
+$(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
+	mkdir -p $(TILE_ECO_RESULTS)/$(1)
+	cp $(2)/6_final.odb $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.odb
+	cp $(2)/6_final.sdc $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.sdc
+	cp $(2)/6_final.spef $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.spef
+	cp $(2)/6_final.sdc $(TILE_ECO_RESULTS)/$(1)/5_route.sdc
+	$$(TILE_MAKE) FLOW_VARIANT=$(1) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$$(TILE_MAKE) FLOW_VARIANT=$(1) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
+	$$(TILE_MAKE) FLOW_VARIANT=$(1) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$$(TILE_MAKE) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+endef
+
+# first round: every cell of a path below 10 ps to SLVT, slow edges, delay
+# cells for hold, and every net routed afresh (tile-eco-1)
 TILE_ECO_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 \
   ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_REPEATER=BUFx4f_ASAP7_75t_L \
   ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=all \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
-
-$(TILE_ECO_GDS): $(TILE_FINAL_GDS)
-	mkdir -p $(TILE_ECO_DIR)
-	cp $(TILE_RESULTS_DIR)/6_final.odb $(TILE_ECO_DIR)/6_0_eco_in.odb
-	cp $(TILE_RESULTS_DIR)/6_final.sdc $(TILE_ECO_DIR)/6_0_eco_in.sdc
-	cp $(TILE_RESULTS_DIR)/6_final.spef $(TILE_ECO_DIR)/6_0_eco_in.spef
-	cp $(TILE_RESULTS_DIR)/6_final.sdc $(TILE_ECO_DIR)/5_route.sdc
-	$(TILE_ECO_MAKE) $(TILE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(TILE_ECO_MAKE) $(TILE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
-	$(TILE_ECO_MAKE) $(TILE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	$(TILE_ECO_MAKE) do-6_final.sdc do-6_report do-gds
+$(eval $(call TILE_ECO_ROUND,eco,$(TILE_RESULTS_DIR),TILE_ECO_SETTINGS))
 
 # A second round on the first round's result: a delay cell for each hold
 # miss that the flavor pass left, the first round's margins widened by what
 # its reroute cost, repeaters sized by their loads, and denser M7 straps
 # over the partitions for the drop at their supply pins (tile-eco-2).
-TILE_ECO2_VARIANT = eco2
-TILE_ECO2_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(TILE_ECO2_VARIANT)
-TILE_ECO2_MAKE = $(TILE_MAKE) FLOW_VARIANT=$(TILE_ECO2_VARIANT)
-TILE_ECO2_GDS = $(TILE_ECO2_DIR)/6_final.gds
 TILE_ECO2_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco2 ECO_SETUP_MARGIN=15 \
   ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=15 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
   ECO_HOLD_MARGIN=8 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=all \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_GRID=$(CURDIR)/flow/scripts/tile_pdn_partition.tcl ECO_VT_OUTPUT=6_1_fill
-
-$(TILE_ECO2_GDS): $(TILE_ECO_GDS)
-	mkdir -p $(TILE_ECO2_DIR)
-	cp $(TILE_ECO_DIR)/6_final.odb $(TILE_ECO2_DIR)/6_0_eco_in.odb
-	cp $(TILE_ECO_DIR)/6_final.sdc $(TILE_ECO2_DIR)/6_0_eco_in.sdc
-	cp $(TILE_ECO_DIR)/6_final.spef $(TILE_ECO2_DIR)/6_0_eco_in.spef
-	cp $(TILE_ECO_DIR)/6_final.sdc $(TILE_ECO2_DIR)/5_route.sdc
-	$(TILE_ECO2_MAKE) $(TILE_ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(TILE_ECO2_MAKE) $(TILE_ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
-	$(TILE_ECO2_MAKE) $(TILE_ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	$(TILE_ECO2_MAKE) do-6_final.sdc do-6_report do-gds
+$(eval $(call TILE_ECO_ROUND,eco2,$(TILE_ECO_RESULTS)/eco,TILE_ECO2_SETTINGS))
 
 # A third round for the slow edges that the second round's reroute left on
 # long wires (4 pins at SS), with repeaters alone and a route of the nets
 # near them, so that the other wires stay as they are. Its partial route
 # stopped on DRT-1231 with a reach of 3 um and routed clean with 10 um
 # (tile-eco-3).
-TILE_ECO3_VARIANT = eco3
-TILE_ECO3_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(TILE_ECO3_VARIANT)
-TILE_ECO3_MAKE = $(TILE_MAKE) FLOW_VARIANT=$(TILE_ECO3_VARIANT)
-TILE_ECO3_GDS = $(TILE_ECO3_DIR)/6_final.gds
 TILE_ECO3_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco3 ECO_SETUP_MARGIN=0 \
   ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_SLEW_BLOCK_PINS=0 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
   ECO_HOLD_MARGIN=0 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
-
-$(TILE_ECO3_GDS): $(TILE_ECO2_GDS)
-	mkdir -p $(TILE_ECO3_DIR)
-	cp $(TILE_ECO2_DIR)/6_final.odb $(TILE_ECO3_DIR)/6_0_eco_in.odb
-	cp $(TILE_ECO2_DIR)/6_final.sdc $(TILE_ECO3_DIR)/6_0_eco_in.sdc
-	cp $(TILE_ECO2_DIR)/6_final.spef $(TILE_ECO3_DIR)/6_0_eco_in.spef
-	cp $(TILE_ECO2_DIR)/6_final.sdc $(TILE_ECO3_DIR)/5_route.sdc
-	$(TILE_ECO3_MAKE) $(TILE_ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(TILE_ECO3_MAKE) $(TILE_ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
-	$(TILE_ECO3_MAKE) $(TILE_ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	$(TILE_ECO3_MAKE) do-6_final.sdc do-6_report do-gds
+$(eval $(call TILE_ECO_ROUND,eco3,$(TILE_ECO_RESULTS)/eco2,TILE_ECO3_SETTINGS))
+TILE_ECO3_GDS = $(TILE_ECO_RESULTS)/eco3/6_final.gds
+TILE_ECO3_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco3
 
 tile-eco: $(TILE_ECO3_GDS)
 
