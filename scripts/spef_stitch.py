@@ -130,7 +130,7 @@ def under(instance, name, own_divider, divider):
             escaped = True
         elif char == own_divider:
             result.append(divider)
-        elif char in "/|.:" and char == divider:
+        elif char == divider:
             result.append("\\" + char)
         else:
             result.append(char)
