@@ -67,3 +67,5 @@ The worst paths of the whole run (``timing/func/SS/setup.rpt`` and ``timing/func
               arrival 1.4514 ns, slack 0.0071 ns (MET)
    hold, FF:  u_part_se/eng_res_valid (early arc 178.7 ps after the partition pin)
               -> u_res/g_engine[1].u_buffer/in_valid$_DFF_P_, slack 0.0005 ns (MET)
+
+The partitions' input pins, which the round left out of its count, were counted afterwards on this database at the slow corner with the flow's own timer: 322 are over 320 ps, the worst 689.3 ps at ``u_part_nw/eng_cmd_data[232]``, most of them command data inputs of the north partitions. Sign-off holds no pin of a partition view to the limit.

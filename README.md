@@ -24,7 +24,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Tile route | no violation | global route overflow 234 after ten iterations, at the spine's east edge beside the channel; detailed route 0 violations after 9 iterations; the repair rounds' routes end with 0 violations (full reroutes with overflow 105 and 99, then a route of the nets within 10 um of the third round's edits); `signoff` routing: 0 opens, shorts or rule violations | tile-route-3, tile-eco-1 to tile-eco-3 | met |
 | Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the 18 stock classes in 300 of 1,496 windows; metal and vias traced to the pins; 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim passes | tile-eco-3 | met |
 | Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup +7.1 ps, hold +0.6 ps, every item of both modes at SS, TT and FF passes after three repair rounds, with the partition views' early arcs; tile-eco-1: -4.8 ps and -6.1 ps; tile-route-3: -65.7 ps (173 endpoints) and -23.6 ps (373) | tile-eco-3, tile-eco-1, tile-route-3 | met |
-| Tile pin slew and ports | 320 ps; a buffer at every port | no pin over the limit at SS, TT or FF after the third repair round (tile-eco-1: 74 pins at SS, tile-eco-2: 4); every port buffered. The partitions' input pins carry no limit in their views, and some stay slow (up to 780 ps at SS on the north partitions' command data in tile-eco-1) | tile-eco-3 | met |
+| Tile pin slew and ports | 320 ps; a buffer at every port | no pin over the limit at SS, TT or FF after the third repair round (tile-eco-1: 74 pins at SS, tile-eco-2: 4); every port buffered. The partitions' input pins carry no limit in their views, and 322 of them stay over 320 ps at SS (worst 689 ps on the north partitions' command data) | tile-eco-3 | met |
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
@@ -88,7 +88,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 - The outline is not fixed. The routed partition stands at 54.72% (aspect 1.601); at 53% with the same cells and macros its core would be about 128.8 x 206.0 um. That build, with the grid and tree changes above, needs a new layout of both levels, and the tile's M7 straps over the partitions then move into its grid step.
 - Clock insertion over both levels (617.4 ps against 595, at the spine's flops) and its spread (152.8 ps against 100), and 24 of the 32 SRAM clocks 52.3 to 58.5 ps ahead of their registers against 30 to 50 ps.
 - Flat timing over both levels: the partition's own setup and scan-hop hold misses, and hold at the fill and command input ports against the register nearest the mean clock arrival of both levels, which in a flat session is a partition register, clocked about 80 ps before the fill registers that capture those inputs at FF. Sign-off, which reads the partitions through their views, passes every port of the tile.
-- The partitions' input pins carry no transition limit in their views, and the tile drives some of them slowly (up to 780 ps at SS on the north partitions' command data in tile-eco-1; not counted after the later rounds).
+- The partitions' input pins carry no transition limit in their views, and the tile drives 322 of them over 320 ps at SS in tile-eco-3 (worst 689 ps at `u_part_nw/eng_cmd_data[232]`, most on the north partitions' command data). Sign-off times the partitions' inputs against that transition through their views but holds no pin of a view to the limit.
 - The tile's hand-off views (`make tile-views`, from tile-eco-3) belong to a tile that is not signed off, and nothing but the script that wrote them has read them back.
 - Eight surviving mutants: the reasons for the tile's five are in `doc/testbench.rst`, and the partition's three have no new test yet.
 - `make signoff` has not been run from a clean checkout.
