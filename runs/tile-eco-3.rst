@@ -57,7 +57,17 @@ Sign-off
      - pass
      - pass (267 outputs and 11,493 registers equivalent with ``scan_en`` = 0; 264.1 mW at TT)
 
-The two stock classes more than before were not looked into; sign-off does not judge them. The five surviving mutants are those of earlier runs.
+The markers in those classes, by rule (``drc/violations.txt`` of the run):
+
+.. code-block:: text
+
+   143051 V7.M8.AUX.2    37129 V4.M5.AUX.2    17603 V2.M3.AUX.2    16581 V5.M6.AUX.2
+    14485 M1.S.2         13762 LIG.S.4-5      10924 V6.M7.AUX.2     8189 M4.S.5
+     2707 V1.S.4           650 M5.S.5           352 M1.S.6           210 V0.S.1
+       67 M4.S.3            58 GATE.ACTIVE.S.4   47 M4.S.4             4 M8.S.8
+        4 M8.S.7             2 M1.S.4-5
+
+tile-route-3's markers were not kept, so which two classes are new was not found; V7.M8.AUX.2 comes from the V7 arrays between M7 and M8, which the straps over the partitions add in number. Sign-off does not judge these classes. The five surviving mutants are those of earlier runs.
 
 The worst paths of the whole run (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``):
 
