@@ -67,7 +67,7 @@ The markers in those classes, by rule (``drc/violations.txt`` of the run):
        67 M4.S.3            58 GATE.ACTIVE.S.4   47 M4.S.4             4 M8.S.8
         4 M8.S.7             2 M1.S.4-5
 
-tile-route-3's markers were not kept, so which two classes are new was not found; V7.M8.AUX.2 comes from the V7 arrays between M7 and M8, which the straps over the partitions add in number. Sign-off does not judge these classes. The five surviving mutants are those of earlier runs.
+tile-route-3's markers were not kept, so which two classes are new was not found; Of the V7.M8.AUX.2 markers, 89,914 lie over the partitions, where the new straps add V7 arrays between M7 and M8, and 53,137 elsewhere. Sign-off does not judge these classes. The five surviving mutants are those of earlier runs.
 
 The worst paths of the whole run (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``):
 
