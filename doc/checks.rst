@@ -77,7 +77,7 @@ Every input has a default at the standard place, and ``scripts/checks.mk`` passe
 Flat session
 ------------
 
-The three Tcl scripts run in OpenSTA and share ``scripts/flat_load.tcl``. A session reads the platform's Liberty files of one corner (the WC or BC lists of the RVT, LVT and SLVT flavors, with ``fakeram_256x64.lib``), the partition's final netlist and then the tile's, and links ``attn_tile`` with all four copies of the partition. A net that crosses a partition pin has one half in each level's SPEF. Read under the instance path, the partition's half and the tile's half were both dropped, so such a net was timed with its pin capacitances alone (a read data output of ``u_part_nw`` drove 0.6 fF in place of 37.6 fF). ``scripts/spef_stitch.py`` therefore writes two files first: the tile's SPEF in which each of these nets also carries the partition's half, its pins named by their path from the top and the partition's port node turned into an inner node of the tile's net, and the partition's SPEF without its port nets. A coupling capacitor between a net of one file and a net of the other becomes a ground capacitor of the net that keeps it, since the timer finds no net of the other file. The session reads the second file once for each copy with ``-path``, then the first. The joining fails on a line that it cannot parse, a unit that it does not know, or a partition pin that names no port of the partition's SPEF or is left on no tile net. Any warning of the link, of a SPEF or of the constraints fails the session, and so does a driver that is left without parasitics, whole or in part, except a driver whose net has no load (an unread input such as the upper ``kv_tkeep`` bits, or an output that nothing reads), which has no wire and no SPEF entry and is counted apart. The session then reads ``constraints/attn_tile_func.sdc`` or ``constraints/attn_tile_shift.sdc`` with ``clock_tree_built`` set, derates ``fakeram_256x64`` by 10% as sign-off does for a macro that has only a typical view, propagates the clocks and turns on on-chip variation with the recovery, removal and clock gating checks. It reads the SPEF files again after the constraints, because the timer keeps the nets that it reduced before ``set_load``. Every figure that passes through an SRAM rests on that typical view and is an estimate.
+The three Tcl scripts run in OpenSTA and share ``scripts/flat_load.tcl``. A session reads the platform's Liberty files of one corner (the WC or BC lists of the RVT, LVT and SLVT flavors, with ``fakeram_256x64.lib``), the partition's final netlist and then the tile's, and links ``attn_tile`` with all four copies of the partition. A net that crosses a partition pin has one half in each level's SPEF. Read under the instance path, the partition's half and the tile's half were both dropped, so such a net was timed with its pin capacitances alone (a read data output of ``u_part_nw`` drove 0.6 fF in place of 37.6 fF). ``scripts/spef_stitch.py`` therefore writes the tile's SPEF in which each of these nets also carries the partition's half, its pins named by their path from the top and the partition's port node turned into an inner node of the tile's net, and for each instance the partition's SPEF without the port nets so joined (a port that meets no tile net keeps its own). A coupling capacitor between a net of one file and a net of the other becomes a ground capacitor of the net that keeps it, since the timer finds no net of the other file. The session reads each instance's file with ``-path``, then the tile's. The joining fails on a line that it cannot parse, a unit that it does not know, a tile SPEF without a partition pin, or a partition pin that names no port of the partition's SPEF. Any warning of the link, of a SPEF or of the constraints fails the session, and so does a driver that is left without parasitics, whole or in part, except a driver whose net has no load (an unread input such as the upper ``kv_tkeep`` bits, or an output that nothing reads), which has no wire and no SPEF entry and is counted apart. The session then reads ``constraints/attn_tile_func.sdc`` or ``constraints/attn_tile_shift.sdc`` with ``clock_tree_built`` set, derates ``fakeram_256x64`` by 10% as sign-off does for a macro that has only a typical view, propagates the clocks and turns on on-chip variation with the recovery, removal and clock gating checks. It reads the SPEF files again after the constraints, because the timer keeps the nets that it reduced before ``set_load``. Every figure that passes through an SRAM rests on that typical view and is an estimate.
 
 ``flat_timing.tcl`` starts one such session for each mode and corner, four side by side on one thread each, and writes their logs with the worst setup and hold paths to ``build/checks/flat_timing/``. The clock and latency checks use one session at the slow corner in mode func.
 
@@ -99,8 +99,8 @@ Each script is seen to fail once on a small bad input in its own folder under ``
      - Expected failure
    * - ``flat_timing.tcl``
      - ``flat_timing_bad``
-     - a tile of four small partitions whose SPEF names a net (``key_q``) that the netlist lacks, and whose tile SPEF has no net at a partition pin
-     - the joining of the SPEF files finds no partition pin
+     - a tile of four small partitions whose SPEF names a net (``key_q``) that the netlist lacks
+     - the partition's SPEF is not read completely
    * - ``clock_report.tcl``
      - ``clock_report_bad``
      - the same tile with 48 buffers in the clock of ``u_part_ne``

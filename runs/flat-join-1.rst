@@ -15,7 +15,7 @@ The output buffer drove only the pin capacitance of the spine's register. The pa
 Fix
 ---
 
-``scripts/spef_stitch.py`` writes two files before each session. In the first, the tile's SPEF, each net that meets a partition pin also carries the partition's half, its pins named by their path from the top, and the partition's port node and the tile's pin node become one inner node. The second is the partition's SPEF without its port nets, read under each instance path as before. OpenSTA's SPEF reader found pins by such a path but not nets (a first joined file with every partition net under the tile's name left 2,062,856 warnings of nets not found), so a coupling capacitor between nets of the two files is grounded at the net that keeps it: 56,956 in the tile's file and 13,664 in the partition's on tile-route-3. A partial annotation now fails the session. On the same net the path then reads:
+``scripts/spef_stitch.py`` writes the SPEF files of each session. In the tile's, each net that meets a partition pin also carries the partition's half, its pins named by their path from the top, and the partition's port node and the tile's pin node become one inner node. For each instance it writes the partition's SPEF without the port nets so joined, read under that instance's path as before (a port that meets no tile net keeps its own net there; in the tile every port meets one). OpenSTA's SPEF reader found pins by such a path but not nets (a first joined file with every partition net under the tile's name left 2,062,856 warnings of nets not found), so a coupling capacitor between nets of the two files is grounded at the net that keeps it: 56,956 in the tile's file and 13,664 in each instance's on tile-route-3. A partial annotation now fails the session. On the same net the path then reads:
 
 .. code-block:: text
 

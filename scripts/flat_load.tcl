@@ -5,7 +5,10 @@ proc setting {name default} {
     return $default
 }
 
+# files that a failing session leaves are removed
+set ::scratch {}
 proc fail {reason} {
+    file delete {*}$::scratch
     puts "FAIL $::check: $reason"
     exit 1
 }
@@ -142,11 +145,11 @@ if {!$parasitics} {
 } else {
     require_file $part_spef
     require_file $tile_spef
-    set stem [file join [setting CHECK_LOG_DIR build/checks] joined_${kit_corner}_[pid]]
-    file mkdir [file dirname $stem]
+    set joined [file join [setting CHECK_LOG_DIR build/checks] joined_${kit_corner}_[pid]]
+    file mkdir [file dirname $joined]
+    set ::scratch [concat [list $joined.tile.spef] [lmap partition $partitions {set partition $joined.$partition.spef}]]
     if {[catch {exec python3 $here/spef_stitch.py --tile $tile_spef --part $part_spef \
-                    --out-tile $stem.tile.spef --out-part $stem.part.spef} message]} {
-        file delete $stem.tile.spef $stem.part.spef
+                    --out-tile $joined.tile.spef --out-part $joined --instances {*}$partitions} message]} {
         if {![regexp -line {^FAIL (spef_stitch: .*)$} $message -> reason]} {
             set reason "spef_stitch: $message"
         }
@@ -154,9 +157,9 @@ if {!$parasitics} {
     }
     puts [lindex [split $message \n] end]
     foreach partition $partitions {
-        lappend spef_files $partition $stem.part.spef
+        lappend spef_files $partition $joined.$partition.spef
     }
-    lappend spef_files "" $stem.tile.spef
+    lappend spef_files "" $joined.tile.spef
     read_parasitics $spef_files
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -244,5 +247,5 @@ sta::set_gated_clk_checks_enabled 1
 # the timer keeps the reduced nets from before set_load, so the parasitics are read again after the constraints
 if {$parasitics} {
     read_parasitics $spef_files
-    file delete $stem.tile.spef $stem.part.spef
+    file delete {*}$::scratch
 }

@@ -1,7 +1,7 @@
 set check flat_timing
 set script [info script]
 set here [file dirname [file normalize $script]]
-set self_test [list tests/cases/flat_timing_bad {spef_stitch: .* no pin of a attn_part instance}]
+set self_test [list tests/cases/flat_timing_bad {read_spef -path u_part_sw .* not found}]
 
 # one session for each mode and corner, side by side on one thread each
 if {![info exists ::env(CHECK_MODE)] && ![info exists ::env(CHECK_SELF_TEST)]} {

@@ -3,9 +3,10 @@
 
 The timer reads a partition's SPEF under each instance path, but then times
 every net that crosses a partition pin with neither half of its network.
-This writes two files: the tile's SPEF, in which each such net also carries
-the partition's side (its pins named by their path from the top), and the
-partition's SPEF without its port nets, to be read under each instance.
+This writes the tile's SPEF, in which each such net also carries the
+partition's side (its pins named by their path from the top), and for each
+instance the partition's SPEF without the port nets so joined, to be read
+under that instance.
 The timer finds no net of the other file, so a coupling capacitor between
 the two files' nets is grounded at the node of the net that keeps it.
 """
@@ -155,6 +156,21 @@ def grounded(caps, local):
     return result, moved
 
 
+def write_names(out, names, ports):
+    """Name map and ports; a timer rejects either section when it is empty."""
+    out.write("\n")
+    if names:
+        out.write("*NAME_MAP\n")
+        for key in sorted(names, key=lambda text: int(text[1:])):
+            out.write(f"{key} {names[key]}\n")
+        out.write("\n")
+    if ports:
+        out.write("*PORTS\n")
+        for line in ports:
+            out.write(line + "\n")
+        out.write("\n")
+
+
 def write_net(out, name, total, conn, caps, resistors, cap_scale=1.0, res_scale=1.0):
     out.write(f"*D_NET {name} {total:.6g}\n*CONN\n")
     for fields in conn:
@@ -176,7 +192,8 @@ def main():
     parser.add_argument("--part", required=True)
     parser.add_argument("--cell", default="attn_part")
     parser.add_argument("--out-tile", required=True)
-    parser.add_argument("--out-part", required=True)
+    parser.add_argument("--out-part", required=True, help="stem of one file for each instance")
+    parser.add_argument("--instances", nargs="*", default=[])
     args = parser.parse_args()
 
     tile = Spef(args.tile)
@@ -226,12 +243,8 @@ def main():
                 instances.add(instance)
     if not instances:
         raise SpefError(f"{args.tile}: no pin of a {args.cell} instance")
-    instances = sorted(instances)
+    instances = sorted(instances | set(args.instances))
     node_of_pin = {(instance, pin): (net, node) for net, entries in joins.items() for instance, pin, node in entries}
-    for instance in instances:
-        unjoined = sorted(port for port in ports if (instance, port) not in node_of_pin)
-        if unjoined:
-            raise SpefError(f"{args.tile}: ports of {instance} on no tile net, first {unjoined[0]}")
 
     # names of the partition's pins under each instance
     numbers = [int(key[1:]) for key in tile.names]
@@ -294,11 +307,14 @@ def main():
 
                 own_pins = {entry[1] for entry in port_parts["*CONN"]}
 
-                def local(token):
-                    if token in ports or token in own_pins:
+                # nodes of this net, or of another port net joined into the tile's file
+                def local(token, instance=instance):
+                    if token in own_pins:
                         return True
+                    if token in ports:
+                        return (instance, token) in node_of_pin
                     head, suffix = split_node(token, part.delimiter)
-                    return head in port_nets
+                    return head in port_nets and (instance, port_of_net[head]) in node_of_pin
 
                 side_caps, moved = grounded(port_parts["*CAP"], local)
                 moved_tile += moved
@@ -310,47 +326,40 @@ def main():
                                f"{float(entry[3]) * res_scale:.6g}"] for entry in port_parts["*RES"]]
                 joined += 1
             body.append((net, total, conn, caps, resistors))
-        out.write("\n*NAME_MAP\n")
-        for key in sorted(out_names, key=lambda text: int(text[1:])):
-            out.write(f"{key} {out_names[key]}\n")
-        out.write("\n*PORTS\n")
-        for line in tile.ports:
-            out.write(line + "\n")
-        out.write("\n")
+        write_names(out, out_names, tile.ports)
         for entry in body:
             write_net(out, *entry)
 
-    # the partition's file without its port nets
+    # A file for each instance holds the partition's nets but the port nets
+    # joined to the tile's; a port that meets no tile net keeps its own.
     moved_part = 0
-    with open(args.out_part, "w") as out:
-        for line in part.header:
-            out.write(line + "\n")
-        out.write("\n*NAME_MAP\n")
-        for key in sorted(part.names, key=lambda text: int(text[1:])):
-            out.write(f"{key} {part.names[key]}\n")
-        out.write("\n*PORTS\n")
-        for line in part.ports:
-            out.write(line + "\n")
-        out.write("\n")
-        for block in part.nets:
-            fields = block[0].split()
-            if fields[1] in port_nets:
-                continue
-            parts = sections(block)
+    alone = 0
+    for instance in instances:
+        joined_nets = {net_of_port[port] for port in ports if (instance, port) in node_of_pin}
+        alone += len(port_nets) - len(joined_nets)
 
-            def local(token):
-                if token in ports:
-                    return False
-                head, suffix = split_node(token, part.delimiter)
-                return head not in port_nets
+        def local(token):
+            if token in ports:
+                return net_of_port[token] not in joined_nets
+            head, suffix = split_node(token, part.delimiter)
+            return head not in joined_nets
 
-            caps, moved = grounded(parts["*CAP"], local)
-            moved_part += moved
-            write_net(out, fields[1], float(fields[2]), parts["*CONN"], caps, parts["*RES"])
+        with open(f"{args.out_part}.{instance}.spef", "w") as out:
+            for line in part.header:
+                out.write(line + "\n")
+            write_names(out, part.names, part.ports)
+            for block in part.nets:
+                fields = block[0].split()
+                if fields[1] in joined_nets:
+                    continue
+                parts = sections(block)
+                caps, moved = grounded(parts["*CAP"], local)
+                moved_part += moved
+                write_net(out, fields[1], float(fields[2]), parts["*CONN"], caps, parts["*RES"])
 
     print(f"spef_stitch: {len(instances)} instances of {args.cell}, {joined} partition port nets joined to "
-          f"{len(joins)} tile nets, {len(part.nets) - len(port_nets)} inner partition nets; coupling capacitors "
-          f"to the other file grounded: {moved_tile} in the tile's, {moved_part} in the partition's")
+          f"{len(joins)} tile nets, {alone} left on their own, {len(part.nets) - len(port_nets)} inner partition nets; "
+          f"coupling capacitors to the other file grounded: {moved_tile} in the tile's, {moved_part} in the partitions'")
 
 
 if __name__ == "__main__":
