@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![routed tile after its third repair round, run tile-eco-3 (picture of the flow's final report): the four partition blocks under their M7 straps around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-eco-3.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no RTL change, and a later change needs a reason from a report, a review or a failing test. The partition is routed, has had its ECO round (`make part-eco`) and a GDS, and its whole `signoff` run (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. Its timing views now carry an early clock-to-output arc on every output, so that the tile reads hold at the partition outputs with the earliest register. The tile (tile-route-3) routes with no violation, and three repair rounds on its routed database (`make tile-eco`, runs tile-eco-1 to tile-eco-3) then changed flavors, sized up drivers and added repeaters and delay cells on its own extraction, added M7 straps every 2.7 um for each rail over the partitions, routed again and changed flavors once more. Its whole `signoff` run on the third round's database (tile-eco-3) passes setup (+7.1 ps) and hold (+0.6 ps) in both modes at every corner, pin slew, the drop analysis (1.68% VDD, 1.50% VSS against the tile's 2.0%) and every other check of its own (28 passed, SIGNOFF OPEN); only the levels check stays open, because the partition has no passing run. The tile is not signed off while the partition is not, and its own checks over both levels still miss the clock insertion and spread and flat timing. Figures below come from the RTL of commit `26d6cb0`, the partition flow of commit `db400ff` with the views of `20942da`, the tile flow of commit `b35925f` with its repair stage as in commit `927ce03`, and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no RTL change, and a later change needs a reason from a report, a review or a failing test. The partition is routed, has had its ECO round (`make part-eco`) and a GDS, and its whole `signoff` run (part-signoff-2) misses setup by 6.9 ps on 3 endpoints, hold by 8.1 ps on one scan hop, clock slew by 4.9 ps on 17 pins and its IR share. Its timing views now carry an early clock-to-output arc on every output, so that the tile reads hold at the partition outputs with the earliest register. The tile (tile-route-3) routes with no violation, and three repair rounds on its routed database (`make tile-eco`, runs tile-eco-1 to tile-eco-3) then changed flavors, sized up drivers and added repeaters and delay cells on its own extraction, added M7 straps every 2.7 um for each rail over the partitions, routed again and changed flavors once more. Its whole `signoff` run on the third round's database (tile-eco-3) passes setup (+7.1 ps) and hold (+0.6 ps) in both modes at every corner, pin slew, the drop analysis (1.68% VDD, 1.50% VSS against the tile's 2.0%) and every other check of its own (28 passed, SIGNOFF OPEN); only the levels check stays open, because the partition has no passing run. The tile is not signed off while the partition is not, and its own checks over both levels still miss the clock insertion and spread and flat timing. Figures below come from the RTL of commit `26d6cb0`, the partition flow of commit `db400ff` with the views of `20942da`, the tile flow of commit `b35925f` with its repair stage as in commit `927ce03`, the own checks of commit `7858474`, and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` run beside the partition's flow; it passed from a clean clone of commit `b9ff459` with an empty HOME in 34 minutes (the RTL checks of `signoff` 12 minutes, the partition's flow beside them and both `--early` runs after it), and from commit `b4769cc` in 31.5 minutes beside a whole sign-off run of the tile; the commits after `b9ff459` change only documents. Run serially on 8 threads it took about 45 minutes (commit `84d54c2`). The aim is 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` run beside the partition's flow; it passed from a clean clone of commit `7858474` with an empty HOME in 37 minutes, from `b9ff459` in 34 minutes (the RTL checks of `signoff` 12 minutes, the partition's flow beside them and both `--early` runs after it), and from `b4769cc` in 31.5 minutes beside a whole sign-off run of the tile; the commits after `7858474` change only documents. Run serially on 8 threads it took about 45 minutes (commit `84d54c2`). The aim is 20 minutes.
 
 | Command | Result |
 |---|---|
