@@ -29,7 +29,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_ECO_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-abstract part-abstract-placed part-report tile-synth-placed
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-abstract part-abstract-placed part-report tile-synth-placed
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-report
 
@@ -92,6 +92,35 @@ part-eco2:
 	$(PART_ECO_MAKE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco2_rcx
 	$(PART_ECO_MAKE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco2_vt
 	$(PART_ECO_MAKE) do-6_final.sdc do-6_report do-gds
+
+# A third round on the first round's result, in a variant of its own: the
+# second round's edits, an earlier clock for the two registers that launch
+# most of the last setup misses (-6.9 ps at three u_result segments in
+# part-signoff-2), and M5 straps of each rail every 2.7 um in place of
+# 5.4 um for the drop below the supply pins (0.71% against 0.5%), built
+# again before the full reroute (part-eco-5).
+PART_ECO3_DIR = $(PART_WORK)/results/asap7/attn_part/eco3
+PART_ECO3_MAKE = $(PART_MAKE) FLOW_VARIANT=eco3
+ECO3_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=58 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+  ECO_ROUND=eco3 ECO_INPUT=6_0_eco3_in ECO_INPUT_SPEF=6_0_eco3_in.spef ECO_REROUTE=all \
+  ECO_SETUP_FLOPS=1 ECO_LAUNCH_SETUP=30 ECO_LAUNCH_ENDPOINTS=10 \
+  ECO_GRID=$(CURDIR)/flow/scripts/part_pdn_dense.tcl ECO_VT_OUTPUT=6_1_fill
+$(PART_ECO_DIR)/6_0_eco_vt.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) part-eco
+
+$(PART_ECO3_DIR)/6_final.gds: $(PART_ECO_DIR)/6_0_eco_vt.odb
+	mkdir -p $(PART_ECO3_DIR)
+	cp $(PART_ECO_DIR)/6_0_eco_vt.odb $(PART_ECO3_DIR)/6_0_eco3_in.odb
+	cp $(PART_ECO_DIR)/6_0_eco_vt.sdc $(PART_ECO3_DIR)/6_0_eco3_in.sdc
+	cp $(PART_ECO_DIR)/6_0_eco_route.spef $(PART_ECO3_DIR)/6_0_eco3_in.spef
+	cp $(PART_ECO_DIR)/5_route.sdc $(PART_ECO3_DIR)/5_route.sdc
+	$(PART_ECO3_MAKE) $(ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco3_edit
+	$(PART_ECO3_MAKE) $(ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=6_0_eco3
+	$(PART_ECO3_MAKE) $(ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco3_rcx
+	$(PART_ECO3_MAKE) $(ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco3_vt
+	$(PART_ECO3_MAKE) do-6_final.sdc do-6_report do-gds
+
+part-eco3: $(PART_ECO3_DIR)/6_final.gds
 
 # one session a corner, so that each view keeps its own clock-to-output;
 # part_view_min.tcl then adds each output's early clock-to-output, in a
@@ -161,8 +190,9 @@ $(TILE_FINAL_GDS): $(TILE_ROUTE_ODB)
 # extraction in rounds, each in a flow variant of its own whose final report
 # and GDS the next round starts from: edits, a route, an extraction of the
 # result and flavor changes on it, as in the partition's round. A round's
-# arguments are its variant, the folder of the results it starts from and
-# the name of its settings.
+# arguments are its variant, the folder of the results it starts from, the
+# name of its settings and, where it reads other partition views than the
+# layout did, their folder.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/attn_tile
 define TILE_ECO_ROUND
 $(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
@@ -171,10 +201,10 @@ $(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
 	cp $(2)/6_final.sdc $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.sdc
 	cp $(2)/6_final.spef $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.spef
 	cp $(2)/6_final.sdc $(TILE_ECO_RESULTS)/$(1)/5_route.sdc
-	$$(TILE_MAKE) FLOW_VARIANT=$(1) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$$(TILE_MAKE) FLOW_VARIANT=$(1) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
-	$$(TILE_MAKE) FLOW_VARIANT=$(1) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	$$(TILE_MAKE) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
+	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) do-6_final.sdc do-6_report do-gds
 endef
 
 # first round: every cell of a path below 10 ps to SLVT, slow edges, delay

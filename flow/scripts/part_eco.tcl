@@ -136,8 +136,29 @@ foreach net $nets {
 }
 puts "eco: [llength $edited_cells] cells placed, [llength $edited_nets] nets edited, $rerouted nets routed afresh"
 
+# With ECO_GRID the supply grid is built again, from the grid script and
+# ECO_GRID's additions, once every signal wire is gone.
+if {[info exists ::env(ECO_GRID)] && $::env(ECO_GRID) ne ""} {
+  if {$::env(ECO_REROUTE) ne "all"} {
+    utl::error FLW 971 "ECO_GRID needs ECO_REROUTE = all"
+  }
+  foreach rail {VDD VSS} {
+    foreach wire [[$block findNet $rail] getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+  source $::env(PDN_TCL)
+  source $::env(ECO_GRID)
+  pdngen
+}
+
 source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -congestion_iterations 30
+if {[info exists ::env(ECO_GRID)] && $::env(ECO_GRID) ne ""} {
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_0_${round}_congestion.rpt
+  write_db $::env(RESULTS_DIR)/6_0_${round}_grt.odb
+} else {
+  global_route -congestion_iterations 30
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${round}_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_${round}_antennas.log
 filler_placement $::env(FILL_CELLS)

@@ -21,10 +21,63 @@ proc report_slack {label} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
+report_slack "extracted"
+
+# early clocks for shared launches
+# Most of the last setup misses start at two registers, each broadcast to
+# many lanes (u_correct/op_low to 80 of 128 endpoints below 30 ps, and
+# u_value/slot to 46, part-eco-5). With ECO_LAUNCH_SETUP set, a register
+# that launches paths to ECO_LAUNCH_ENDPOINTS or more endpoints below that
+# setup slack takes its clock from the input of its leaf buffer, one tree
+# level earlier, where its own inputs' setup slack and the hold slack of
+# its paths can pay for it. Delaying the capturing branches instead broke
+# hold on hundreds of scan hops between them. The moved pin has no
+# parasitics until the route.
+if {[info exists ::env(ECO_LAUNCH_SETUP)]} {
+  set launches [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_LAUNCH_SETUP) -group_path_count 5000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+      dict incr launches [get_full_name [get_cells -of_objects $start]]
+    }
+  }
+  set plan {}
+  dict for {name count} $launches {
+    if {$count < $::env(ECO_LAUNCH_ENDPOINTS)} {
+      continue
+    }
+    set clock_pin [lindex [sta::sta_to_db_pin [get_pins $name/CLK]] 0]
+    set leaf [$clock_pin getNet]
+    set driver "NULL"
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set parent [expr {$driver eq "NULL" ? "NULL" : [[$driver findITerm A] getNet]}]
+    set input_setup [expr {min([get_property [get_pins $name/D] slack_max], [get_property [get_pins $name/SI] slack_max])}]
+    set output_hold [get_property [get_pins $name/QN] slack_min]
+    if {$parent eq "NULL" || $input_setup < 100.0 || $output_hold < $::env(ECO_HOLD_MARGIN) + 20.0} {
+      puts [format "eco: %s left on its leaf, %d endpoints (input setup %.1f ps, output hold %.1f ps)" $name $count $input_setup $output_hold]
+      continue
+    }
+    lappend plan [list $name $count $clock_pin $parent $input_setup $output_hold]
+  }
+  foreach entry $plan {
+    lassign $entry name count clock_pin parent input_setup output_hold
+    set before [get_property [get_pins $name/CLK] arrival_max_rise]
+    lappend touched [[$clock_pin getNet] getName] [$parent getName]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    puts [format "eco: %s clocked from %s, %d endpoints, input setup %.1f ps, output hold %.1f ps, clock %.1f to %.1f ps" \
+      $name [$parent getName] $count $input_setup $output_hold $before [get_property [get_pins $name/CLK] arrival_max_rise]]
+  }
+  report_slack "launches clocked earlier,"
+}
+
 # setup by threshold voltage
 # A cell keeps its footprint when it changes flavor, so the routes stay as
 # they are. Each pass moves every cell on the failing paths to SLVT.
-report_slack "extracted"
 set margin $::env(ECO_SETUP_MARGIN)
 for {set pass 1} {$pass <= 8} {incr pass} {
   set swapped 0
