@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=stall +case=lockstep +seed=11",
-      "+test=stall +case=onebank +seed=12",
+      "+test=stall +case=onebank,contention +seed=12",
       "+test=stall +case=idle_engine,shared_half +seed=13",
       "+test=stall +case=refill,split_pair +seed=14",
       "+test=stall +case=rescale,within_threshold,cfg_midquery,ratio +seed=15",

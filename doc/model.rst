@@ -225,6 +225,12 @@ Cases
      - 48
      - 2296
      - 2700
+   * - ``contention``
+     - KS and VN on the two halves of banks 0, 4, 8 and 12, one-token queries, then engine 1 and engine 2 each alone, then both pairs with their next pages full before the starts
+     - 10
+     - 36
+     - 392
+     - 914
 
 Each case covers the design review findings as follows:
 
@@ -235,6 +241,7 @@ Each case covers the design review findings as follows:
 - ``cfg_midquery`` covers design review finding DR-10. The generator checks that every result whose registers are written again after its start differs from the result that the later values would give.
 - ``shared_half`` covers the slot table and the bank write path outside the default maps. Its loads come 1500 cycles after their starts, so the fill stops at the second page of KS, which must wait for half 0 of bank 7 until both south engines have read the first page. A slot that the tracker never marks open, or frees before its last reader, is then overwritten before the engines read it, which changes the results or meets the bank channel's assertion that a read and a write never share a half. Engines 3 and 1 each read a query alone, so half 1 of bank 3 (slots 1 and 2 of VN) and half 1 of bank 1 (slots 5 and 6 of VS, the first two pages of that query) are held for the upper engine of a mask only. KS also writes both halves of bank 15, where a write to the wrong half lands in the page that the engines read or are about to read.
 - ``split_pair`` covers the bank arbiter between the two engines of a pair when they do not merge. Engine 2 reads its page alone until the page of engine 3 is full, and the two engines then ask for different halves of the same bank, each every other cycle. Each grant must go to one of them only, and an arbiter that also granted the other in the same cycle would read the word at the combined address for both.
+- ``contention`` covers the request queues of design review finding DR-2 behind their heads. The idle engine of each pair begins its next walk before its partner, so the two read different words of one page while the other pair reads the other half of the same bank, and requests wait behind the queue heads (chapter Testbench, Crossbar queues).
 - ``within_threshold`` covers design review finding DR-11. The scores 0 and 1.5 with a threshold of 2 in the finding do not fit the 8-bit ``THR``, so the case rises by 0.9 (230) with ``THR`` = 255 instead. The result carries m = 230 and entries scaled by f9 = 137.
 
 Map write during traffic

@@ -51,10 +51,10 @@ Sign-off runs the bench once for each line below (``bench.plusargs`` in ``design
      - Random idle cycles on the command and fill ports (30%) and a random ``res_ready`` (40% low, with occasional stretches of 8 to 50 cycles), ring traffic for other tiles throughout. Every result, no unexpected result, ``STATUS`` and ``TOKENS``. The same holds for each stall run below.
      - DR-1, DR-12
      - 10,000
-   * - ``+test=stall +case=onebank +seed=12``
-     - Both pairs on shared banks, a refused and an accepted map write during traffic.
+   * - ``+test=stall +case=onebank,contention +seed=12``
+     - Both pairs on shared banks, a refused and an accepted map write during traffic. Then, after a core reset, KS and VN on the two halves of four banks and requests behind the heads of the crossbar queues (see Crossbar queues).
      - DR-2, DR-15, DR-16, DR-17
-     - 12,000
+     - 14,600
    * - ``+test=stall +case=idle_engine,shared_half +seed=13``
      - One engine of a pair idle for a long query, N of 1, 31, 33 and 40. Then, after a core reset, KS, VS and VN on remapped banks with two consecutive slots on one half and the engines loaded long after their starts.
      - DR-3
@@ -94,6 +94,13 @@ Sign-off runs the bench once for each line below (``bench.plusargs`` in ``design
 
 ``+seed`` seeds the stalls and the random data. ``+cases=DIR`` reads the cases from another folder, and ``+max_cycles``, ``+rounds``, ``+sweep_from`` and ``+sweep_to`` change the watchdog, the rounds of ``reset_min`` and the sweep window. Every run ends with ``FIGURE cycles``, the ``clk`` cycles from the end of the first reset.
 
+Crossbar queues
+~~~~~~~~~~~~~~~
+
+At four lanes a read port asks at most every other cycle. While at most two different requests compete for a bank, a request never waits more than one cycle, so the entries behind a queue head are used only when three or more ports with different requests take turns at one bank. A bank holds two pages at a time, and the two engines of a pair merge their reads of one page while they walk in step. An engine that is idle when its pair's start arrives begins the walk at once, and its partner takes the start only with the last request of its previous query, so the two then read different words of the page.
+
+The case ``contention`` sets this up. ``SLOTHALF[0]`` = 0x0000, ``SLOTHALF[3]`` = 0x00FF and ``BANKMAP[3]`` = 0xC840 put KS on half 0 and VN on half 1 of banks 0, 4, 8 and 12. One-token queries fill slot 0, and engines 1 and 2 then each read slot 1 alone. The next query of each pair is full in slot 2 before its start, so engines 0 and 3 begin it ahead of their partners. Ports 0 and 2 then read different words of the KS page in bank 4 while ports 5 and 7 read the VN page in its other half, and requests of port 0 wait behind its queue head. A queue that lost or reordered a waiting request, or read the wrong entry, gives a wrong key word and changes the result.
+
 Throughput figure
 ~~~~~~~~~~~~~~~~~
 
@@ -132,8 +139,8 @@ The bench does not check the following:
 - the scan chains and ``scan_out``, since ``scan_en`` and ``scan_in`` are held at 0
 - the read latency of 10 cycles, merged reads and the request queues (DR-2, DR-14), which are seen only through the results and the throughput figure
 - the order in which a bank's arbiter grants contending read ports, since the specification names round robin but gives no bound on a port's wait that can be seen at the tile's ports, and a fixed order gives the same results. In ``split_pair`` the two engines of the north pair ask for different halves of one bank at once, so a grant to both of them in one cycle gives one a wrong word and changes its result
-- the entries of the spine's request queues behind each port's head. At four lanes a port asks at most every other cycle and a bank holds at most two pages that are being read, each by one engine or by a pair that merges, so a request never waits more than one cycle and no input can put a second request behind it
 - the cycle in which the fill moves from one query's words to the next, since only the results and the order of the beats are specified
+- the cycles in which a pair's walk stalls while an engine's value lanes wait for a correction or a drain, since the credits of the response buffers and the weight queue stop the walk in time without that stall and only the timing of the ports changes
 - the refusal of a map write because of a page that another stream still holds, which no case contains
 - ``l`` at the limit of sat32, which no case reaches
 - the cycle in which ``cmd_ready`` and ``kv_tready`` rise after a core reset, beyond the first transfer being taken correctly

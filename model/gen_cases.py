@@ -907,7 +907,32 @@ def split_pair():
     return case
 
 
-CASES = [workload, lockstep, onebank, idle_engine, refill, rescale, within_threshold, cfg_midquery, ratio, errors, shared_half, split_pair]
+def contention():
+    case = Case("contention", 13, "KS and VN on the two halves of banks 0, 4, 8 and 12, one engine of each pair alone, "
+                "then both engines of each pair on different words of one page", 1313)
+    case.note("KS leaves half 1 of its banks, then VN takes it")
+    case.ring(0x1C, 0x0000)
+    case.ring(0x1F, 0x00FF)
+    case.ring(0x1B, 0xC840)
+
+    # Slots 2k and 2k + 1 of KS and VN share one half, so one-token queries
+    # fill slot 0 and the queries for one engine alone read slot 1 of bank 0.
+    # The pages of slot 2 in bank 4 are then full before their starts, and the
+    # idle engine of each pair begins before its partner has ended its walk.
+    # The two engines of a pair then ask for different words of one page, and
+    # three or more read ports taking turns at bank 4 queue requests behind
+    # the crossbar queue heads.
+    for pair in range(2):
+        pair_query(case, pair, 1)
+    pair_query(case, 0, 32, mask=2)
+    pair_query(case, 1, 31, mask=1)
+    pair_query(case, 0, 16)
+    pair_query(case, 1, 15)
+    return case
+
+
+CASES = [workload, lockstep, onebank, idle_engine, refill, rescale, within_threshold, cfg_midquery, ratio, errors, shared_half, split_pair,
+         contention]
 
 
 def generate(out_directory, names):
