@@ -34,7 +34,7 @@ bench:
 
 early: part-place tile-synth-placed
 	$(SIGNOFF) run signoff/attn_part.toml --early $(PART_PLACED_ODB) -j $(NUM_CORES) --out build/signoff/early_attn_part
-	$(SIGNOFF) run signoff/attn_tile.toml --early $(TILE_SYNTH_V) -j $(NUM_CORES) --out build/signoff/early_attn_tile
+	$(SIGNOFF) run signoff/attn_tile.toml --early $(TILE_SYNTH_V) -D part_variant=$(PART_ECO_VARIANT) -j $(NUM_CORES) --out build/signoff/early_attn_tile
 
 check-floorplan: part-place
 	$(PYTHON) scripts/check_floorplan.py --self-test
@@ -57,7 +57,7 @@ signoff:
 	$(MAKE) -k own-layout-checks own-sim-checks || status=1; \
 	exit $$status
 
-signoff-part: part-abstract
+signoff-part: part-views
 	$(SIGNOFF) run signoff/attn_part.toml -j $(NUM_CORES) --out build/signoff/attn_part
 
 signoff-tile: tile-eco

@@ -143,6 +143,8 @@ Power grid
 
 Every macro supply pin is connected by ``global_connect`` and by a macro grid that places the M4 to M5 vias. The static drop allowed inside the partition is 0.5% of the supply.
 
+The grid above is the frozen floorplan's. With it the routed partition dropped 0.71% on VDD (part-signoff-2), mostly in the M2 rails between two via stacks and in the stacks themselves. The third ECO round removes the supply wires with the signal wires and builds the grid again with a second set of M5 straps halfway between the first (``flow/scripts/part_pdn_dense.tcl``), so that each rail has a strap every 2.7 um and twice the via stacks. The drop is then 0.29% on VDD and 0.32% on VSS (part-eco-5), and the straps take about 14% of the M5 tracks.
+
 Scan
 ~~~~
 
@@ -175,6 +177,8 @@ The clock gates of the accumulator file, the result buffer and the bank read dat
      - 148 to 170
 
 The insertion stays under the cap of 595 ps with the top's trunk of 230 ps, but the full spread of 89 ps at SS is above the 50 ps that the plan leaves for the tree beside the SRAM offset. Nine tenths of the registers lie within 46 ps at SS (260 to 306 ps).
+
+Two registers are clocked one tree level earlier on the routed partition. ``u_correct/op_low`` and ``u_value/slot`` each fan out to the correction or value lanes and started 126 of the 128 paths with less than 30 ps of setup slack, ending at gated ``u_result`` and ``u_accum`` segments that the tree had clocked 25 to 40 ps early. The third ECO round connects their clock pins to the input net of their leaf buffer, which makes them 39 and 36 ps earlier at SS, within their own input setup slack (at least 382 ps) and the hold slack of their paths (at least 33 ps). Delaying the early segments instead would have broken hold on several hundred scan hops between segments, because the chains are stitched by position (part-eco-5).
 
 Macro clocks
 ~~~~~~~~~~~~

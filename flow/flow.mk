@@ -29,7 +29,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_ECO_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-abstract part-abstract-placed part-report tile-synth-placed
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-eco4 part-views part-abstract part-abstract-placed part-report tile-synth-placed
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-report
 
@@ -104,7 +104,7 @@ PART_ECO3_MAKE = $(PART_MAKE) FLOW_VARIANT=eco3
 ECO3_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=58 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
   ECO_ROUND=eco3 ECO_INPUT=6_0_eco3_in ECO_INPUT_SPEF=6_0_eco3_in.spef ECO_REROUTE=all \
   ECO_SETUP_FLOPS=1 ECO_LAUNCH_SETUP=30 ECO_LAUNCH_ENDPOINTS=10 \
-  ECO_GRID=$(CURDIR)/flow/scripts/part_pdn_dense.tcl ECO_VT_OUTPUT=6_1_fill
+  ECO_GRID=$(CURDIR)/flow/scripts/part_pdn_dense.tcl ECO_VT_SLEW_LIMIT=320 ECO_VT_OUTPUT=6_1_fill
 $(PART_ECO_DIR)/6_0_eco_vt.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) part-eco
 
@@ -121,6 +121,45 @@ $(PART_ECO3_DIR)/6_final.gds: $(PART_ECO_DIR)/6_0_eco_vt.odb
 	$(PART_ECO3_MAKE) do-6_final.sdc do-6_report do-gds
 
 part-eco3: $(PART_ECO3_DIR)/6_final.gds
+
+# A fourth round for the edges that the third round's reroute left slow: one
+# select net in u_result at 328 ps against 320 ps on 8 of its 37 loads, at
+# FF as at SS, so the wire and not the driver sets the edge, and 10 u_result
+# clock pins at 69.9 ps at TT against 60 ps. Repeaters for groups of the
+# select's loads, clock buffers for the slow clock pins (60 ps at the slow
+# corner, about 54 ps at TT) and a route of the nets near them, with the
+# tile's repair script (part-eco-5).
+PART_ECO4_DIR = $(PART_WORK)/results/asap7/attn_part/eco4
+PART_ECO4_MAKE = $(PART_MAKE) FLOW_VARIANT=eco4
+PART_ECO4_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco4 ECO_SETUP_MARGIN=0 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 ECO_CLOCK_SLEW=60 \
+  ECO_HOLD_MARGIN=0 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_VT_OUTPUT=6_1_fill
+$(PART_ECO4_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds
+	mkdir -p $(PART_ECO4_DIR)
+	cp $(PART_ECO3_DIR)/6_final.odb $(PART_ECO4_DIR)/6_0_eco_in.odb
+	cp $(PART_ECO3_DIR)/6_final.sdc $(PART_ECO4_DIR)/6_0_eco_in.sdc
+	cp $(PART_ECO3_DIR)/6_final.spef $(PART_ECO4_DIR)/6_0_eco_in.spef
+	cp $(PART_ECO3_DIR)/6_final.sdc $(PART_ECO4_DIR)/5_route.sdc
+	$(PART_ECO4_MAKE) $(PART_ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(PART_ECO4_MAKE) $(PART_ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
+	$(PART_ECO4_MAKE) $(PART_ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(PART_ECO4_MAKE) do-6_final.sdc do-6_report do-gds
+
+part-eco4: $(PART_ECO4_DIR)/6_final.gds
+
+# Views of the fourth round's partition, which the tile's last round, its
+# GDS and sign-off read. Its pins and outline are those of the first
+# round's views, against which the tile was laid out.
+PART_FINAL_DIR = $(PART_ECO4_DIR)
+PART_VIEWS = $(PART_FINAL_DIR)/attn_part_typ.lib
+$(PART_VIEWS): $(PART_FINAL_DIR)/6_final.gds
+	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),slow)
+	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),fast)
+	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),typ)
+
+part-views: $(PART_VIEWS)
 
 # one session a corner, so that each view keeps its own clock-to-output;
 # part_view_min.tcl then adds each output's early clock-to-output, in a
@@ -238,10 +277,22 @@ TILE_ECO3_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco3 ECO_SETU
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
 $(eval $(call TILE_ECO_ROUND,eco3,$(TILE_ECO_RESULTS)/eco2,TILE_ECO3_SETTINGS))
-TILE_ECO3_GDS = $(TILE_ECO_RESULTS)/eco3/6_final.gds
-TILE_ECO3_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco3
 
-tile-eco: $(TILE_ECO3_GDS)
+# A fourth round against the views of the partition's last round, whose
+# pins and outline are unchanged: the misses that the new views bring, with
+# a route of the nets near the edits, and the GDS merged with the new
+# partition (part-eco-5).
+TILE_ECO4_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco4 ECO_SETUP_MARGIN=3 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_SLEW_BLOCK_PINS=0 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
+  ECO_HOLD_MARGIN=3 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_VT_OUTPUT=6_1_fill
+$(eval $(call TILE_ECO_ROUND,eco4,$(TILE_ECO_RESULTS)/eco3,TILE_ECO4_SETTINGS,$(PART_FINAL_DIR)))
+$(TILE_ECO_RESULTS)/eco4/6_final.gds: $(PART_VIEWS)
+TILE_FINAL_ECO_GDS = $(TILE_ECO_RESULTS)/eco4/6_final.gds
+TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco4 PART_RESULTS=$(PART_FINAL_DIR)
+
+tile-eco: $(TILE_FINAL_ECO_GDS)
 
 tile-cts: $(TILE_CTS_ODB)
 
@@ -251,10 +302,10 @@ tile-final: $(TILE_FINAL_GDS)
 
 # hand-off views of the tile, made as the partition's are
 
-tile-views: $(TILE_ECO3_GDS)
-	$(call LEVEL_VIEW,$(TILE_ECO3_MAKE),slow)
-	$(call LEVEL_VIEW,$(TILE_ECO3_MAKE),fast)
-	$(call LEVEL_VIEW,$(TILE_ECO3_MAKE),typ)
+tile-views: $(TILE_FINAL_ECO_GDS)
+	$(call LEVEL_VIEW,$(TILE_FINAL_ECO_MAKE),slow)
+	$(call LEVEL_VIEW,$(TILE_FINAL_ECO_MAKE),fast)
+	$(call LEVEL_VIEW,$(TILE_FINAL_ECO_MAKE),typ)
 
 tile-report: $(TILE_FINAL_GDS)
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_module.tcl

@@ -161,6 +161,49 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
 }
 puts "eco: $total cells one flavor faster for setup, $kept left for their hold slack"
+
+# slow edges by faster drivers
+# With ECO_VT_SLEW_LIMIT (ps) set, the driver of each net with a pin over
+# that slew moves to a faster flavor, where its output keeps the hold margin
+# and 10 ps. The partition's third round left one 37-pin net in u_result at
+# 328 ps against 320 ps at the slow corner (part-eco-5).
+if {[info exists ::env(ECO_VT_SLEW_LIMIT)]} {
+  set plan [dict create]
+  set over 0
+  foreach pin [get_pins -of_objects [get_cells *]] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_VT_SLEW_LIMIT) || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    incr over
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set iterm [lindex [sta::sta_to_db_pin $driver] 0]
+      set inst [$iterm getInst]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+        continue
+      }
+      if {[get_property $driver slack_min] < $hold_margin + 10.0} {
+        puts "eco: [$inst getName] kept for its hold slack"
+        continue
+      }
+      dict set plan [$inst getName] [list $inst [[ord::get_db] findMaster $stem[dict get $faster $flavor]]]
+    }
+  }
+  dict for {name change} $plan {
+    lassign $change inst master
+    puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for its slew"
+    $inst swapMaster $master
+  }
+  set left 0
+  foreach pin [get_pins -of_objects [get_cells *]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ECO_VT_SLEW_LIMIT) && [get_property $pin direction] eq "input"} {
+      incr left
+    }
+  }
+  report_slack "$over pins over $::env(ECO_VT_SLEW_LIMIT) ps, [dict size $plan] drivers one flavor faster, $left pins left over,"
+}
+
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 10 -format end
 

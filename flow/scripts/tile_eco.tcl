@@ -257,6 +257,78 @@ foreach name $splits {
   lappend touched $name
 }
 report_state "slow edges mended,"
+
+# slow clock edges
+# With ECO_CLOCK_SLEW (ps, at the loaded slow corner) set, a leaf whose
+# driver is itself slow gets a driver two sizes up, and one whose wire slows
+# a fast edge hands its slow pins to a clock buffer of their own, placed at
+# their centre. The partition's third round left 10 u_result clock pins at
+# 69.9 ps at TT against 60 ps (part-eco-5).
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set limit $::env(ECO_CLOCK_SLEW)
+  set slow_leaves [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      dict lappend slow_leaves [[$iterm getNet] getName] $iterm
+    }
+  }
+  set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set clock_buffer [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set plan {}
+  dict for {name iterms} $slow_leaves {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_slew [get_property [get_pins -of_objects [get_nets $name] -filter "direction==output"] slew_max]
+    lappend plan [list $name $iterms $driver $driver_slew]
+  }
+  foreach entry $plan {
+    lassign $entry name iterms driver driver_slew
+    set net [$block findNet $name]
+    set inst [$driver getInst]
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$driver_slew > 0.7 * $limit && $size >= 0 && $size < [llength $sizes] - 1} {
+      set master [$db findMaster [lindex $sizes [expr {min($size + 2, [llength $sizes] - 1)}]]]
+      puts [format "eco: %s %s to %s for %d clock pins (driver edge %.1f ps)" [$inst getName] \
+        [[$inst getMaster] getName] [$master getName] [llength $iterms] $driver_slew]
+      $inst swapMaster $master
+      lappend moved [$inst getName]
+      lappend touched $name
+      continue
+    }
+    set buffer [odb::dbInst_create $block $clock_buffer ${prefix}_clock_buffer_$index]
+    set far_net [odb::dbNet_create $block ${prefix}_clock_net_$index]
+    $far_net setSigType CLOCK
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $iterms])}]
+      set y [expr {$y + $pin_y / double([llength $iterms])}]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend touched $name [$far_net getName]
+    lappend moved [$buffer getName]
+    puts [format "eco: %s on %d far clock pins of %s (driver edge %.1f ps)" [$buffer getName] [llength $iterms] $name $driver_slew]
+    incr index
+  }
+  global_connect
+  set left 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      incr left
+    }
+  }
+  report_state "slow clock edges mended, $left clock pins over $limit ps,"
+}
 setup_by_flavor "setup again,"
 
 # hold by delay cells
