@@ -144,12 +144,17 @@ module eng_result #(
     res_data <= word_data;
   end
 
-  // checks start at the first reset, since the state before it is undefined
+  // Checks start at the first reset of at least 8 cycles, since the state
+  // before it is undefined. A shorter pulse can come out of the reset
+  // pipeline's own unknown state before the first reset has passed it.
   logic checking;
+  logic [3:0] reset_cycles;
   initial checking = 1'b0;
+  initial reset_cycles = 4'd0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_cycles <= reset ? reset_cycles + 4'(reset_cycles != 4'd15) : 4'd0;
+    if (reset && reset_cycles >= 4'd7) begin
       checking <= 1'b1;
     end
     if (!reset && checking) begin
