@@ -126,14 +126,18 @@ part-eco3: $(PART_ECO3_DIR)/6_final.gds
 # select net in u_result at 328 ps against 320 ps on 8 of its 37 loads, at
 # FF as at SS, so the wire and not the driver sets the edge, and 10 u_result
 # clock pins at 69.9 ps at TT against 60 ps. Repeaters for groups of the
-# select's loads, clock buffers for the slow clock pins (60 ps at the slow
-# corner, about 54 ps at TT) and a route of the nets near them, with the
-# tile's repair script (part-eco-5).
+# select's loads and clock buffers for the slow clock pins (60 ps at the
+# slow corner, about 54 ps at TT), with the tile's repair script. A route
+# of the nets within 10 um of the edits stopped on DRT-1231 at a register
+# input far from them (part-eco-5), so every net is routed afresh, and
+# routing stays 0.27 um clear of the north and south edges, where the third
+# round's wires had grown the abstract's obstructions past those that the
+# tile was routed against. Not yet run with these settings.
 PART_ECO4_DIR = $(PART_WORK)/results/asap7/attn_part/eco4
 PART_ECO4_MAKE = $(PART_MAKE) FLOW_VARIANT=eco4
 PART_ECO4_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco4 ECO_SETUP_MARGIN=0 \
   ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 ECO_CLOCK_SLEW=60 \
-  ECO_HOLD_MARGIN=0 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
+  ECO_HOLD_MARGIN=0 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=all ECO_EDGE_KEEPOUT=0.27 \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
 $(PART_ECO4_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds
@@ -149,15 +153,15 @@ $(PART_ECO4_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds
 
 part-eco4: $(PART_ECO4_DIR)/6_final.gds
 
-# Views of the fourth round's partition, which the tile's last round, its
+# Views of the third round's partition, which the tile's last round, its
 # GDS and sign-off read. Its pins and outline are those of the first
 # round's views, against which the tile was laid out.
-PART_FINAL_DIR = $(PART_ECO4_DIR)
+PART_FINAL_DIR = $(PART_ECO3_DIR)
 PART_VIEWS = $(PART_FINAL_DIR)/attn_part_typ.lib
 $(PART_VIEWS): $(PART_FINAL_DIR)/6_final.gds
-	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),slow)
-	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),fast)
-	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),typ)
+	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),slow)
+	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),fast)
+	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),typ)
 
 part-views: $(PART_VIEWS)
 

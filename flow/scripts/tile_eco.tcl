@@ -506,6 +506,24 @@ if {[info exists ::env(ECO_GRID)] && $::env(ECO_GRID) ne ""} {
   pdngen
 }
 
+# edge keep-out
+# With ECO_EDGE_KEEPOUT (um) set, signal routing stays that far from the
+# north and south edges of the die. A block's abstract obstructs the box
+# of all its shapes, and wires on the edge tracks grow it past the one that
+# its parent was routed against (part-eco-5).
+set keepouts {}
+if {[info exists ::env(ECO_EDGE_KEEPOUT)]} {
+  set die [$block getDieArea]
+  set band [expr {round($::env(ECO_EDGE_KEEPOUT) * [$block getDbUnitsPerMicron])}]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set tech_layer [[$db getTech] findLayer $layer]
+    lappend keepouts [odb::dbObstruction_create $block $tech_layer \
+      [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]]
+    lappend keepouts [odb::dbObstruction_create $block $tech_layer \
+      [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]]
+  }
+}
+
 if {$::env(ECO_REROUTE) eq "all"} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 } else {
@@ -513,6 +531,9 @@ if {$::env(ECO_REROUTE) eq "all"} {
 }
 write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
