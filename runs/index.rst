@@ -267,3 +267,30 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 
      - 
+   * - part-eco-5 (third round)
+     - attn_part
+     - two launch registers clocked one level earlier, the second round's edits, M5 straps every 2.7 um built again, full reroute, flavor pass, GDS; whole ``signoff`` run
+     - +12.2 ps
+     - 0
+     - +3.2 ps (FF)
+     - 0
+     - 0 router violations after 8 iterations; deck passes
+     - 0.29% VDD, 0.32% VSS drop; 7 pins over the slew limit at FF, 10 clock pins at 69.9 ps at TT; SIGNOFF OPEN, 25 passed
+   * - part-eco-5 (fourth round)
+     - attn_part
+     - 4 repeaters, 2 clock buffers, 1 larger clock driver, 1 delay cell; route of the nets within 10 um stopped on DRT-1231 in iteration 2
+     - +12.3 ps (flow extraction, before the route)
+     - 0
+     - +1.7 ps (flow extraction, before the route)
+     - 
+     - 4,664 and 955 violations after iterations 0 and 1
+     - not routed
+   * - tile-eco-4
+     - attn_tile
+     - fourth repair round against the third partition round's views (1 repeater, 68 delay cells) with a route of the nets within 10 um, flavor pass, final report, GDS
+     - +15.1 ps (flow extraction)
+     - 0
+     - +1.8 ps (flow extraction)
+     - 0 (incremental)
+     - 0 router violations after 9 iterations
+     - 69 cells placed
