@@ -287,10 +287,10 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - not routed
    * - tile-eco-4
      - attn_tile
-     - fourth repair round against the third partition round's views (1 repeater, 68 delay cells) with a route of the nets within 10 um, flavor pass, final report, GDS
-     - +15.1 ps (flow extraction)
+     - fourth repair round against the third partition round's views (1 repeater, 68 delay cells) with a route of the nets within 10 um, flavor pass, final report, GDS; whole ``signoff`` run (27 passed; macros and gatesim failed, levels open)
+     - +11.4 ps
      - 0
-     - +1.8 ps (flow extraction)
+     - +1.8 ps (FF)
      - 0 (incremental)
-     - 0 router violations after 9 iterations
-     - 69 cells placed
+     - 0 router violations after 9 iterations; 0 outside 18 stock classes in 300 of 1,496 windows
+     - 69 cells placed; 9,646 um2 cells

@@ -23,7 +23,7 @@ On the new extraction the tile read setup +15.1 ps and hold +0.2 ps; the flavor 
 Sign-off
 --------
 
-``signoff run signoff/attn_tile.toml -D part_variant=eco3 -j 6 --out build/signoff/attn_tile_eco4_p3`` (signoff 1.6d, beside the partition's fourth round and the own checks). Slack passes every item of both modes at SS, TT and FF, with hold +1.8 ps at FF; electrical, clocks, IR, LVS, equivalence, bench and the rest pass as in tile-eco-3. Two checks fail:
+``signoff run signoff/attn_tile.toml -D part_variant=eco3 -j 6 --out build/signoff/attn_tile_eco4_p3`` (signoff 1.6d, 97 minutes beside the partition's rounds, its whole run and ``.ci/run``; figures not recorded) ended in SIGNOFF FAIL with 27 checks passed. Slack passes every item of both modes at SS, TT and FF, with setup +11.4 ps (``kv_tdata`` inputs) and hold +1.8 ps at FF. Electrical, clocks, the drop (1.68% VDD, 1.50% VSS), the deck (no marker outside the 18 stock classes in 300 of 1,496 windows, 278,706 markers in them), LVS, equivalence, bench, mutants and the rest pass, and power is 264.1 mW at TT. Levels stays open, because the partition has no passing run. Two checks fail:
 
 ::
 

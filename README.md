@@ -22,7 +22,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Partition DRC, LVS, routing, antennas | sign-off | the deck passes; metal and vias traced to the cell pins; 0 router violations after the third round's full reroute (8 iterations) | part-eco-5 | met |
 | Placed timing, tile | WNS -47 ps or better at SS, func | +3.5 ps (ideal clock) against the ECO's partition views | tile-route-3 | met |
 | Tile route | no violation | global route overflow 234 after ten iterations, at the spine's east edge beside the channel; detailed route 0 violations after 9 iterations; the repair rounds' routes end with 0 violations (full reroutes with overflow 105 and 99, then a route of the nets within 10 um of the third round's edits); `signoff` routing: 0 opens, shorts or rule violations | tile-route-3, tile-eco-1 to tile-eco-3 | met |
-| Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the 18 stock classes in 300 of 1,496 windows; metal and vias traced to the pins; 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim passes | tile-eco-3 | met |
+| Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the 18 stock classes in 300 of 1,496 windows; metal and vias traced to the pins; 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim 24 of 24 after the RTL checks' change (all 12 runs failed from one random start before it) | tile-eco-4 | met |
 | Partition abstract at the tile | the LEF that the tile was routed against (`signoff` macros) | the third partition round's abstract obstructs 86 nm more at the south edge and 45 nm more at the north edge on every layer; none of the tile's wires in those bands meets a partition wire of the same layer (from both DEFs) | tile-eco-4 | missed |
 | Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup +11.4 ps, hold +1.8 ps, every item of both modes at SS, TT and FF passes after four repair rounds, against the third partition round's views (hold read -23.4 ps against them before the fourth round); tile-eco-3: +7.1 ps and +0.6 ps against the first round's views; tile-route-3: -65.7 ps (173 endpoints) and -23.6 ps (373) | tile-eco-4, tile-eco-3, tile-route-3 | met |
 | Tile pin slew and ports | 320 ps; a buffer at every port | no pin over the limit at SS, TT or FF after the third and fourth repair rounds (tile-eco-1: 74 pins at SS, tile-eco-2: 4); every port buffered. The partitions' input pins carry no limit in their views, and 322 of them stay over 320 ps at SS (worst 689 ps on the north partitions' command data) | tile-eco-3, tile-eco-4 | met |
@@ -30,14 +30,14 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
 | Partition utilization | 53%, aspect about 1.6 | 54.73% after the third ECO round; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on it | part-eco-5 | met, outline not yet fixed at RTL freeze |
-| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 11.838 um channels; `make check-channels` PASS on the repaired tile | tile-eco-3 | channel met |
+| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 11.838 um channels; `make check-channels` PASS on the repaired tile | tile-eco-4 | channel met |
 | Scan shift | every chain shifts | the partition's 4 chains on its final database after the ECO round, and the tile's 6 chains (4 through the four partitions, 2 of the spine) on the repaired tile, 0 wrong bits (`make scan-shift-part`, `make scan-shift-tile`, two-state, untimed) | part-signoff-2, tile-eco-3 | met |
 | Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`, tile-eco-3); 10 stages, tightest +89.0 ps (`u_xbar/u_grant`) on tile-eco-4 with the third partition round (`make check-latency`; SRAM stages estimates) | own checks on tile-eco-3 and tile-eco-4 | met |
 | Clock insertion and skew | 595 ps, 100 ps over both levels | 463.9 to 616.8 ps at SS over both levels (spine flops 564.8 to 616.8, partition flops 482.7 to 598.6, SRAMs 463.9 to 504.0), spread 152.8 ps (`make check-clocks`, nets across partition pins joined; tile-eco-3: 617.4 and 152.8 ps); the tile's own `signoff` clocks check passes (port skew, clock slew) | tile-eco-4 | missed |
 | SRAM clock offset | 30 to 50 ps ahead of the bank registers | over both levels, 8 of 32 SRAMs within (44.4 and 44.9 ps) and 24 at 51.1 to 58.2 ps ahead (`make check-clocks`); set inside the partition, unchanged by the tile | tile-eco-4 | missed |
 | SLVT share | at most 35% of cells | 22.1% partition, 25.6% spine, 22.9% of the whole tile on the final netlists (`make check-slvt`) | part-eco-5, tile-eco-4 | met |
 | Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | tile 1.68% VDD, 1.50% VSS with M7 straps every 2.7 um over the partitions and 63 bumps a rail at 50 um (tile-route-3: 2.63% and 2.09%); partition 0.29% VDD, 0.32% VSS with M5 straps every 2.7 um (part-signoff-2: 0.71% and 0.62%), with SRAMs at 5.0 mW each (estimate, abstract SRAM model); 1.98% VDD and 1.82% VSS through both levels (`make check-ir-share`, tile figures of tile-eco-3, whose grid tile-eco-4 keeps and whose drop it repeats) | tile-eco-4, part-eco-5 | met |
-| Power | reported | tile 264.1 mW at TT in the workload, 231.1 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-eco-3, part-signoff-2 | reported |
+| Power | reported | tile 264.1 mW at TT in the workload, 231.1 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-eco-4, part-eco-5 | reported |
 
 The partition and spine are larger than planned, mostly in registers that the specification requires: the response buffers and credits of every read port, the full result buffer of each engine, and the crossbar's data and queue registers. Both are within the size bar of `signoff`. The sizes are recorded per module in `runs/tile-place-2.rst` and `runs/part-place-1.rst`.
 
