@@ -62,7 +62,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` run beside the partition's flow; it passed from a clean clone of commit `7858474` with an empty HOME in 37 minutes, from `b9ff459` in 34 minutes (the RTL checks of `signoff` 12 minutes, the partition's flow beside them and both `--early` runs after it), and from `b4769cc` in 31.5 minutes beside a whole sign-off run of the tile; the commits after `7858474` change only documents. Run serially on 8 threads it took about 45 minutes (commit `84d54c2`). The aim is 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` run beside the partition's flow; it passed from a clean clone of commit `73206e3` with an empty HOME in 50 minutes at a lower priority beside two layout runs, from `7858474` in 37 minutes, from `b9ff459` in 34 minutes (the RTL checks of `signoff` 12 minutes, the partition's flow beside them and both `--early` runs after it), and from `b4769cc` in 31.5 minutes beside a whole sign-off run of the tile. Run serially on 8 threads it took about 45 minutes (commit `84d54c2`). The aim is 20 minutes.
 
 | Command | Result |
 |---|---|
@@ -92,6 +92,6 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 - Clock insertion over both levels (616.8 ps against 595, at the spine's flops) and its spread (152.8 ps against 100), and 24 of the 32 SRAM clocks 51.1 to 58.2 ps ahead of their registers against 30 to 50 ps.
 - Flat timing over both levels: hold at the fill and command input ports (-19.7 ps at FF) against the register nearest the mean clock arrival of both levels, which in a flat session is a partition register clocked about 80 ps before the fill registers, and one shift-mode hold path at -2.9 ps. Setup now passes (+12.3 ps at SS). Sign-off, which reads the partitions through their views, passes every port of the tile.
 - The partitions' input pins carry no transition limit in their views, and the tile drove 322 of them over 320 ps at SS in tile-eco-3 (worst 689 ps at `u_part_nw/eng_cmd_data[232]`, most on the north partitions' command data); tile-eco-4 was not counted. Sign-off times the partitions' inputs against that transition through their views but holds no pin of a view to the limit.
-- The tile's hand-off views (`make tile-views`) were last written from tile-eco-3.
+- The tile's hand-off views (`make tile-views`, written from tile-eco-4 with the third partition round) belong to a tile that is not signed off, and nothing but the script that wrote them has read them back.
 - Six surviving mutants, each with its reason in `signoff/pending`: by reading the RTL, each changes only the timing of the ports, which the interface leaves open.
 - `make signoff` has not been run from a clean checkout, and `.ci/run` takes 50 minutes under load (34 to 37 minutes alone) against an aim of 20.
