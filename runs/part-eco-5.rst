@@ -68,7 +68,7 @@ The abstract of this round has the same pins and outline as the first round's, a
 Fourth round
 ------------
 
-``make part-eco4`` (flow variant ``eco4``, 6 threads beside the tile's round) ran the tile's repair script ``flow/scripts/tile_eco.tcl`` on the third round's result, since it splits slow nets by load groups. Its new clock step (``ECO_CLOCK_SLEW = 60`` ps at SS, about 54 ps at TT) is the partition edit script's, moved there.
+``make part-eco4`` (flow variant ``eco4``, 6 threads beside the tile's round) ran the tile's repair script ``flow/scripts/tile_eco.tcl`` on the third round's result, since it splits slow nets by load groups. Its new clock step (``ECO_CLOCK_SLEW = 60`` ps at SS, about 54 ps at TT) is a copy of the partition edit script's, which rounds 1 to 3 still use.
 
 - Four ``BUFx4f`` repeaters took 9 loads each of ``u_result/net8254``.
 - Two clock buffers on the far pins of two ``u_result`` leaves and one leaf driver from ``BUFx12`` to ``BUFx24``; the session then read no clock pin over 60 ps at SS, and hold -0.6 ps, which one delay cell mended.
