@@ -132,7 +132,10 @@ part-eco3: $(PART_ECO3_DIR)/6_final.gds
 # input far from them (part-eco-5), so every net is routed afresh, and
 # routing stays 0.27 um clear of the north and south edges, where the third
 # round's wires had grown the abstract's obstructions past those that the
-# tile was routed against. Not yet run with these settings.
+# tile was routed against. With these settings (part-eco-6) the keep-out
+# held and the two misses were mended, but the global route's detours took
+# one clock leaf 2.2 times as far and hold missed by 23 ps at FF, so the
+# round is not used.
 PART_ECO4_DIR = $(PART_WORK)/results/asap7/attn_part/eco4
 PART_ECO4_MAKE = $(PART_MAKE) FLOW_VARIANT=eco4
 PART_ECO4_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco4 ECO_SETUP_MARGIN=0 \
@@ -153,15 +156,25 @@ $(PART_ECO4_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds
 
 part-eco4: $(PART_ECO4_DIR)/6_final.gds
 
-# Views of the third round's partition, which the tile's last round, its
-# GDS and sign-off read. Its pins and outline are those of the first
-# round's views, against which the tile was laid out.
-PART_FINAL_DIR = $(PART_ECO3_DIR)
-PART_VIEWS = $(PART_FINAL_DIR)/attn_part_typ.lib
-$(PART_VIEWS): $(PART_FINAL_DIR)/6_final.gds
+# Views of the third and fourth rounds' partitions. The tile's fourth and
+# fifth rounds were laid out against the third's, whose views, GDS and
+# abstract sign-off reads; the fourth round's full reroute detoured a clock
+# leaf and missed hold (part-eco-6). Pins and outline are those of the first
+# round's views.
+PART_ECO3_VIEWS = $(PART_ECO3_DIR)/attn_part_typ.lib
+$(PART_ECO3_VIEWS): $(PART_ECO3_DIR)/6_final.gds
 	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),slow)
 	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),fast)
 	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),typ)
+
+PART_ECO4_VIEWS = $(PART_ECO4_DIR)/attn_part_typ.lib
+$(PART_ECO4_VIEWS): $(PART_ECO4_DIR)/6_final.gds
+	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),slow)
+	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),fast)
+	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),typ)
+
+PART_FINAL_DIR = $(PART_ECO3_DIR)
+PART_VIEWS = $(PART_ECO3_VIEWS)
 
 part-views: $(PART_VIEWS)
 
@@ -235,7 +248,9 @@ $(TILE_FINAL_GDS): $(TILE_ROUTE_ODB)
 # result and flavor changes on it, as in the partition's round. A round's
 # arguments are its variant, the folder of the results it starts from, the
 # name of its settings and, where it reads other partition views than the
-# layout did, their folder.
+# layout did, their folder. A fifth argument puts that folder's partition
+# abstract in place of the one in the tile database first, for a partition
+# that was routed again (tile_part_master.tcl).
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/attn_tile
 define TILE_ECO_ROUND
 $(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
@@ -244,7 +259,9 @@ $(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
 	cp $(2)/6_final.sdc $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.sdc
 	cp $(2)/6_final.spef $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.spef
 	cp $(2)/6_final.sdc $(TILE_ECO_RESULTS)/$(1)/5_route.sdc
-	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(if $(5),cp $(4)/attn_part.lef $(TILE_ECO_RESULTS)/$(1)/attn_part_$(notdir $(4)).lef)
+	$(if $(5),$$(TILE_MAKE) FLOW_VARIANT=$(1) PART_RESULTS=$(4) ECO_INPUT=6_0_eco_in PART_MASTER=attn_part PART_LEF=$(TILE_ECO_RESULTS)/$(1)/attn_part_$(notdir $(4)).lef run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_part_master.tcl RUN_LOG_NAME_STEM=6_0_eco_master)
+	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3))$(if $(5), ECO_EXTRA_NETS=$(TILE_ECO_RESULTS)/$(1)/6_0_eco_master_nets.txt) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) do-6_final.sdc do-6_report do-gds
@@ -291,10 +308,32 @@ TILE_ECO4_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco4 ECO_SETU
   ECO_HOLD_MARGIN=3 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
-$(eval $(call TILE_ECO_ROUND,eco4,$(TILE_ECO_RESULTS)/eco3,TILE_ECO4_SETTINGS,$(PART_FINAL_DIR)))
-$(TILE_ECO_RESULTS)/eco4/6_final.gds: $(PART_VIEWS)
-TILE_FINAL_ECO_GDS = $(TILE_ECO_RESULTS)/eco4/6_final.gds
-TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco4 PART_RESULTS=$(PART_FINAL_DIR)
+$(eval $(call TILE_ECO_ROUND,eco4,$(TILE_ECO_RESULTS)/eco3,TILE_ECO4_SETTINGS,$(PART_ECO3_DIR)))
+$(TILE_ECO_RESULTS)/eco4/6_final.gds: $(PART_ECO3_VIEWS)
+
+# A fifth round against the partition of the fourth tile round, whose
+# abstract, routed afresh, obstructs more of the partition's edges than the
+# one that the tile database holds: the new abstract replaces the old one,
+# the tile nets that come too close to its obstructions are routed again,
+# and the misses are mended as in the fourth round.
+TILE_ECO5_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco5 ECO_SETUP_MARGIN=3 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_SLEW_BLOCK_PINS=0 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
+  ECO_HOLD_MARGIN=3 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_VT_OUTPUT=6_1_fill
+$(eval $(call TILE_ECO_ROUND,eco5,$(TILE_ECO_RESULTS)/eco4,TILE_ECO5_SETTINGS,$(PART_FINAL_DIR),master))
+$(TILE_ECO_RESULTS)/eco5/6_final.gds: $(PART_VIEWS)
+
+# The same round with the partitions' input pins held to the slew limit as
+# well: their views carry no limit, but the partitions were built for the
+# edge of a port buffer, and tile-eco-4 drove 320 of those pins on 192 nets
+# over 320 ps at SS (worst 695 ps at u_part_nw/eng_cmd_data[232]).
+TILE_ECO5B_SETTINGS = $(subst ECO_SLEW_BLOCK_PINS=0,ECO_SLEW_BLOCK_PINS=1,$(TILE_ECO5_SETTINGS))
+$(eval $(call TILE_ECO_ROUND,eco5b,$(TILE_ECO_RESULTS)/eco4,TILE_ECO5B_SETTINGS,$(PART_FINAL_DIR),master))
+$(TILE_ECO_RESULTS)/eco5b/6_final.gds: $(PART_VIEWS)
+TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco5
+TILE_FINAL_ECO_GDS = $(TILE_FINAL_DIR)/6_final.gds
+TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco5 PART_RESULTS=$(PART_FINAL_DIR)
 
 tile-eco: $(TILE_FINAL_ECO_GDS)
 

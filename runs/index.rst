@@ -294,3 +294,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0 (incremental)
      - 0 router violations after 9 iterations; 0 outside 18 stock classes in 300 of 1,496 windows
      - 69 cells placed; 9,646 um2 cells
+   * - part-eco-6
+     - attn_part
+     - the fourth round's edits with every net routed afresh 0.27 um clear of the north and south edges, flavor pass, final report, GDS; not used
+     - +15.3 ps (flow)
+     - 0
+     - -23.0 ps (FF, flow)
+     - 0 after 13 extra iterations
+     - 0 router violations after 8 iterations
+     - a clock leaf routed 2.2 times as long as before; 3 data pins over 320 ps

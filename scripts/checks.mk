@@ -1,8 +1,9 @@
 # project checks of the targets that signoff does not measure, on the routed databases and the sign-off views
 PYTHON ?= python3
 STA ?= sta
-CHECK_PART_ODB ?= build/flow/attn_part/results/asap7/attn_part/eco3/6_final.odb
-CHECK_TILE_ODB ?= build/flow/attn_tile/results/asap7/attn_tile/eco4/6_final.odb
+# the last ECO round of each level, as flow/flow.mk names it
+CHECK_PART_ODB ?= $(PART_FINAL_DIR)/6_final.odb
+CHECK_TILE_ODB ?= $(TILE_FINAL_DIR)/6_final.odb
 CHECK_PART_SIGNOFF ?= build/signoff/attn_part
 CHECK_TILE_SIGNOFF ?= build/signoff/attn_tile
 CHECK_LOG_DIR ?= build/checks

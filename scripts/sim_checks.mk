@@ -2,9 +2,10 @@
 PYTHON ?= python3
 SIM_CHECKS ?= build/sim_checks
 SIM_PART_RESULTS ?= build/flow/attn_part/results/asap7/attn_part/base
-SIM_PART_FINAL ?= build/flow/attn_part/results/asap7/attn_part/eco
+# the last ECO round of each level, as flow/flow.mk names it
+SIM_PART_FINAL ?= $(PART_FINAL_DIR)
 SIM_TILE_RESULTS ?= build/flow/attn_tile/results/asap7/attn_tile/base
-SIM_TILE_FINAL ?= build/flow/attn_tile/results/asap7/attn_tile/eco3
+SIM_TILE_FINAL ?= $(TILE_FINAL_DIR)
 SIM_PART_ODB ?= $(SIM_PART_FINAL)/6_final.odb
 SIM_TILE_ODB ?= $(SIM_TILE_FINAL)/6_final.odb
 SIM_PART_NETLIST ?= $(SIM_PART_RESULTS)/1_2_yosys.v

@@ -478,6 +478,23 @@ if {$::env(ECO_REROUTE) eq "all"} {
     }
   }
 }
+# With ECO_EXTRA_NETS naming a file, its nets are routed again too: those
+# that a new partition abstract reaches (tile_part_master.tcl).
+if {[info exists ::env(ECO_EXTRA_NETS)] && $::env(ECO_EXTRA_NETS) ne ""} {
+  set extra [split [string trim [read [set handle [open $::env(ECO_EXTRA_NETS)]]]] "\n"]
+  close $handle
+  foreach name $extra {
+    if {$name eq ""} {
+      continue
+    }
+    if {[$block findNet $name] eq "NULL"} {
+      utl::error FLW 972 "$::env(ECO_EXTRA_NETS) names $name, which is no net"
+    }
+    lappend nets $name
+  }
+  set nets [lsort -unique $nets]
+  puts "eco: [llength $extra] nets of $::env(ECO_EXTRA_NETS) routed again as well"
+}
 foreach name $nets {
   set net [$block findNet $name]
   set wire [$net getWire]
