@@ -41,8 +41,12 @@ Checks
      - ``scripts/ir_share.py``
      - the static drop on VDD and VSS of each level, from the ``ir`` check in sign-off's ``report.json``
      - the tile's drop is at most 2.0% and the partition's at most 0.5% on each rail, and their sum is at most 2.5%
+   * - ``check-views``
+     - ``scripts/view_check.py``
+     - the hand-off LEF and the slow, typical and fast Liberty of each level's last round: their signal pins and directions, each output's clock-to-output and the clock tree latency at each corner
+     - every Liberty names the LEF's signal pins with their directions, and every one of those delays grows from fast to typical to slow
 
-The utilization band of 50% to 56% is centred on the target of 53%. Clock arrivals are the late ones of the rising edge, with the constraints' 5% derate, and the spread is the latest of them less the earliest. The plan places the SRAM clock 30 to 50 ps ahead of its bank registers, and the clock check prints each SRAM's offset against that window without failing on it, because the 100 ps spread already holds the offset.
+The view check exists because a Liberty view written with several corners loaded gets the slow corner's clock-to-output at the fast corner too, which hides hold misses at the level above; each level's views are therefore written one corner to a session, and the check finds a slow view copied as the fast one (its self-test). ``write_timing_model`` keeps the partition netlist's supply ports as input pins of the Liberty, which the check reports in a note. The utilization band of 50% to 56% is centred on the target of 53%. Clock arrivals are the late ones of the rising edge, with the constraints' 5% derate, and the spread is the latest of them less the earliest. The plan places the SRAM clock 30 to 50 ps ahead of its bank registers, and the clock check prints each SRAM's offset against that window without failing on it, because the 100 ps spread already holds the offset.
 
 Inputs
 ------
@@ -62,10 +66,10 @@ Every input has a default at the standard place, and ``scripts/checks.mk`` passe
      - ``build/signoff/attn_tile``
      - as above
    * - ``CHECK_PART_ODB``
-     - ``build/flow/attn_part/results/asap7/attn_part/eco/6_final.odb``
+     - ``6_final.odb`` of the partition's last ECO round (``PART_FINAL_DIR`` in ``flow/flow.mk``)
      - utilization and aspect
    * - ``CHECK_TILE_ODB``
-     - ``build/flow/attn_tile/results/asap7/attn_tile/eco3/6_final.odb``
+     - ``6_final.odb`` of the tile's last repair round (``TILE_FINAL_DIR`` in ``flow/flow.mk``)
      - channels
    * - ``CHECK_LOG_DIR``
      - ``build/checks``

@@ -13,7 +13,7 @@ CHECK_ESTIMATE ?= 0
 CHECK_STA = CHECK_PART_DIR=$(CHECK_PART_SIGNOFF) CHECK_TILE_DIR=$(CHECK_TILE_SIGNOFF) \
   CHECK_LOG_DIR=$(CHECK_LOG_DIR) CHECK_ESTIMATE=$(CHECK_ESTIMATE) $(STA) -no_init -exit
 
-OWN_LAYOUT_CHECKS = check-flat-timing check-clocks check-latency check-slvt check-outline check-channels check-ir-share
+OWN_LAYOUT_CHECKS = check-flat-timing check-clocks check-latency check-slvt check-outline check-channels check-ir-share check-views
 
 .PHONY: own-layout-checks own-layout-self-tests $(OWN_LAYOUT_CHECKS)
 
@@ -35,6 +35,7 @@ own-layout-self-tests:
 	$(PYTHON) scripts/part_outline_check.py --self-test
 	$(PYTHON) scripts/channels.py --self-test
 	$(PYTHON) scripts/ir_share.py --self-test
+	$(PYTHON) scripts/view_check.py --self-test --level attn_part --dir $(PART_FINAL_DIR)
 
 check-flat-timing:
 	@mkdir -p $(CHECK_LOG_DIR)
@@ -59,3 +60,8 @@ check-channels:
 
 check-ir-share:
 	$(PYTHON) scripts/ir_share.py --part $(CHECK_PART_SIGNOFF) --tile $(CHECK_TILE_SIGNOFF)
+
+# the hand-off views of both levels, read back against their LEF
+check-views:
+	$(PYTHON) scripts/view_check.py --level attn_part --dir $(PART_FINAL_DIR)
+	$(PYTHON) scripts/view_check.py --level attn_tile --dir $(TILE_FINAL_DIR)
