@@ -250,7 +250,8 @@ $(TILE_FINAL_GDS): $(TILE_ROUTE_ODB)
 # name of its settings and, where it reads other partition views than the
 # layout did, their folder. A fifth argument puts that folder's partition
 # abstract in place of the one in the tile database first, for a partition
-# that was routed again (tile_part_master.tcl).
+# that was routed again (tile_part_master.tcl). Its copy under another name
+# stays out of the results folder, whose LEF files the GDS merge reads all.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/attn_tile
 define TILE_ECO_ROUND
 $(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
@@ -259,8 +260,9 @@ $(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
 	cp $(2)/6_final.sdc $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.sdc
 	cp $(2)/6_final.spef $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.spef
 	cp $(2)/6_final.sdc $(TILE_ECO_RESULTS)/$(1)/5_route.sdc
-	$(if $(5),cp $(4)/attn_part.lef $(TILE_ECO_RESULTS)/$(1)/attn_part_$(notdir $(4)).lef)
-	$(if $(5),$$(TILE_MAKE) FLOW_VARIANT=$(1) PART_RESULTS=$(4) ECO_INPUT=6_0_eco_in PART_MASTER=attn_part PART_LEF=$(TILE_ECO_RESULTS)/$(1)/attn_part_$(notdir $(4)).lef run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_part_master.tcl RUN_LOG_NAME_STEM=6_0_eco_master)
+	$(if $(5),mkdir -p $(TILE_ECO_RESULTS)/$(1)/part_abstract)
+	$(if $(5),cp $(4)/attn_part.lef $(TILE_ECO_RESULTS)/$(1)/part_abstract/attn_part_$(notdir $(4)).lef)
+	$(if $(5),$$(TILE_MAKE) FLOW_VARIANT=$(1) PART_RESULTS=$(4) ECO_INPUT=6_0_eco_in PART_MASTER=attn_part PART_LEF=$(TILE_ECO_RESULTS)/$(1)/part_abstract/attn_part_$(notdir $(4)).lef run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_part_master.tcl RUN_LOG_NAME_STEM=6_0_eco_master)
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3))$(if $(5), ECO_EXTRA_NETS=$(TILE_ECO_RESULTS)/$(1)/6_0_eco_master_nets.txt) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
