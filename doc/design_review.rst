@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - 250 ps of trunk and 300 ps in the partition put the registers at 550 ps and a late SRAM at 610 ps, over the 595 ps cap.
      - serious
      - With the early SRAM clock the macros sit near 480 ps. The offset is counted inside the 100 ps skew limit, and insertion is budgeted per level.
-     - flat clock report over both levels at SS (``make check-clocks``) on tile-eco-4 with the third partition round, with the nets across partition pins joined: SRAMs at 463.9 to 504.0 ps, registers up to 616.8 ps, spread 152.8 ps, so the cap and the skew limit are still missed (tile-eco-3: 617.4 and 152.8 ps); partition insertion in run part-cts-1 and the tile trunk in run tile-cts-1
+     - flat clock report over both levels at SS (``make check-clocks``) on tile-eco-5 with the third partition round, with the nets across partition pins joined: SRAMs at 463.9 to 504.0 ps, registers up to 617.0 ps, spread 153.1 ps, so the cap and the skew limit are still missed (tile-eco-4: 616.8 and 152.8 ps); partition insertion in run part-cts-1 and the tile trunk in run tile-cts-1
    * - DR-6
      - The kit's SRAM model ORs each write into the old word and starts unknown, so the first scores are unknown and every refill returns the OR of two pages.
      - serious

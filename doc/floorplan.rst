@@ -112,7 +112,7 @@ The north half holds 615 pins and the south half 580, about 0.18 um of edge for 
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals of the partition route on M2 to M6. The abstract blocks M1 to M6 over the whole outline, and the tile crosses a partition only on M7.
+Signals of the partition route on M2 to M6. The abstract blocks M1 to M6 over the box of the partition's shapes, from the core's west edge to the spine edge and from the lowest to the highest wire, and the tile crosses a partition only on M7. A partition routed again can use tracks nearer its north and south edges and so grow that box (by 86 nm and 45 nm in its third ECO round). The tile database keeps its own copy of the abstract, so the tile's repair round that reads such a partition first puts the new abstract in its place and routes again the tile nets that come within 0.1 um of the larger obstructions (``flow/scripts/tile_part_master.tcl``, 24 nets in run tile-eco-5).
 
 Power grid
 ~~~~~~~~~~

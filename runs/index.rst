@@ -303,3 +303,21 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0 after 13 extra iterations
      - 0 router violations after 8 iterations
      - a clock leaf routed 2.2 times as long as before; 3 data pins over 320 ps
+   * - tile-eco-5
+     - attn_tile
+     - the third partition round's abstract put into the tile database, 24 nets that reach its obstructions and those near one delay cell routed again, flavor pass, GDS; whole ``signoff`` run SIGNOFF OPEN (28 passed, levels open)
+     - +11.3 ps
+     - 0
+     - +3.8 ps (FF)
+     - 0 (incremental)
+     - 0 router violations after 13 iterations; 0 outside 18 stock classes in 300 of 1,496 windows
+     - 1 cell placed; 1.68% VDD, 1.50% VSS drop; 264.1 mW
+   * - tile-eco-5 (``eco5b``)
+     - attn_tile
+     - the same with the partition input pins held to 320 ps: 207 repeaters; not used
+     - +10.3 ps (flow)
+     - 0
+     - +3.2 ps (FF, flow)
+     - 0 (incremental)
+     - one short on M6 at the east edge of ``u_part_nw`` left after 51 iterations
+     - 239 partition pins still over 320 ps, worst 1,079 ps
