@@ -34,6 +34,6 @@ The keep-out held: the signal wires' centre lines lie between y = 0.729 um and 2
 Outcome
 -------
 
-The round mended the two misses that it was made for and made new ones: hold -23.0 ps at FF, a clock leaf with an edge near 110 ps, and three data pins over the slew limit. It is not used: the partition's final round stays the third (``PART_FINAL_DIR`` in ``flow/flow.mk``), and the tile's fifth round reads the third round's abstract with the tile nets that it reaches routed again (tile-eco-5). This is the third attempt at the partition's last two misses that missed them: the third round's full reroute (part-eco-5, which left them), the fourth round's route of the nearby nets (stopped on DRT-1231, part-eco-5) and this full reroute, in which the global route's detours moved a clock leaf. Every full reroute of the partition redraws all of its clock wiring in the congested area beside the SRAM pins, and every partial one has stopped on DRT-1231.
+The round mended the two misses that it was made for and made new ones: hold -23.0 ps at FF, a clock leaf with an edge near 110 ps, and three data pins over the slew limit. It is not used: the partition's final round stays the third (``PART_FINAL_DIR`` in ``flow/flow.mk``), and the tile's fifth round reads the third round's abstract with the tile nets that it reaches routed again (tile-eco-5). This is the third attempt at the partition's last two misses that missed them: the third round's slew pass, which moved the select's driver to SLVT and left 7 of its 8 slow pins (part-eco-5), the fourth round's route of the nearby nets (stopped on DRT-1231, part-eco-5) and this full reroute, in which the global route's detours moved a clock leaf. Every full reroute of the partition redraws all of its clock wiring in the congested area beside the SRAM pins, and every partial one has stopped on DRT-1231.
 
 Not run: the partition's ``signoff`` run on this round, its views, a repair round on it.

@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![routed tile after its fifth repair round, run tile-eco-5 (picture of the flow's final report): the four partition blocks under their M7 straps around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-eco-5.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no change of its logic, and a later change needs a reason from a report, a review or a failing test. The one change since (`050e328`) starts the RTL's simulation checks only after a reset of at least 8 cycles, because the tile's gate-level simulation of tile-eco-4 failed from a random start on a reset pulse that the reset pipeline's own random state had put out; the partition's equivalence check passes on it against the netlist synthesized before. The partition is routed and has had three ECO rounds on its routed database. The third (`make part-eco3`, run part-eco-5) clocks the two registers that started most setup misses one tree level earlier, builds the grid again with M5 straps every 2.7 um for each rail and routes every net afresh. Its whole `signoff` run passes setup (+12.2 ps), hold (+3.2 ps), the drop (0.29% VDD, 0.32% VSS against the 0.5% share), the deck, LVS and every other check but two: one select net in `u_result` reaches 323.1 ps at FF against the 320 ps slew limit on 7 loads, and 10 `u_result` clock pins reach 69.9 ps against 60 ps at TT (SIGNOFF OPEN, 25 checks passed). Three attempts at those two have missed: the third round's own full reroute, which left them; a fourth round that routed the nets near its edits and stopped on DRT-1231 (part-eco-5); and the same round routed afresh inside a 0.27 um keep-out at the north and south edges (`make part-eco4`, part-eco-6), which mended both but detoured a clock leaf to 2.2 times its length and missed hold by 23 ps at FF, and is not used. The tile (tile-route-3) routes with no violation, and five repair rounds on its routed database (`make tile-eco`, runs tile-eco-1 to tile-eco-5) changed flavors, sized up drivers, added repeaters, delay cells and M7 straps over the partitions, and routed again. The fifth round puts the third partition round's abstract into the tile database in place of the first round's and routes again the 24 tile nets that come too close to its larger obstructions (`flow/scripts/tile_part_master.tcl`). The tile's whole `signoff` run on it passes every check but levels: setup +11.3 ps, hold +3.8 ps, pin and clock slew, the drop (1.68% VDD, 1.50% VSS), the deck, LVS, macros, equivalence, gate-level simulation and the rest (SIGNOFF OPEN, 28 passed, tile-eco-5). Levels stays open while the partition's run is OPEN, and the own checks over both levels still miss the clock insertion and spread and flat hold at the input ports. Figures below come from the RTL of commit `26d6cb0` (with the checks of `050e328` where named), the partition flow of commit `db400ff` with its ECO rounds as in commit `4b19bff`, the tile flow of commit `b35925f` with its repair stage as in commit `11e2d2a`, the own checks of commit `153a079`, and the runs named in the table, each with a record in `runs/`.
+The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no change of its logic, and a later change needs a reason from a report, a review or a failing test. The one change since (`050e328`) starts the RTL's simulation checks only after a reset of at least 8 cycles, because the tile's gate-level simulation of tile-eco-4 failed from a random start on a reset pulse that the reset pipeline's own random state had put out; the partition's equivalence check passes on it against the netlist synthesized before. The partition is routed and has had three ECO rounds on its routed database. The third (`make part-eco3`, run part-eco-5) clocks the two registers that started most setup misses one tree level earlier, builds the grid again with M5 straps every 2.7 um for each rail and routes every net afresh. Its whole `signoff` run passes setup (+12.2 ps), hold (+3.2 ps), the drop (0.29% VDD, 0.32% VSS against the 0.5% share), the deck, LVS and every other check but two: one select net in `u_result` reaches 323.1 ps at FF against the 320 ps slew limit on 7 loads, and 10 `u_result` clock pins reach 69.9 ps against 60 ps at TT (SIGNOFF OPEN, 25 checks passed). Three attempts at them have missed: the third round's slew pass, which moved the select's driver to SLVT (328.3 to 323.1 ps at FF); a fourth round that routed the nets near its edits and stopped on DRT-1231 (part-eco-5); and the same round routed afresh inside a 0.27 um keep-out at the north and south edges (`make part-eco4`, part-eco-6), which mended both but detoured a clock leaf to 2.2 times its length and missed hold by 23 ps at FF, and is not used. The tile (tile-route-3) routes with no violation, and five repair rounds on its routed database (`make tile-eco`, runs tile-eco-1 to tile-eco-5) changed flavors, sized up drivers, added repeaters, delay cells and M7 straps over the partitions, and routed again. The fifth round puts the third partition round's abstract into the tile database in place of the first round's and routes again the 24 tile nets that come too close to its larger obstructions (`flow/scripts/tile_part_master.tcl`). The tile's whole `signoff` run on it passes every check but levels: setup +11.3 ps, hold +3.8 ps, pin and clock slew, the drop (1.68% VDD, 1.50% VSS), the deck, LVS, macros, equivalence, gate-level simulation and the rest (SIGNOFF OPEN, 28 passed, tile-eco-5). Levels stays open while the partition's run is OPEN, and the own checks over both levels still miss the clock insertion and spread and flat hold at the input ports. Figures below come from the RTL of commit `26d6cb0` (with the checks of `050e328` where named), the partition flow of commit `db400ff` with its ECO rounds as in commit `4b19bff`, the tile flow of commit `b35925f` with its repair stage as in commit `11e2d2a`, the own checks of commit `153a079`, and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
@@ -87,7 +87,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 ## Open items
 
-- Neither level is signed off. The partition's whole run on its third ECO round (part-eco-5) misses only the slew limit on 7 loads of one `u_result` select (323.1 ps at FF against 320 ps) and the clock slew on 10 `u_result` clock pins (69.9 ps against 60 ps at TT), both left by the round's full reroute. Three attempts have missed them (part-eco-5, part-eco-6): partial routes of the partition stop on DRT-1231 at pins far from the edits, and each full route redraws the clock wiring in the congested gcells beside the SRAM pins of bank 1, where the last one detoured a clock leaf. The tile's run (tile-eco-5) is OPEN on levels alone, which waits for the partition.
+- Neither level is signed off. The partition's whole run on its third ECO round (part-eco-5) misses only the slew limit on 7 loads of one `u_result` select (323.1 ps at FF against 320 ps) and the clock slew on 10 `u_result` clock pins (69.9 ps against 60 ps at TT), both left by the round's full reroute. Three attempts have missed them (the driver's move to SLVT, a fourth round with a partial route and the same round with a full route; part-eco-5, part-eco-6): partial routes of the partition stop on DRT-1231 at pins far from the edits, and each full route redraws the clock wiring in the congested gcells beside the SRAM pins of bank 1, where the last one detoured a clock leaf. The tile's run (tile-eco-5) is OPEN on levels alone, which waits for the partition.
 - The outline is not fixed. The routed partition stands at 54.73% (aspect 1.601); at 53% with the same cells and macros its core would be about 128.8 x 206.0 um, which needs a new layout of both levels. The partition's denser M5 straps, now built by its ECO round, and the tile's M7 straps over the partitions would then move into the grid steps, and the partition's clock and select nets could be built for the slew limits there rather than mended after a route.
 - Clock insertion over both levels (617.0 ps against 595, at the spine's flops) and its spread (153.1 ps against 100), and 24 of the 32 SRAM clocks 51.1 to 58.2 ps ahead of their registers against 30 to 50 ps.
 - Flat timing over both levels: hold at the fill and command input ports (-19.5 ps at FF on 494 endpoints) against the register nearest the mean clock arrival of both levels, which in a flat session is a partition register clocked about 80 ps before the fill registers, and one shift-mode hold path at -2.8 ps. Setup passes (+12.3 ps at SS). Sign-off, which reads the partitions through their views, passes every port of the tile.
