@@ -33,6 +33,23 @@ proc obstruction_text {master} {
   }
   return [lsort $boxes]
 }
+# The tile's wires end on the old pin shapes, so the new abstract must have
+# the same pins in the same places.
+proc pin_text {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [format "%s %s %d %d %d %d" [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+if {[pin_text $old] ne [pin_text $new] || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+  utl::error FLW 987 "the pins or the outline of $name in $::env(PART_LEF) differ from those in the tile database"
+}
 set old_boxes [obstruction_text $old]
 set new_boxes [obstruction_text $new]
 set old_raw [lmap box $old_boxes {split $box}]
@@ -73,7 +90,8 @@ puts "part master: $swapped instances of $name take [file tail $::env(PART_LEF)]
 # the old abstract left the edge free. Wires on the partition pins lie in
 # both boxes and stay.
 set units [$block getDbUnitsPerMicron]
-set spacing [expr {round([expr {[info exists ::env(PART_MASTER_SPACING)] ? $::env(PART_MASTER_SPACING) : 0.1}] * $units)}]
+set spacing_um [expr {[info exists ::env(PART_MASTER_SPACING)] ? $::env(PART_MASTER_SPACING) : 0.1}]
+set spacing [expr {round($spacing_um * $units)}]
 set width [$new getWidth]
 set height [$new getHeight]
 # boxes of one instance in the tile's coordinates, by layer
