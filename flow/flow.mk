@@ -29,7 +29,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_ECO_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-eco4 part-views part-abstract part-abstract-placed part-report tile-synth-placed
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-eco4 part-eco5 part-views part-abstract part-abstract-placed part-report tile-synth-placed
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-report
 
@@ -155,6 +155,28 @@ $(PART_ECO4_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds
 	$(PART_ECO4_MAKE) do-6_final.sdc do-6_report do-gds
 
 part-eco4: $(PART_ECO4_DIR)/6_final.gds
+
+# A fifth round with the fourth round's edits, where only the edited nets
+# are routed again and every other wire stays, so that no clock leaf can
+# be detoured (part-eco-6). New and resized cells alone are legalized.
+# Nets named in eco5_nets.txt are routed again too: those whose pins a
+# partial route of this partition stopped on with DRT-1231.
+PART_ECO5_DIR = $(PART_WORK)/results/asap7/attn_part/eco5
+PART_ECO5_MAKE = $(PART_MAKE) FLOW_VARIANT=eco5
+PART_ECO5_SETTINGS = $(subst ECO_PREFIX=eco4,ECO_PREFIX=eco5,$(subst ECO_REROUTE=all,ECO_REROUTE=edited,$(PART_ECO4_SETTINGS))) \
+  ECO_EXTRA_NETS=$(CURDIR)/flow/attn_part/eco5_nets.txt
+$(PART_ECO5_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds flow/attn_part/eco5_nets.txt
+	mkdir -p $(PART_ECO5_DIR)
+	cp $(PART_ECO3_DIR)/6_final.odb $(PART_ECO5_DIR)/6_0_eco_in.odb
+	cp $(PART_ECO3_DIR)/6_final.sdc $(PART_ECO5_DIR)/6_0_eco_in.sdc
+	cp $(PART_ECO3_DIR)/6_final.spef $(PART_ECO5_DIR)/6_0_eco_in.spef
+	cp $(PART_ECO3_DIR)/6_final.sdc $(PART_ECO5_DIR)/5_route.sdc
+	$(PART_ECO5_MAKE) $(PART_ECO5_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(PART_ECO5_MAKE) $(PART_ECO5_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
+	$(PART_ECO5_MAKE) $(PART_ECO5_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(PART_ECO5_MAKE) do-6_final.sdc do-6_report do-gds
+
+part-eco5: $(PART_ECO5_DIR)/6_final.gds
 
 # Views of the third and fourth rounds' partitions. The tile's fourth and
 # fifth rounds were laid out against the third's, whose views, GDS and
