@@ -20,7 +20,7 @@ help:
 	@echo "make model      Murphi models of the page protocol"
 	@echo "make cases      regenerate tests/cases from the reference model"
 
-ci: sources bench part-place early check-floorplan
+ci: sources bench early check-floorplan
 
 test: ci
 
@@ -32,13 +32,13 @@ sources:
 bench:
 	$(SIGNOFF) run signoff/attn_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_bench
 
-early: part-place tile-synth-placed
-	$(SIGNOFF) run signoff/attn_part.toml --early $(PART_PLACED_ODB) -j $(NUM_CORES) --out build/signoff/early_attn_part
+early: part-abstract-placed tile-netlist
+	$(SIGNOFF) run signoff/attn_part.toml --early $(PART_GP_ODB) -j $(NUM_CORES) --out build/signoff/early_attn_part
 	$(SIGNOFF) run signoff/attn_tile.toml --early $(TILE_SYNTH_V) -D part_variant=$(PART_ECO_VARIANT) -j $(NUM_CORES) --out build/signoff/early_attn_tile
 
-check-floorplan: part-place
-	$(PYTHON) scripts/check_floorplan.py --self-test
-	$(PYTHON) scripts/check_floorplan.py --level attn_part --odb $(PART_PLACED_ODB)
+check-floorplan: part-gp
+	$(PYTHON) scripts/check_floorplan.py --self-test --part $(PART_GP_ODB)
+	$(PYTHON) scripts/check_floorplan.py --level attn_part --odb $(PART_GP_ODB)
 
 model:
 	bash model/murphi/run.sh

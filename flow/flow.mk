@@ -11,6 +11,7 @@ PART_ECO_VARIANT = eco
 PART_ECO_DIR = $(PART_WORK)/results/asap7/attn_part/$(PART_ECO_VARIANT)
 TILE_RESULTS_DIR = $(TILE_WORK)/results/asap7/attn_tile/$(FLOW_VARIANT)
 PART_PLACED_ODB = $(PART_RESULTS_DIR)/3_place.odb
+PART_GP_ODB = $(PART_RESULTS_DIR)/3_3_place_gp.odb
 TILE_PLACED_ODB = $(TILE_RESULTS_DIR)/3_place.odb
 TILE_SYNTH_V = $(TILE_RESULTS_DIR)/1_2_yosys.v
 
@@ -29,7 +30,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_ECO_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-eco4 part-eco5 part-views part-abstract part-abstract-placed part-report tile-synth-placed
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-eco4 part-eco5 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-report
 
@@ -41,6 +42,10 @@ part-floorplan: part-synth
 
 part-place: part-floorplan
 	$(PART_MAKE) place
+
+# the landing checks stop at global placement
+part-gp: part-floorplan
+	$(PART_MAKE) $(PART_GP_ODB)
 
 part-cts: part-place
 	$(PART_MAKE) cts
@@ -212,18 +217,19 @@ part-abstract: part-eco
 	$(call PART_VIEW,fast)
 	$(call PART_VIEW,typ)
 
-# CI synthesizes the tile against the placed partition, so that the landing
-# checks need no routed partition. part-abstract writes the routed views
-# over these.
-part-abstract-placed: part-place
+# The landing checks time the tile against views of the globally placed
+# partition, so that they need no routed partition. part-abstract writes the
+# routed views over these. The tile's netlist does not depend on the views
+# (the partition is a black box in synthesis), so it is made beside them.
+part-abstract-placed: part-gp
 	mkdir -p $(PART_ECO_DIR)
-	cp $(PART_RESULTS_DIR)/3_place.odb $(PART_RESULTS_DIR)/3_place.sdc $(PART_ECO_DIR)/
-	$(call PART_VIEW,slow,ABSTRACT_SOURCE=3_place)
-	$(call PART_VIEW,fast,ABSTRACT_SOURCE=3_place)
-	$(call PART_VIEW,typ,ABSTRACT_SOURCE=3_place)
+	cp $(PART_GP_ODB) $(PART_RESULTS_DIR)/2_floorplan.sdc $(PART_ECO_DIR)/
+	$(call PART_VIEW,slow,ABSTRACT_SOURCE=3_3_place_gp)
+	$(call PART_VIEW,fast,ABSTRACT_SOURCE=3_3_place_gp)
+	$(call PART_VIEW,typ,ABSTRACT_SOURCE=3_3_place_gp)
 
-tile-synth-placed: part-abstract-placed
-	$(TILE_MAKE) synth
+tile-netlist:
+	$(TILE_MAKE) $(TILE_SYNTH_V)
 
 part-report: part-final
 	$(PART_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_module.tcl

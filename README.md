@@ -63,7 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), places the partition, writes its views from the placed database, synthesizes the tile against them, runs `signoff --early` on the placed partition and on the synthesized tile, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` run beside the partition's flow; it passed from a clean clone of commit `e0733ea` with an empty HOME in 34 minutes with the machine otherwise idle, from `62b766d` in 33 minutes at a lower priority beside the tile's whole sign-off run and the own checks, from `4b19bff` in 46 minutes beside sign-off runs, from `73206e3` in 50 minutes beside two layout runs, from `7858474` in 37 minutes, from `b9ff459` in 34 minutes (the RTL checks of `signoff` 12 minutes, the partition's flow beside them and both `--early` runs after it), and from `b4769cc` in 31.5 minutes beside a whole sign-off run of the tile. Run serially on 8 threads it took about 45 minutes (commit `84d54c2`). The aim is 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), takes the partition through global placement, writes its views from that database, synthesizes the tile beside it, runs `signoff --early` on the placed partition and on the synthesized tile against those views, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` run beside the partition's flow; it passed from a clean clone of commit `e0733ea` with an empty HOME in 34 minutes with the machine otherwise idle, from `62b766d` in 33 minutes at a lower priority beside the tile's whole sign-off run and the own checks, from `4b19bff` in 46 minutes beside sign-off runs, from `73206e3` in 50 minutes beside two layout runs, from `7858474` in 37 minutes, from `b9ff459` in 34 minutes (the RTL checks of `signoff` 12 minutes, the partition's flow beside them and both `--early` runs after it), and from `b4769cc` in 31.5 minutes beside a whole sign-off run of the tile. Run serially on 8 threads it took about 45 minutes (commit `84d54c2`). The aim is 20 minutes.
 
 | Command | Result |
 |---|---|
