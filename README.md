@@ -14,7 +14,7 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Testbench on RTL | every run passes | 12 of 12 runs in 27.7 s, `signoff` bench 16 of 16 | bench check at `df50373` | met |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.87% of branches (tile); 100% and 100% (partition) | `signoff --only coverage` at `f6df3a0`, part-signoff-1 | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30, 17 of 20; partition 93% and 95%; six survivors listed in `signoff/pending`, each changing only the timing of the ports | `signoff --only mutants` at `f6df3a0`, part-eco-5 | met, survivors open |
-| Constraints before layout | `signoff --early` with nothing failing | SIGNOFF PARTIAL, nothing failing, both levels | `make ci` at `04fac49` | met |
+| Constraints before layout | `signoff --early` with nothing failing | SIGNOFF PARTIAL, nothing failing, both levels | `make ci` at `3da8a1a` | met |
 | Floorplan and scan targets | `scripts/check_floorplan.py` | FLOORPLAN PASS, 9,987 scan flops on 4 chains | `make ci` | met |
 | Partition setup and hold | 0 ps at SS and FF, 5% OCV | setup +12.2 ps at SS, hold +3.2 ps at FF, both modes, after the third ECO round; part-signoff-2: -6.9 ps (3 endpoints) and -8.1 ps (one scan hop) | part-eco-5 | met |
 | Partition clock slew | 60 ps | 69.9 ps at TT on 10 u_result flop clock pins after the third round's full reroute (part-signoff-2: 64.9 ps on 17) | part-eco-5 | missed |
@@ -63,7 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), takes the partition through global placement, writes its views from that database, synthesizes the tile beside it, runs `signoff --early` on the placed partition and on the synthesized tile against those views, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` run beside the partition's flow; it passed from a clean clone of commit `e0733ea` with an empty HOME in 34 minutes with the machine otherwise idle, from `62b766d` in 33 minutes at a lower priority beside the tile's whole sign-off run and the own checks, from `4b19bff` in 46 minutes beside sign-off runs, from `73206e3` in 50 minutes beside two layout runs, from `7858474` in 37 minutes, from `b9ff459` in 34 minutes (the RTL checks of `signoff` 12 minutes, the partition's flow beside them and both `--early` runs after it), and from `b4769cc` in 31.5 minutes beside a whole sign-off run of the tile. Run serially on 8 threads it took about 45 minutes (commit `84d54c2`). The aim is 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), takes the partition through global placement, writes its views from that database, synthesizes the tile beside it, runs `signoff --early` on the placed partition and on the synthesized tile against those views, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` (12 minutes) run beside the partition's flow. It passed from a clean clone of commit `3da8a1a` with an empty HOME in 21.7 minutes, at a lower priority beside a partition ECO round on 8 threads, against 34 minutes from `e0733ea` when the partition was still placed in detail and the tile synthesized after its views. The aim is 20 minutes.
 
 | Command | Result |
 |---|---|
