@@ -200,6 +200,12 @@ $(PART_ECO4_VIEWS): $(PART_ECO4_DIR)/6_final.gds
 	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),fast)
 	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),typ)
 
+PART_ECO5_VIEWS = $(PART_ECO5_DIR)/attn_part_typ.lib
+$(PART_ECO5_VIEWS): $(PART_ECO5_DIR)/6_final.gds
+	$(call LEVEL_VIEW,$(PART_ECO5_MAKE),slow)
+	$(call LEVEL_VIEW,$(PART_ECO5_MAKE),fast)
+	$(call LEVEL_VIEW,$(PART_ECO5_MAKE),typ)
+
 PART_FINAL_DIR = $(PART_ECO3_DIR)
 PART_VIEWS = $(PART_ECO3_VIEWS)
 
@@ -351,16 +357,32 @@ TILE_ECO5_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco5 ECO_SETU
   ECO_HOLD_MARGIN=3 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
-$(eval $(call TILE_ECO_ROUND,eco5,$(TILE_ECO_RESULTS)/eco4,TILE_ECO5_SETTINGS,$(PART_FINAL_DIR),master))
-$(TILE_ECO_RESULTS)/eco5/6_final.gds: $(PART_VIEWS)
+$(eval $(call TILE_ECO_ROUND,eco5,$(TILE_ECO_RESULTS)/eco4,TILE_ECO5_SETTINGS,$(PART_ECO3_DIR),master))
+$(TILE_ECO_RESULTS)/eco5/6_final.gds: $(PART_ECO3_VIEWS)
 
 # The same round with the partitions' input pins held to the slew limit as
 # well: their views carry no limit, but the partitions were built for the
 # edge of a port buffer, and tile-eco-4 drove 320 of those pins on 192 nets
 # over 320 ps at SS (worst 695 ps at u_part_nw/eng_cmd_data[232]).
 TILE_ECO5B_SETTINGS = $(subst ECO_SLEW_BLOCK_PINS=0,ECO_SLEW_BLOCK_PINS=1,$(TILE_ECO5_SETTINGS))
-$(eval $(call TILE_ECO_ROUND,eco5b,$(TILE_ECO_RESULTS)/eco4,TILE_ECO5B_SETTINGS,$(PART_FINAL_DIR),master))
-$(TILE_ECO_RESULTS)/eco5b/6_final.gds: $(PART_VIEWS)
+$(eval $(call TILE_ECO_ROUND,eco5b,$(TILE_ECO_RESULTS)/eco4,TILE_ECO5B_SETTINGS,$(PART_ECO3_DIR),master))
+$(TILE_ECO_RESULTS)/eco5b/6_final.gds: $(PART_ECO3_VIEWS)
+
+# The fifth round's tile with the partition's fifth round. That round
+# routed only its edited nets, so its abstract should keep the pins,
+# outline and obstructions of the third round's, against which the tile
+# was routed. tile_part_master.tcl swaps the abstract and stops where pins
+# or outline differ, and this rule stops where a tile wire comes near a
+# changed obstruction. The tile's wiring then stands, and its final report
+# and GDS are made again with the new partition.
+TILE_ECO6_DIR = $(TILE_ECO_RESULTS)/eco6
+$(TILE_ECO6_DIR)/6_final.gds: $(TILE_ECO_RESULTS)/eco5/6_final.gds $(PART_ECO5_VIEWS)
+	mkdir -p $(TILE_ECO6_DIR)/part_abstract
+	cp $(TILE_ECO_RESULTS)/eco5/6_1_fill.odb $(TILE_ECO_RESULTS)/eco5/6_1_fill.sdc $(TILE_ECO_RESULTS)/eco5/5_route.sdc $(TILE_ECO6_DIR)/
+	cp $(PART_ECO5_DIR)/attn_part.lef $(TILE_ECO6_DIR)/part_abstract/attn_part_eco5.lef
+	$(TILE_MAKE) FLOW_VARIANT=eco6 PART_RESULTS=$(PART_ECO5_DIR) ECO_INPUT=6_1_fill PART_MASTER=attn_part PART_LEF=$(TILE_ECO6_DIR)/part_abstract/attn_part_eco5.lef run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_part_master.tcl RUN_LOG_NAME_STEM=6_0_eco_master
+	test ! -s $(TILE_ECO6_DIR)/6_0_eco_master_nets.txt
+	$(TILE_MAKE) FLOW_VARIANT=eco6 PART_RESULTS=$(PART_ECO5_DIR) do-6_final.sdc do-6_report do-gds
 TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco5
 TILE_FINAL_ECO_GDS = $(TILE_FINAL_DIR)/6_final.gds
 TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco5 PART_RESULTS=$(PART_FINAL_DIR)
