@@ -168,8 +168,8 @@ part-eco4: $(PART_ECO4_DIR)/6_final.gds
 # partial route of this partition stopped on with DRT-1231.
 PART_ECO5_DIR = $(PART_WORK)/results/asap7/attn_part/eco5
 PART_ECO5_MAKE = $(PART_MAKE) FLOW_VARIANT=eco5
-PART_ECO5_SETTINGS = $(subst ECO_PREFIX=eco4,ECO_PREFIX=eco5,$(subst ECO_REROUTE=all,ECO_REROUTE=edited,$(PART_ECO4_SETTINGS))) \
-  ECO_EXTRA_NETS=$(CURDIR)/flow/attn_part/eco5_nets.txt
+PART_ECO5_SETTINGS = $(subst ECO_EDGE_KEEPOUT=0.27,,$(subst ECO_PREFIX=eco4,ECO_PREFIX=eco5,$(subst ECO_REROUTE=all,ECO_REROUTE=edited,$(PART_ECO4_SETTINGS)))) \
+  ECO_EXTRA_NETS=$(CURDIR)/flow/attn_part/eco5_nets.txt ECO_DRC_REPORT_STEP=1 ECO_CLEAR_NDR=1
 $(PART_ECO5_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds flow/attn_part/eco5_nets.txt
 	mkdir -p $(PART_ECO5_DIR)
 	cp $(PART_ECO3_DIR)/6_final.odb $(PART_ECO5_DIR)/6_0_eco_in.odb

@@ -505,6 +505,23 @@ foreach name $nets {
 }
 puts "eco: [llength $names] cells placed, [llength [lsort -unique $touched]] nets edited, $rerouted wires removed"
 
+# With ECO_CLEAR_NDR = 1 the clock nets lose the tree's non-default rule
+# (double spacing) before a partial route. The router then read the kept
+# wires of those nets as too close to the supply rails where they leave
+# their drivers' pins on M1 and M2: 570 of the partition's 665 markers after
+# two iterations of a 14-net route, which stopped on DRT-1231 at a register
+# far from the edits (part-eco-7). The wires keep their shapes.
+if {[info exists ::env(ECO_CLEAR_NDR)] && $::env(ECO_CLEAR_NDR)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "eco: non-default rule taken off $cleared nets"
+}
+
 # grid additions
 # The supply wires are removed and the grid built again with the tile's
 # own grid script and ECO_GRID's additions. Signal wires must all be gone
@@ -547,7 +564,12 @@ if {$::env(ECO_REROUTE) eq "all"} {
   global_route -end_incremental -allow_congestion -verbose
 }
 write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# ECO_DRC_REPORT_STEP writes the router's markers every that many iterations
+set report_step {}
+if {[info exists ::env(ECO_DRC_REPORT_STEP)]} {
+  set report_step [list -drc_report_iter_step $::env(ECO_DRC_REPORT_STEP)]
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$report_step
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
