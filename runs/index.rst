@@ -321,3 +321,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0 (incremental)
      - one short on M6 at the east edge of ``u_part_nw`` left after 51 iterations
      - 239 partition pins still over 320 ps, worst 1,079 ps
+   * - part-eco-7
+     - attn_part
+     - the fourth round's edits on the third round's result with only the 13 edited nets (and 2 named by DRT-1231) routed again, the clock nets' non-default rule taken off, flavor pass, final report, GDS, views; whole ``signoff`` run SIGNOFF PASS (27 passed)
+     - +12.3 ps
+     - 0
+     - +0.3 ps (FF)
+     - 0 (incremental)
+     - 0 router violations after 4 iterations (three earlier tries stopped on DRT-1231 or by hand); 0 outside 15 stock classes in 55 of 273 windows
+     - 8 cells placed; clock slew 56.3 ps at TT, worst data slew 282.5 ps
