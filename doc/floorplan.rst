@@ -176,9 +176,11 @@ The clock gates of the accumulator file, the result buffer and the bank read dat
      - 247 to 264
      - 148 to 170
 
-The insertion stays under the cap of 595 ps with the top's trunk of 230 ps, but the full spread of 89 ps at SS is above the 50 ps that the plan leaves for the tree beside the SRAM offset. Nine tenths of the registers lie within 46 ps at SS (260 to 306 ps).
+The insertion stays under the cap of 595 ps with the top's trunk of 230 ps, but the full spread of 89 ps at SS is above the 50 ps that the plan leaves for the tree beside the SRAM offset. Nine tenths of the registers lie within 46 ps at SS (260 to 306 ps). Grouped by the clock gate that they sit behind, the registers without a gate alone span 246.9 to 327.8 ps after the tree, the ``u_result`` segments 241.0 to 328.2 ps and the value buffer words 239.0 to 304.8 ps, so the spread lies inside the subtrees as much as between them. The builder's ``-balance_levels`` option is obsolete in the installed OpenROAD and gave the same tree.
 
 Two registers are clocked one tree level earlier on the routed partition. ``u_correct/op_low`` and ``u_value/slot`` each fan out to the correction or value lanes and started 126 of the 128 paths with less than 30 ps of setup slack, ending at gated ``u_result`` and ``u_accum`` segments that the tree had clocked 25 to 40 ps early. The third ECO round connects their clock pins to the input net of their leaf buffer, which makes them 39 and 36 ps earlier at SS, within their own input setup slack (at least 382 ps) and the hold slack of their paths (at least 33 ps). Delaying the early segments instead would have broken hold on several hundred scan hops between segments, because the chains are stitched by position (part-eco-5).
+
+The partition's last ECO round (``make part-eco5``, part-eco-7) mends the slow edges that the third round's full reroute left. A select net in ``u_result`` with 37 loads gets four repeaters, two slow clock leaves get a clock buffer for their far pins, and one leaf driver is sized up. Only the changed nets are routed again, so every other wire and its timing stay as they are. Before that route the clock nets lose the tree's rule of double spacing, because the router reads their kept wires as too close to the supply rails where they leave their drivers' pins, rips up their neighbours in every iteration, and stopped on DRT-1231 (a pin without an access point) at registers far from the edits. The wires keep their shapes.
 
 Macro clocks
 ~~~~~~~~~~~~

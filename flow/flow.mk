@@ -183,11 +183,11 @@ $(PART_ECO5_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds flow/attn_part/eco5_n
 
 part-eco5: $(PART_ECO5_DIR)/6_final.gds
 
-# Views of the third and fourth rounds' partitions. The tile's fourth and
-# fifth rounds were laid out against the third's, whose views, GDS and
-# abstract sign-off reads; the fourth round's full reroute detoured a clock
-# leaf and missed hold (part-eco-6). Pins and outline are those of the first
-# round's views.
+# Views of the partition's third to fifth rounds. The tile's fourth and
+# fifth rounds were laid out against the third's, and its sixth takes the
+# fifth's, whose abstract is the same (part-eco-7). The fourth round's full
+# reroute detoured a clock leaf and missed hold (part-eco-6). Pins and
+# outline are those of the first round's views.
 PART_ECO3_VIEWS = $(PART_ECO3_DIR)/attn_part_typ.lib
 $(PART_ECO3_VIEWS): $(PART_ECO3_DIR)/6_final.gds
 	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),slow)
@@ -206,8 +206,8 @@ $(PART_ECO5_VIEWS): $(PART_ECO5_DIR)/6_final.gds
 	$(call LEVEL_VIEW,$(PART_ECO5_MAKE),fast)
 	$(call LEVEL_VIEW,$(PART_ECO5_MAKE),typ)
 
-PART_FINAL_DIR = $(PART_ECO3_DIR)
-PART_VIEWS = $(PART_ECO3_VIEWS)
+PART_FINAL_DIR = $(PART_ECO5_DIR)
+PART_VIEWS = $(PART_ECO5_VIEWS)
 
 part-views: $(PART_VIEWS)
 
@@ -383,9 +383,9 @@ $(TILE_ECO6_DIR)/6_final.gds: $(TILE_ECO_RESULTS)/eco5/6_final.gds $(PART_ECO5_V
 	$(TILE_MAKE) FLOW_VARIANT=eco6 PART_RESULTS=$(PART_ECO5_DIR) ECO_INPUT=6_1_fill PART_MASTER=attn_part PART_LEF=$(TILE_ECO6_DIR)/part_abstract/attn_part_eco5.lef run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_part_master.tcl RUN_LOG_NAME_STEM=6_0_eco_master
 	test ! -s $(TILE_ECO6_DIR)/6_0_eco_master_nets.txt
 	$(TILE_MAKE) FLOW_VARIANT=eco6 PART_RESULTS=$(PART_ECO5_DIR) do-6_final.sdc do-6_report do-gds
-TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco5
+TILE_FINAL_DIR = $(TILE_ECO6_DIR)
 TILE_FINAL_ECO_GDS = $(TILE_FINAL_DIR)/6_final.gds
-TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco5 PART_RESULTS=$(PART_FINAL_DIR)
+TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco6 PART_RESULTS=$(PART_FINAL_DIR)
 
 tile-eco: $(TILE_FINAL_ECO_GDS)
 
