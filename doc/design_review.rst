@@ -31,12 +31,12 @@ The plan was reviewed against the requirements before design work began, and aga
      - An SRAM clocked 60 ps after its bank registers needs about 118 ps of data arrival for hold at FF, about five buffers on each of 2,368 SRAM inputs.
      - serious
      - Each SRAM clock pin is placed 30 to 50 ps before the bank registers that drive it, taken from the address path's setup slack.
-     - hold report at FF on every SRAM input and the count of hold buffers on them, run part-cts-1 after the clock tree (worst 9.9 ps, no buffer on an SRAM input); on the routed partition (part-signoff-2) the one hold miss at FF was a scan hop in ``u_result``, not an SRAM input, and after the third ECO round (part-eco-5) hold passes at FF with +3.2 ps
+     - hold report at FF on every SRAM input and the count of hold buffers on them, run part-cts-1 after the clock tree (worst 9.9 ps, no buffer on an SRAM input); on the routed partition (part-signoff-2) the one hold miss at FF was a scan hop in ``u_result``, not an SRAM input, after the third ECO round (part-eco-5) hold passes at FF with +3.2 ps, and after the fifth (part-eco-7) with +0.3 ps
    * - DR-5
      - 250 ps of trunk and 300 ps in the partition put the registers at 550 ps and a late SRAM at 610 ps, over the 595 ps cap.
      - serious
      - With the early SRAM clock the macros sit near 480 ps. The offset is counted inside the 100 ps skew limit, and insertion is budgeted per level.
-     - flat clock report over both levels at SS (``make check-clocks``) on tile-eco-5 with the third partition round, with the nets across partition pins joined: SRAMs at 463.9 to 504.0 ps, registers up to 617.0 ps, spread 153.1 ps, so the cap and the skew limit are still missed (tile-eco-4: 616.8 and 152.8 ps); partition insertion in run part-cts-1 and the tile trunk in run tile-cts-1
+     - flat clock report over both levels at SS (``make check-clocks``) on tile-eco-6 with the fifth partition round, with the nets across partition pins joined: SRAMs at 464.0 to 504.0 ps, registers up to 617.0 ps, spread 153.0 ps, so the cap and the skew limit are still missed (tile-eco-5: 617.0 and 153.1 ps); partition insertion in run part-cts-1 and the tile trunk in run tile-cts-1
    * - DR-6
      - The kit's SRAM model ORs each write into the old word and starts unknown, so the first scores are unknown and every refill returns the OR of two pages.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - At 105 x 168 um the synthesized cells and macros already fill 53.2%, and layout growth of 8 to 24% leaves no room.
      - serious
      - The partition is sized near 110 x 176 um and fixed at RTL freeze from the placed and routed area of the first full pass.
-     - utilization of the first routed partition (51.1% placed and 54.5% after the tree in run part-cts-1; 54.72% after the first ECO round in run part-signoff-2 and 54.73% after the third in run part-eco-5, with aspect 1.601)
+     - utilization of the first routed partition (51.1% placed and 54.5% after the tree in run part-cts-1; 54.72% after the first ECO round in run part-signoff-2 54.73% after the third in run part-eco-5 and 54.74% after the fifth in run part-eco-7, with aspect 1.601)
    * - DR-9
      - Eight multipliers of a 24-bit entry by an 8-bit alpha come to about 3,700 cells, over the 3,500 budgeted.
      - minor

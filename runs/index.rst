@@ -330,3 +330,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0 (incremental)
      - 0 router violations after 4 iterations (three earlier tries stopped on DRT-1231 or by hand); 0 outside 15 stock classes in 55 of 273 windows
      - 8 cells placed; clock slew 56.3 ps at TT, worst data slew 282.5 ps
+   * - tile-eco-6
+     - attn_tile
+     - tile-eco-5's database with the partition's fifth round put in (no obstruction changed, no net routed again), final report, GDS, views; whole ``signoff`` run SIGNOFF PASS (29 passed)
+     - +11.3 ps
+     - 0
+     - +3.8 ps (FF)
+     - 0 (no route)
+     - 0 outside 18 stock classes in 300 of 1,496 windows
+     - 1.68% VDD, 1.50% VSS drop; 264.1 mW

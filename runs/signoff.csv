@@ -22,7 +22,7 @@ attn_tile,core_area_um2,141659
 attn_tile,die_area_um2,143304
 attn_tile,excepted_endpoints,192
 attn_tile,exceptions,8
-attn_tile,hold_slack_ns,0.003756
+attn_tile,hold_slack_ns,0.003763
 attn_tile,lane_cycles_per_token,64
 attn_tile,max_delays_ns,0.943
 attn_tile,period_ns,0.943

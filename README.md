@@ -2,43 +2,47 @@
 
 Helike-ATTN is the decode-attention tile of a data-center inference accelerator. Four mirrored hardened partitions (`attn_part`, each one decode engine and four KV banks of two 256 x 64 SRAMs) sit around a spine in the top level (`attn_tile`) that holds the 16-bank crossbar, its arbiters, the page tracker, the fill distribution, the command distribution, the result packing and the register ring node. It is built for ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 5% OCV.
 
-![routed tile after its fifth repair round, run tile-eco-5 (picture of the flow's final report): the four partition blocks under their M7 straps around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-eco-5.png)
+![routed tile after its fifth repair round, run tile-eco-5, whose wiring the last round (tile-eco-6) keeps (picture of the flow's final report): the four partition blocks under their M7 straps around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-eco-5.png)
 
-The design is **not signed off**. The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no change of its logic, and a later change needs a reason from a report, a review or a failing test. The one change since (`050e328`) starts the RTL's simulation checks only after a reset of at least 8 cycles, because the tile's gate-level simulation of tile-eco-4 failed from a random start on a reset pulse that the reset pipeline's own random state had put out; the partition's equivalence check passes on it against the netlist synthesized before. The partition is routed and has had three ECO rounds on its routed database. The third (`make part-eco3`, run part-eco-5) clocks the two registers that started most setup misses one tree level earlier, builds the grid again with M5 straps every 2.7 um for each rail and routes every net afresh. Its whole `signoff` run passes setup (+12.2 ps), hold (+3.2 ps), the drop (0.29% VDD, 0.32% VSS against the 0.5% share), the deck, LVS and every other check but two: one select net in `u_result` reaches 323.1 ps at FF against the 320 ps slew limit on 7 loads, and 10 `u_result` clock pins reach 69.9 ps against 60 ps at TT (SIGNOFF OPEN, 25 checks passed). Three attempts at them have missed: the third round's slew pass, which moved the select's driver to SLVT (328.3 to 323.1 ps at FF); a fourth round that routed the nets near its edits and stopped on DRT-1231 (part-eco-5); and the same round routed afresh inside a 0.27 um keep-out at the north and south edges (`make part-eco4`, part-eco-6), which mended both but detoured a clock leaf to 2.2 times its length and missed hold by 23 ps at FF, and is not used. The tile (tile-route-3) routes with no violation, and five repair rounds on its routed database (`make tile-eco`, runs tile-eco-1 to tile-eco-5) changed flavors, sized up drivers, added repeaters, delay cells and M7 straps over the partitions, and routed again. The fifth round puts the third partition round's abstract into the tile database in place of the first round's and routes again the 24 tile nets that come too close to its larger obstructions (`flow/scripts/tile_part_master.tcl`). The tile's whole `signoff` run on it passes every check but levels: setup +11.3 ps, hold +3.8 ps, pin and clock slew, the drop (1.68% VDD, 1.50% VSS), the deck, LVS, macros, equivalence, gate-level simulation and the rest (SIGNOFF OPEN, 28 passed, tile-eco-5). Levels stays open while the partition's run is OPEN, and the own checks over both levels still miss the clock insertion and spread and flat hold at the input ports. Figures below come from the RTL of commit `26d6cb0` (with the checks of `050e328` where named), the partition flow of commit `db400ff` with its ECO rounds as in commit `4b19bff`, the tile flow of commit `b35925f` with its repair stage as in commit `11e2d2a`, the own checks of commit `153a079`, and the runs named in the table, each with a record in `runs/`.
+Both levels pass the machine's sign-off: the partition's whole `signoff` run ends in SIGNOFF PASS with 27 checks passed (run part-eco-7) and the tile's in SIGNOFF PASS with 29 passed, levels among them (run tile-eco-6). The design is still **not finished**, because the project's own checks over both levels miss three targets of the specification that `signoff` does not measure: clock insertion and skew over both levels (617.0 ps and 153.0 ps against 595 and 100 ps), the SRAM clock offset (24 of 32 SRAMs 51 to 58 ps ahead of their registers against 30 to 50 ps), and flat hold at the fill and command input ports (-18.6 ps at FF). The partition outline is not yet fixed at 53% (54.74%), and `make signoff` has not been run from a clean checkout.
+
+The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no change of its logic, and a later change needs a reason from a report, a review or a failing test. The one change since (`050e328`) starts the RTL's simulation checks only after a reset of at least 8 cycles, because the tile's gate-level simulation of tile-eco-4 failed from a random start on a reset pulse that the reset pipeline's own random state had put out. The partition is routed and has had five ECO rounds on its routed database, of which the first, third and fifth are used. The third (`make part-eco3`, run part-eco-5) clocks the two registers that started most setup misses one tree level earlier, builds the grid again with M5 straps every 2.7 um for each rail and routes every net afresh. The fifth (`make part-eco5`, run part-eco-7) puts four repeaters on a slow select, clock buffers on two slow clock leaves and one delay cell, and routes only the nets that these change, after the clock nets' rule of double spacing is taken off: with it, every partial route had stopped on DRT-1231 far from its edits. The tile (tile-route-3) routes with no violation, and five repair rounds on its routed database (`make tile-eco`, runs tile-eco-1 to tile-eco-5) changed flavors, sized up drivers, added repeaters, delay cells and M7 straps over the partitions, and routed again. The fifth round puts the third partition round's abstract into the tile database and routes again the 24 tile nets that come too close to its larger obstructions (`flow/scripts/tile_part_master.tcl`). The fifth partition round keeps that abstract, so the tile's last round (`eco6`, run tile-eco-6) only takes in the new partition and makes its final report and GDS again. Figures below come from the RTL of commit `26d6cb0` (with the checks of `050e328` where named), the partition flow of commit `db400ff` with its ECO rounds as in commit `dcc8413`, the tile flow of commit `b35925f` with its repair stage as in commit `41acdd6`, the own checks of commit `153a079`, and the runs named in the table, each with a record in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
+| Sign-off, partition | whole `signoff` run, SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, on the fifth ECO round (third round: SIGNOFF OPEN, electrical and clocks open) | part-eco-7 | met |
+| Sign-off, tile | whole `signoff` run, SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, levels among them, with the partition's fifth round (tile-eco-5: SIGNOFF OPEN, levels open) | tile-eco-6 | met |
 | Token rate | 64 / LANES cycles a token per engine | 16.00 cycles at LANES = 4 (token_cycles x lanes = 64) | part-signoff-1 | met |
 | Testbench on RTL | every run passes | 12 of 12 runs in 27.7 s, `signoff` bench 16 of 16 | bench check at `df50373` | met |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.87% of branches (tile); 100% and 100% (partition) | `signoff --only coverage` at `f6df3a0`, part-signoff-1 | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30, 17 of 20; partition 93% and 95%; six survivors listed in `signoff/pending`, each changing only the timing of the ports | `signoff --only mutants` at `f6df3a0`, part-eco-5 | met, survivors open |
+| Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30, 17 of 20; partition 93% and 95%; six survivors listed in `signoff/pending`, each changing only the timing of the ports | `signoff --only mutants` at `f6df3a0`, part-eco-7, tile-eco-6 | met, survivors open |
 | Constraints before layout | `signoff --early` with nothing failing | SIGNOFF PARTIAL, nothing failing, both levels | `make ci` at `3da8a1a` | met |
 | Floorplan and scan targets | `scripts/check_floorplan.py` | FLOORPLAN PASS, 9,987 scan flops on 4 chains | `make ci` | met |
-| Partition setup and hold | 0 ps at SS and FF, 5% OCV | setup +12.2 ps at SS, hold +3.2 ps at FF, both modes, after the third ECO round; part-signoff-2: -6.9 ps (3 endpoints) and -8.1 ps (one scan hop) | part-eco-5 | met |
-| Partition clock slew | 60 ps | 69.9 ps at TT on 10 u_result flop clock pins after the third round's full reroute (part-signoff-2: 64.9 ps on 17) | part-eco-5 | missed |
-| Partition slew, ports and gate-level simulation | 320 ps; sign-off | 7 loads of one u_result select at up to 323.1 ps at FF after the third round, whose flavor pass moved the driver to SLVT (328.3 ps at SS and 326.6 ps at FF before); every port buffered; gatesim passes on the final netlist | part-eco-5 | slew missed |
-| Partition DRC, LVS, routing, antennas | sign-off | the deck passes; metal and vias traced to the cell pins; 0 router violations after the third round's full reroute (8 iterations) | part-eco-5 | met |
+| Partition setup and hold | 0 ps at SS and FF, 5% OCV | setup +12.3 ps at SS, hold +0.3 ps at FF, both modes, after the fifth ECO round (third round: +12.2 ps and +3.2 ps; part-signoff-2: -6.9 ps on 3 endpoints and -8.1 ps on one scan hop) | part-eco-7 | met |
+| Partition clock slew | 60 ps | 56.3 ps at TT after the fifth ECO round, whose clock buffers took the far pins of two slow leaves (third round: 69.9 ps on 10 u_result flop clock pins; part-signoff-2: 64.9 ps on 17) | part-eco-7 | met |
+| Partition slew, ports and gate-level simulation | 320 ps; sign-off | no pin over the limit at SS, TT or FF after the fifth round's four repeaters on the u_result select (worst 282.5 ps at TT; third round: 7 loads at up to 323.1 ps at FF); every port buffered; gatesim passes on the final netlist | part-eco-7 | met |
+| Partition DRC, LVS, routing, antennas | sign-off | the deck passes; metal and vias traced to the cell pins; 0 router violations after the fifth round's route of its edited nets (4 iterations) | part-eco-7 | met |
 | Placed timing, tile | WNS -47 ps or better at SS, func | +3.5 ps (ideal clock) against the ECO's partition views | tile-route-3 | met |
 | Tile route | no violation | global route overflow 234 after ten iterations, at the spine's east edge beside the channel; detailed route 0 violations after 9 iterations; the repair rounds' routes end with 0 violations (full reroutes with overflow 105 and 99, then a route of the nets within 10 um of the third round's edits); `signoff` routing: 0 opens, shorts or rule violations | tile-route-3, tile-eco-1 to tile-eco-3 | met |
-| Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the 18 stock classes in 300 of 1,496 windows; metal and vias traced to the pins; 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim 24 of 24 | tile-eco-5 | met |
-| Partition abstract at the tile | the LEF that the tile was routed against (`signoff` macros) | the third partition round's abstract, which obstructs 86 nm more at the south edge and 45 nm more at the north edge than the first round's, replaces it in the tile database; 24 tile nets within 0.1 um of the larger obstructions routed again; macros 7 of 7 (tile-eco-4: 12 differences) | tile-eco-5 | met |
-| Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup +11.3 ps, hold +3.8 ps, every item of both modes at SS, TT and FF passes after five repair rounds, against the third partition round's views (hold read -23.4 ps against them before the fourth round); tile-eco-3: +7.1 ps and +0.6 ps against the first round's views; tile-route-3: -65.7 ps (173 endpoints) and -23.6 ps (373) | tile-eco-5, tile-eco-4, tile-route-3 | met |
-| Tile pin slew and ports | 320 ps; a buffer at every port | no pin over the limit at SS, TT or FF after the third to fifth repair rounds (tile-eco-1: 74 pins at SS, tile-eco-2: 4); every port buffered. The partitions' input pins carry no limit in their views, and 318 of them on 190 nets stay over 320 ps at SS (worst 695.2 ps at `u_part_nw/eng_cmd_data[232]`); a variant of the fifth round with repeaters on them (`eco5b`) left one short and 239 pins over, and is not used | tile-eco-5 | met for the tile's pins |
+| Tile DRC, LVS, equivalence, gate-level simulation | sign-off | no marker outside the 18 stock classes in 300 of 1,496 windows; metal and vias traced to the pins; 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim 24 of 24 | tile-eco-6 | met |
+| Partition abstract at the tile | the LEF that the tile was routed against (`signoff` macros) | the third partition round's abstract, which obstructs 86 nm more at the south edge and 45 nm more at the north edge than the first round's, replaces it in the tile database, and 24 tile nets within 0.1 um of the larger obstructions are routed again (tile-eco-5); the fifth round's LEF is the same file; macros 7 of 7 | tile-eco-6 | met |
+| Tile setup and hold | 0 ps at SS and FF, 5% OCV | setup +11.3 ps, hold +3.8 ps, every item of both modes at SS, TT and FF passes, against the fifth partition round's views (the same with the third round's in tile-eco-5; hold read -23.4 ps against them before the fourth repair round; tile-route-3: -65.7 ps on 173 endpoints and -23.6 ps on 373) | tile-eco-6 | met |
+| Tile pin slew and ports | 320 ps; a buffer at every port | no pin over the limit at SS, TT or FF (worst 300.5 ps at SS; tile-eco-1: 74 pins at SS, tile-eco-2: 4); every port buffered. The partitions' input pins carry no limit in their views, and 318 of them on 190 nets stay over 320 ps at SS (worst 695.2 ps at `u_part_nw/eng_cmd_data[232]`, tile-eco-5); a variant of the fifth round with repeaters on them (`eco5b`) left one short and 239 pins over, and is not used | tile-eco-6 | met for the tile's pins |
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
-| Partition utilization | 53%, aspect about 1.6 | 54.73% after the third ECO round; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on it | part-eco-5 | met, outline not yet fixed at RTL freeze |
-| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 11.838 um channels; `make check-channels` PASS on the repaired tile | tile-eco-5 | channel met |
-| Scan shift | every chain shifts | the partition's 4 chains on its third ECO round and the tile's 6 chains (4 through the four partitions, 2 of the spine) on tile-eco-5, 0 wrong bits (`make scan-shift-part`, `make scan-shift-tile`, two-state, untimed) | part-eco-5, tile-eco-5 | met |
-| Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages, tightest +88.9 ps (`u_xbar/u_grant`) on tile-eco-5 with the third partition round (`make check-latency`; SRAM stages estimates) | own checks on tile-eco-5 | met |
-| Clock insertion and skew | 595 ps, 100 ps over both levels | 463.9 to 617.0 ps at SS over both levels (spine flops 565.1 to 617.0, partition flops 482.6 to 598.6, SRAMs 463.9 to 504.0), spread 153.1 ps (`make check-clocks`, nets across partition pins joined; tile-eco-4: 616.8 and 152.8 ps); the tile's own `signoff` clocks check passes (port skew 17.4 ps at SS, clock slew 48.3 ps at TT) | tile-eco-5 | missed |
-| SRAM clock offset | 30 to 50 ps ahead of the bank registers | over both levels, 8 of 32 SRAMs within (44.4 and 44.9 ps) and 24 at 51.1 to 58.2 ps ahead (`make check-clocks`); set inside the partition, unchanged by the tile | tile-eco-5 | missed |
-| SLVT share | at most 35% of cells | 22.1% partition, 25.6% spine, 22.9% of the whole tile on the final netlists (`make check-slvt`) | part-eco-5, tile-eco-5 | met |
-| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | tile 1.68% VDD, 1.50% VSS with M7 straps every 2.7 um over the partitions and 63 bumps a rail at 50 um (tile-route-3: 2.63% and 2.09%); partition 0.29% VDD, 0.32% VSS with M5 straps every 2.7 um (part-signoff-2: 0.71% and 0.62%), with SRAMs at 5.0 mW each (estimate, abstract SRAM model); 1.978% VDD and 1.816% VSS through both levels (`make check-ir-share`) | tile-eco-5, part-eco-5 | met |
-| Power | reported | tile 264.1 mW at TT in the workload, 231.2 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-eco-5, part-eco-5 | reported |
-| Hand-off views | a LEF and a Liberty a corner, each written in a session of its own | both levels' LEF and slow, typical and fast Liberty share their signal pins, and every clock-to-output and tree latency grows from fast to slow (`make check-views`; the partition's Liberty also lists VDD and VSS as inputs) | part-eco-5, tile-eco-5 | met |
+| Partition utilization | 53%, aspect about 1.6 | 54.74% after the fifth ECO round; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on it (50 to 56%) | part-eco-7 | within the check's range, outline not yet fixed at 53% |
+| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 11.838 um channels; `make check-channels` PASS on the final tile | tile-eco-6 | channel met |
+| Scan shift | every chain shifts | the partition's 4 chains on its fifth ECO round and the tile's 6 chains (4 through the four partitions, 2 of the spine) on tile-eco-6, 0 wrong bits (`make scan-shift-part`, `make scan-shift-tile`, two-state, untimed) | part-eco-7, tile-eco-6 | met |
+| Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages to the key and value lanes on tile-eco-6 with the fifth partition round (`make check-latency`; SRAM stages estimates) | own checks on tile-eco-6 | met |
+| Clock insertion and skew | 595 ps, 100 ps over both levels | 464.0 to 617.0 ps at SS over both levels (spine flops 565.1 to 617.0, partition flops 482.7 to 599.1, SRAMs 464.0 to 504.0), spread 153.0 ps (`make check-clocks`, nets across partition pins joined; tile-eco-5: 617.0 and 153.1 ps); the tile's own `signoff` clocks check passes (port skew 17.4 ps at SS, clock slew 48.3 ps at TT) | tile-eco-6 | missed |
+| SRAM clock offset | 30 to 50 ps ahead of the bank registers | over both levels, 8 of 32 SRAMs within (44.3 and 44.8 ps) and 24 at 51.1 to 58.2 ps ahead (`make check-clocks`); set inside the partition, unchanged by the tile | tile-eco-6 | missed |
+| SLVT share | at most 35% of cells | 22.1% partition, 25.6% spine, 22.9% of the whole tile on the final netlists (`make check-slvt`) | part-eco-7, tile-eco-6 | met |
+| Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | tile 1.68% VDD, 1.50% VSS with M7 straps every 2.7 um over the partitions and 63 bumps a rail at 50 um (tile-route-3: 2.63% and 2.09%); partition 0.29% VDD, 0.32% VSS with M5 straps every 2.7 um (part-signoff-2: 0.71% and 0.62%), with SRAMs at 5.0 mW each (estimate, abstract SRAM model); 1.978% VDD and 1.816% VSS through both levels (`make check-ir-share`) | tile-eco-6, part-eco-7 | met |
+| Power | reported | tile 264.1 mW at TT in the workload, 231.2 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-eco-6, part-eco-7 | reported |
+| Hand-off views | a LEF and a Liberty a corner, each written in a session of its own | both levels' LEF and slow, typical and fast Liberty share their signal pins, and every clock-to-output and tree latency grows from fast to slow (`make check-views`; the partition's Liberty also lists VDD and VSS as inputs) | part-eco-7, tile-eco-6 | met |
 
 The partition and spine are larger than planned, mostly in registers that the specification requires: the response buffers and credits of every read port, the full result buffer of each engine, and the crossbar's data and queue registers. Both are within the size bar of `signoff`. The sizes are recorded per module in `runs/tile-place-2.rst` and `runs/part-place-1.rst`.
 
@@ -71,27 +75,28 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make part-place`, `make tile-place` | placement of each level under `build/flow/` |
 | `make part-cts`, `make part-route`, `make part-final` | the partition's later stages and its GDS |
 | `make part-eco`, `make part-abstract` | the ECO round on the routed partition in flow variant `eco` (netlist edits; a reroute of every signal net; an extraction; threshold-voltage changes on the routed database), and from it the LEF and Liberty that the tile reads (one session a corner, then `flow/scripts/part_view_min.tcl` adds each output's early clock-to-output in a session of the same corner) |
-| `make part-eco3`, `make part-views` | the third ECO round in flow variant `eco3` (two launch registers clocked one tree level earlier, the second round's clock and hold edits, the grid built again with M5 straps every 2.7 um, a route of every net, an extraction and flavor changes), and its views, which the tile's fourth and fifth rounds, its GDS and sign-off read |
+| `make part-eco3` | the third ECO round in flow variant `eco3` (two launch registers clocked one tree level earlier, the second round's clock and hold edits, the grid built again with M5 straps every 2.7 um, a route of every net, an extraction and flavor changes); the tile's fourth and fifth rounds were laid out against its views |
 | `make part-eco4` | a fourth round (repeaters on a slow select net, clock buffers on slow clock leaves, every net routed afresh 0.27 um clear of the north and south edges); run part-eco-6, not used, since a detoured clock leaf missed hold |
+| `make part-eco5`, `make part-views` | the fifth ECO round in flow variant `eco5` (the fourth round's edits on the third round's result, a route of the edited nets alone with the clock nets' non-default rule taken off, an extraction and flavor changes), and its views, which the tile's last round, its GDS and sign-off read |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's later stages from its placed database |
-| `make tile-eco` | the repair of the routed tile in five rounds, each on the previous round's extraction in a flow variant of its own (`eco` to `eco5`): flavor changes, larger drivers, repeaters and delay cells, in the second round also M7 straps over the partitions, a new route (of every net in the first two rounds, of the nets near the edits in the later ones), an extraction and a last round of flavor changes; the fourth round reads the partition views of `make part-views` and merges that partition into the GDS, and the fifth also puts that partition's abstract into the tile database and routes again the tile nets that its obstructions reach; `signoff` and the own checks read the fifth round's results (`TILE_FINAL_DIR` in `flow/flow.mk`) |
-| `make tile-views` | the tile's LEF and Liberty (slow, typical, fast) from the fifth round's tile, one session a corner, with early clock-to-output arcs |
+| `make tile-eco` | the repair of the routed tile in five rounds, each on the previous round's extraction in a flow variant of its own (`eco` to `eco5`): flavor changes, larger drivers, repeaters and delay cells, in the second round also M7 straps over the partitions, a new route (of every net in the first two rounds, of the nets near the edits in the later ones), an extraction and a last round of flavor changes; the fourth round reads the partition views of `make part-views` and merges that partition into the GDS, and the fifth also puts that partition's abstract into the tile database and routes again the tile nets that its obstructions reach; a last round (`eco6`) puts the partition's fifth round into the fifth round's database and makes its final report and GDS again; `signoff` and the own checks read that round's results (`TILE_FINAL_DIR` in `flow/flow.mk`) |
+| `make tile-views` | the tile's LEF and Liberty (slow, typical, fast) from the tile's last round, one session a corner, with early clock-to-output arcs |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `own-layout-checks` and `own-sim-checks` |
 | `make own-layout-checks`, `make own-sim-checks` | the project's own checks (`doc/checks.rst`, `doc/testbench.rst`), each with a self-test on a bad input |
 | `make model` | the Murphi models and their planted faults |
 | `make cases` | regenerates `tests/cases/` |
 
-`make signoff` has not yet been run to its end from a clean checkout; the tile of tile-route-3 was run stage by stage from its grid step on the synthesized netlist of tile-route-2 (the RTL's logic and the tile's synthesis settings are unchanged since), and its repair rounds and the partition's ECO rounds each from the previous round's results. The own layout checks were run on tile-eco-5 with the third partition round (the tile's parasitics from its whole `signoff` run, the partition's from its whole run): the latency, the SLVT share, the channels, the partition outline, the IR share and the views pass; the clock report (insertion 617.0 ps, spread 153.1 ps) and flat timing (hold -19.5 ps at FF at the fill and command input ports, setup +12.3 ps) fail. Flat timing joins each net that crosses a partition pin from both levels' SPEF (`scripts/spef_stitch.py`). The own simulation checks (`make own-sim-checks`: the scan shift of 4 and 6 chains with 0 wrong bits, the reset x-check on the synthesized and final netlists, the read latency) pass on the same results, each with its self-test.
+`make signoff` has not yet been run to its end from a clean checkout; the tile of tile-route-3 was run stage by stage from its grid step on the synthesized netlist of tile-route-2 (the RTL's logic and the tile's synthesis settings are unchanged since), and its repair rounds and the partition's ECO rounds each from the previous round's results. The own layout checks were run on tile-eco-6 with the fifth partition round (the partition's parasitics from its whole `signoff` run, the tile's from the whole run of tile-eco-5, whose netlist and wiring are the same): the latency, the SLVT share, the channels, the partition outline, the IR share and the views pass; the clock report (insertion 617.0 ps, spread 153.0 ps) and flat timing (hold -18.6 ps at FF at the fill and command input ports, setup +12.4 ps) fail. Flat timing joins each net that crosses a partition pin from both levels' SPEF (`scripts/spef_stitch.py`). The own simulation checks (`make own-sim-checks`: the scan shift of 4 and 6 chains with 0 wrong bits, the reset x-check on the synthesized and final netlists, the read latency) pass on the same results, each with its self-test.
 
 `build/` holds every generated file and is never committed.
 
 ## Open items
 
-- Neither level is signed off. The partition's whole run on its third ECO round (part-eco-5) misses only the slew limit on 7 loads of one `u_result` select (323.1 ps at FF against 320 ps) and the clock slew on 10 `u_result` clock pins (69.9 ps against 60 ps at TT), both left by the round's full reroute. Three attempts have missed them (the driver's move to SLVT, a fourth round with a partial route and the same round with a full route; part-eco-5, part-eco-6): partial routes of the partition stop on DRT-1231 at pins far from the edits, and each full route redraws the clock wiring in the congested gcells beside the SRAM pins of bank 1, where the last one detoured a clock leaf. The tile's run (tile-eco-5) is OPEN on levels alone, which waits for the partition.
-- The outline is not fixed. The routed partition stands at 54.73% (aspect 1.601); at 53% with the same cells and macros its core would be about 128.8 x 206.0 um, which needs a new layout of both levels. The partition's denser M5 straps, now built by its ECO round, and the tile's M7 straps over the partitions would then move into the grid steps, and the partition's clock and select nets could be built for the slew limits there rather than mended after a route.
-- Clock insertion over both levels (617.0 ps against 595, at the spine's flops) and its spread (153.1 ps against 100), and 24 of the 32 SRAM clocks 51.1 to 58.2 ps ahead of their registers against 30 to 50 ps.
-- Flat timing over both levels: hold at the fill and command input ports (-19.5 ps at FF on 494 endpoints) against the register nearest the mean clock arrival of both levels, which in a flat session is a partition register clocked about 80 ps before the fill registers, and one shift-mode hold path at -2.8 ps. Setup passes (+12.3 ps at SS). Sign-off, which reads the partitions through their views, passes every port of the tile.
+- Both levels pass `signoff`, but the clock, SRAM offset and flat hold targets below, which only the project's own checks measure, are missed, so the design is not finished. The partition's hold at FF has 0.3 ps to spare (part-eco-7).
+- The outline is not fixed. The routed partition stands at 54.74% (aspect 1.601); at 53% with the same cells and macros its core would be about 128.8 x 206.0 um, which needs a new layout of both levels. The partition's denser M5 straps, now built by its ECO round, and the tile's M7 straps over the partitions would then move into the grid steps, and the partition's clock and select nets could be built for the slew limits there rather than mended after a route.
+- Clock insertion over both levels (617.0 ps against 595, at the spine's flops) and its spread (153.0 ps against 100), and 24 of the 32 SRAM clocks 51.1 to 58.2 ps ahead of their registers against 30 to 50 ps. Inside the partition the tree alone spreads the registers over 89 ps after the tree is built, within its subtrees as much as between them (`doc/floorplan.rst`, Clock tree), so the fix is a rebuilt tree at both levels.
+- Flat timing over both levels: hold at the fill and command input ports (-18.6 ps at FF on 474 endpoints) against the register nearest the mean clock arrival of both levels, which in a flat session is a partition register clocked about 80 ps before the fill registers, and one shift-mode hold path at -2.9 ps. Setup passes (+12.4 ps at SS). Sign-off, which reads the partitions through their views, passes every port of the tile.
 - The partitions' input pins carry no transition limit in their views, and the tile drives 318 of them on 190 nets over 320 ps at SS (worst 695.2 ps at `u_part_nw/eng_cmd_data[232]`, a net that one buffer drives to all four partitions). A fifth-round variant that gave 207 such nets a repeater (`eco5b`) made the four-partition nets worse and left one short, and is not used; they need a repeater for each partition. Sign-off times the partitions' inputs against that transition through their views but holds no pin of a view to the limit.
-- The tile's hand-off views (`make tile-views`, from tile-eco-5) belong to a tile that is not signed off; `make check-views` reads them back against their LEF and across corners, and no level above has read them.
+- The tile's hand-off views (`make tile-views`, from tile-eco-6) belong to a tile that passes `signoff` but misses the targets above; `make check-views` reads them back against their LEF and across corners, and no level above has read them.
 - Six surviving mutants, each with its reason in `signoff/pending`: by reading the RTL, each changes only the timing of the ports, which the interface leaves open.
-- `make signoff` has not been run from a clean checkout, and `.ci/run` takes 33 to 50 minutes under load against an aim of 20.
+- `make signoff` has not been run from a clean checkout. `.ci/run` took 21.7 minutes from a clean clone of `3da8a1a` beside one layout run and 45 minutes from `b42482f` beside the tile's whole sign-off run and the own checks, against an aim of 20.
