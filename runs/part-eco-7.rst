@@ -54,6 +54,9 @@ Results
 
 On the new extraction setup read +12.4 ps and hold -7.1 ps at one register input (``u_result/entries[837]``); the flavor pass moved that register from LVT to RVT and hold rose to +0.3 ps. The flow's final report lists no slew, capacitance or fanout violation (worst slew 297.7 ps against 320). The round took 48 minutes from the edit session to the GDS.
 
+.. image:: img/part-eco-7.png
+   :alt: the partition after its fifth ECO round, signal and clock wiring on M2 to M6 over the eight SRAMs, supply left out (flow/scripts/layout_image.tcl)
+
 The partition's LEF of this round is the same file as the third round's, so the tile's abstract stands. Its views were written one corner a session (``make`` on ``PART_ECO5_VIEWS``).
 
 Sign-off
