@@ -71,4 +71,6 @@ Own checks
 
 ``make own-sim-checks`` (logs under ``build/sim_checks_eco6``): scan shift through the partition's 4 and the tile's 6 chains, the reset x-check on the synthesized and final netlists, and the read latency of every bank pass, each with its self-test.
 
-Not run: ``make signoff`` from a clean checkout, and flat timing with the tile's own sign-off folder of this run (its netlist and wiring are those of the copy that was read).
+After the tile's run, ``make check-flat-timing check-clocks`` on this run's own sign-off folders (logs under ``build/checks_eco6b``) gave the same figures: hold -18.6 ps at FF on 474 endpoints in func and -2.9 ps in shift, insertion up to 617.0 ps and spread 153.0 ps.
+
+Not run: ``make signoff`` from a clean checkout.

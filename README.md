@@ -86,7 +86,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make model` | the Murphi models and their planted faults |
 | `make cases` | regenerates `tests/cases/` |
 
-`make signoff` has not yet been run to its end from a clean checkout; the tile of tile-route-3 was run stage by stage from its grid step on the synthesized netlist of tile-route-2 (the RTL's logic and the tile's synthesis settings are unchanged since), and its repair rounds and the partition's ECO rounds each from the previous round's results. The own layout checks were run on tile-eco-6 with the fifth partition round (the partition's parasitics from its whole `signoff` run, the tile's from the whole run of tile-eco-5, whose netlist and wiring are the same): the latency, the SLVT share, the channels, the partition outline, the IR share and the views pass; the clock report (insertion 617.0 ps, spread 153.0 ps) and flat timing (hold -18.6 ps at FF at the fill and command input ports, setup +12.4 ps) fail. Flat timing joins each net that crosses a partition pin from both levels' SPEF (`scripts/spef_stitch.py`). The own simulation checks (`make own-sim-checks`: the scan shift of 4 and 6 chains with 0 wrong bits, the reset x-check on the synthesized and final netlists, the read latency) pass on the same results, each with its self-test.
+`make signoff` has not yet been run to its end from a clean checkout; the tile of tile-route-3 was run stage by stage from its grid step on the synthesized netlist of tile-route-2 (the RTL's logic and the tile's synthesis settings are unchanged since), and its repair rounds and the partition's ECO rounds each from the previous round's results. The own layout checks were run on tile-eco-6 with the fifth partition round (the partition's parasitics from its whole `signoff` run, the tile's from the whole run of tile-eco-5, whose netlist and wiring are the same, and flat timing and the clock report again from tile-eco-6's own run, with the same figures): the latency, the SLVT share, the channels, the partition outline, the IR share and the views pass; the clock report (insertion 617.0 ps, spread 153.0 ps) and flat timing (hold -18.6 ps at FF at the fill and command input ports, setup +12.4 ps) fail. Flat timing joins each net that crosses a partition pin from both levels' SPEF (`scripts/spef_stitch.py`). The own simulation checks (`make own-sim-checks`: the scan shift of 4 and 6 chains with 0 wrong bits, the reset x-check on the synthesized and final netlists, the read latency) pass on the same results, each with its self-test.
 
 `build/` holds every generated file and is never committed.
 
