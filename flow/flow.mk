@@ -127,6 +127,21 @@ $(PART_ECO3_DIR)/6_final.gds: $(PART_ECO_DIR)/6_0_eco_vt.odb
 
 part-eco3: $(PART_ECO3_DIR)/6_final.gds
 
+# a round of the tile's repair script on a routed partition round: name,
+# the input round's results, the settings' variable, added prerequisites
+define PART_REPAIR_ROUND
+$(PART_WORK)/results/asap7/attn_part/$(1)/6_final.gds: $(2)/6_final.gds $(4)
+	mkdir -p $(PART_WORK)/results/asap7/attn_part/$(1)
+	cp $(2)/6_final.odb $(PART_WORK)/results/asap7/attn_part/$(1)/6_0_eco_in.odb
+	cp $(2)/6_final.sdc $(PART_WORK)/results/asap7/attn_part/$(1)/6_0_eco_in.sdc
+	cp $(2)/6_final.spef $(PART_WORK)/results/asap7/attn_part/$(1)/6_0_eco_in.spef
+	cp $(2)/6_final.sdc $(PART_WORK)/results/asap7/attn_part/$(1)/5_route.sdc
+	$$(PART_MAKE) FLOW_VARIANT=$(1) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$$(PART_MAKE) FLOW_VARIANT=$(1) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
+	$$(PART_MAKE) FLOW_VARIANT=$(1) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$$(PART_MAKE) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+endef
+
 # A fourth round for the edges that the third round's reroute left slow: one
 # select net in u_result at 328 ps against 320 ps on 8 of its 37 loads, at
 # FF as at SS, so the wire and not the driver sets the edge, and 10 u_result
@@ -148,38 +163,22 @@ PART_ECO4_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco4 ECO_SETU
   ECO_HOLD_MARGIN=0 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=all ECO_EDGE_KEEPOUT=0.27 \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
-$(PART_ECO4_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds
-	mkdir -p $(PART_ECO4_DIR)
-	cp $(PART_ECO3_DIR)/6_final.odb $(PART_ECO4_DIR)/6_0_eco_in.odb
-	cp $(PART_ECO3_DIR)/6_final.sdc $(PART_ECO4_DIR)/6_0_eco_in.sdc
-	cp $(PART_ECO3_DIR)/6_final.spef $(PART_ECO4_DIR)/6_0_eco_in.spef
-	cp $(PART_ECO3_DIR)/6_final.sdc $(PART_ECO4_DIR)/5_route.sdc
-	$(PART_ECO4_MAKE) $(PART_ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(PART_ECO4_MAKE) $(PART_ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
-	$(PART_ECO4_MAKE) $(PART_ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	$(PART_ECO4_MAKE) do-6_final.sdc do-6_report do-gds
+$(eval $(call PART_REPAIR_ROUND,eco4,$(PART_ECO3_DIR),PART_ECO4_SETTINGS))
 
 part-eco4: $(PART_ECO4_DIR)/6_final.gds
 
 # A fifth round with the fourth round's edits, where only the edited nets
 # are routed again and every other wire stays, so that no clock leaf can
 # be detoured (part-eco-6). New and resized cells alone are legalized.
-# Nets named in eco5_nets.txt are routed again too: those whose pins a
-# partial route of this partition stopped on with DRT-1231.
+# The clock nets lose the tree's rule of double spacing before the route,
+# since the router read their kept wires as too close to the rails and
+# stopped on DRT-1231 far from the edits (part-eco-7). Nets named in
+# eco5_nets.txt, whose pins those routes stopped on, are routed again too.
 PART_ECO5_DIR = $(PART_WORK)/results/asap7/attn_part/eco5
 PART_ECO5_MAKE = $(PART_MAKE) FLOW_VARIANT=eco5
 PART_ECO5_SETTINGS = $(subst ECO_EDGE_KEEPOUT=0.27,,$(subst ECO_PREFIX=eco4,ECO_PREFIX=eco5,$(subst ECO_REROUTE=all,ECO_REROUTE=edited,$(PART_ECO4_SETTINGS)))) \
   ECO_EXTRA_NETS=$(CURDIR)/flow/attn_part/eco5_nets.txt ECO_DRC_REPORT_STEP=1 ECO_CLEAR_NDR=1
-$(PART_ECO5_DIR)/6_final.gds: $(PART_ECO3_DIR)/6_final.gds flow/attn_part/eco5_nets.txt
-	mkdir -p $(PART_ECO5_DIR)
-	cp $(PART_ECO3_DIR)/6_final.odb $(PART_ECO5_DIR)/6_0_eco_in.odb
-	cp $(PART_ECO3_DIR)/6_final.sdc $(PART_ECO5_DIR)/6_0_eco_in.sdc
-	cp $(PART_ECO3_DIR)/6_final.spef $(PART_ECO5_DIR)/6_0_eco_in.spef
-	cp $(PART_ECO3_DIR)/6_final.sdc $(PART_ECO5_DIR)/5_route.sdc
-	$(PART_ECO5_MAKE) $(PART_ECO5_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(PART_ECO5_MAKE) $(PART_ECO5_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
-	$(PART_ECO5_MAKE) $(PART_ECO5_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	$(PART_ECO5_MAKE) do-6_final.sdc do-6_report do-gds
+$(eval $(call PART_REPAIR_ROUND,eco5,$(PART_ECO3_DIR),PART_ECO5_SETTINGS,flow/attn_part/eco5_nets.txt))
 
 part-eco5: $(PART_ECO5_DIR)/6_final.gds
 
