@@ -36,18 +36,18 @@ Route
      - the clock nets' non-default rule taken off before the route (``ECO_CLEAR_NDR``), no edge keep-out
      - 165, 19, 4 and 0 markers after iterations 0 to 3, 13 minutes
 
-The markers of the third try after iteration 1:
+The 665 markers of the third try's report after iteration 1:
 
 ::
 
     284 Metal Spacing M2   clock net and VDD or VSS
     189 Metal Spacing M1   clock net and VDD or VSS
-     71 Metal Spacing M2   two clock nets
+     71 Metal Spacing M2   clock net and another net
      24 Metal Spacing M1   clock net and a cell
-     45 Short or spacing   edge keep-out and a kept wire (M2 to M6)
-     51 others
+     59 Short or spacing   edge keep-out and a kept wire (M2 to M6)
+     38 others
 
-The 145 nets that the tree builder gave a rule of double spacing (``CTS_NDR_*``) kept their wires, and the router read those wires as too close to the supply rails where they leave their drivers' pins on M1 and M2. It ripped up their neighbours in every iteration without clearing them, and a rip-up that reached a register whose kept wire did not land on one of the session's access points stopped the route. ``ECO_CLEAR_NDR = 1`` now takes the rule off those nets before a partial route; their wires keep their shapes and their double spacing. The edge keep-out met the third round's wires on the edge tracks, which the tile was already routed against (tile-eco-5), so this round has none. The two nets that DRT-1231 named are routed again in every try (``flow/attn_part/eco5_nets.txt``).
+The 145 nets that the tree builder gave a rule of double spacing (``CTS_NDR_*``) kept their wires, and the router read those wires as too close to the supply rails where they leave their drivers' pins on M1 and M2. These markers did not clear from one iteration to the next, and each iteration ripped up and routed again the nets around them. Why a rip-up then stopped on DRT-1231 was not shown. A probe of ``u_result/entries[643]`` found its kept wire landing at the west end of the SE pin and the session's preferred access point at the east end. ``ECO_CLEAR_NDR = 1`` now takes the rule off those nets before a partial route; their wires keep their shapes and their double spacing. The edge keep-out met the third round's wires on the edge tracks, which the tile was already routed against (tile-eco-5), so this round has none. The two nets that DRT-1231 named are routed again in the fourth try too (``flow/attn_part/eco5_nets.txt``), although the route may no longer need it.
 
 Results
 -------

@@ -508,8 +508,8 @@ puts "eco: [llength $names] cells placed, [llength [lsort -unique $touched]] net
 # With ECO_CLEAR_NDR = 1 the clock nets lose the tree's non-default rule
 # (double spacing) before a partial route. The router then read the kept
 # wires of those nets as too close to the supply rails where they leave
-# their drivers' pins on M1 and M2: 570 of the partition's 665 markers after
-# two iterations of a 14-net route, which stopped on DRT-1231 at a register
+# their drivers' pins on M1 and M2: 568 of the partition's 665 markers after
+# two iterations of a 15-net route, which stopped on DRT-1231 at a register
 # far from the edits (part-eco-7). The wires keep their shapes.
 if {[info exists ::env(ECO_CLEAR_NDR)] && $::env(ECO_CLEAR_NDR)} {
   set cleared 0
