@@ -7,7 +7,11 @@ import shutil
 import sys
 
 RESULTS = "build/flow/{0}/results/asap7/{0}/base/3_place.odb"
-UTILIZATION_PCT = (50.0, 58.0)
+# The outline is fixed so that the routed partition fills 53% of its core.
+# The placed design stands below that by what the tree, the hold buffers and
+# the route add (part-cts-1: 51.1% placed, 54.74% routed on the earlier
+# outline), so the placed partition is held between 46% and 53%.
+UTILIZATION_PCT = (46.0, 53.0)
 ASPECT = (1.5, 1.7)
 PART_LAYER = "M6"
 TILE_LAYER = "M7"
@@ -18,6 +22,10 @@ ASYNC_PORTS = {"rst_n", "ring_rst_n"}
 PART_SETTINGS = {
     "PART_UTILIZATION": lambda value: float(value) == 53.0,
     "PART_ASPECT": lambda value: ASPECT[0] <= float(value) <= ASPECT[1],
+    # the outline fixed at RTL freeze; the core's aspect is checked on the
+    # database
+    "PART_CORE_WIDTH": lambda value: float(value) > 0.0,
+    "PART_CORE_HEIGHT": lambda value: float(value) > 0.0,
     "MAX_ROUTING_LAYER": lambda value: value == PART_LAYER,
     "SCAN_CHAIN_DOMAINS": lambda value: len(value.split()) >= 4 and "-" not in value.split(),
 }

@@ -38,6 +38,13 @@ export PART_UTILIZATION = 53
 export PART_ASPECT = 1.6
 export PART_GROWTH = 1.2
 export PART_MARGIN = 1.08
+# The outline, fixed at RTL freeze: the routed partition of the fifth ECO
+# round on the earlier outline (run part-eco-7) held 14,061.6 um2 of cells
+# and macros in a core of 126.684 x 202.770 um (54.74%). At 53% that area
+# needs 26,531 um2, which is 128.790 x 206.010 um (2,385 sites, 763 rows,
+# aspect 1.600).
+export PART_CORE_WIDTH = 128.790
+export PART_CORE_HEIGHT = 206.010
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/part_outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/part_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
@@ -74,6 +81,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 40
 export SRAM_CLOCK_OFFSET = 40
+# delay stage of the register groups' balance (part_clock_balance.tcl)
+export PART_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # final report

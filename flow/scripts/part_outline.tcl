@@ -20,8 +20,20 @@ set aspect $::env(PART_ASPECT)
 set core_area [expr {($cell_area * $::env(PART_GROWTH) + $macro_area) / $utilization}]
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $aspect / $row_height)}]
+if {[info exists ::env(PART_CORE_WIDTH)] && $::env(PART_CORE_WIDTH) ne ""} {
+  # the outline fixed at RTL freeze from the routed partition's area
+  set core_width $::env(PART_CORE_WIDTH)
+  set core_height $::env(PART_CORE_HEIGHT)
+  if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+      || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    utl::error FLW 931 "fixed core $core_width x $core_height um is not on the site and row grid"
+  }
+  puts [format "outline: fixed core; the synthesized area with growth %.2f would fill %.1f%% of it" \
+    $::env(PART_GROWTH) [expr {100.0 * ($cell_area * $::env(PART_GROWTH) + $macro_area) / ($core_width * $core_height)}]]
+} else {
+  set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
+  set core_height [expr {$row_height * round($core_width * $aspect / $row_height)}]
+}
 
 set margin $::env(PART_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]

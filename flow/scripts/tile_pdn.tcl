@@ -35,3 +35,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells attn_part \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+# A partition's current enters the tile's grid through the M7 straps that
+# cross its M6 supply pins. With one 0.544 um strap of each rail every
+# 10.8 um the drop at those pins reached 2.63% on VDD (tile-route-3); with
+# a strap of each rail every 2.7 um over the partitions, which the second
+# repair round on the earlier outline built, it read 1.68% (tile-eco-2). The tile routes almost nothing over a partition on M7
+# (170 um of 111,000 um in tile-eco-1), so these straps cost no tracks that
+# it uses. 0.544 um is the widest M7 strap in the width table.
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid partition -layers {M7 M8}
