@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/scripts/sram_clock.tcl
 
+# register groups to one arrival, before the macros are hung against them
+source $::env(FLOW_DIR)/scripts/part_clock_balance.tcl
+
 # macro clocks ahead of their registers
 # A second round corrects for the load that the later macros added to the
 # taps of the earlier ones.

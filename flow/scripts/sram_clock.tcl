@@ -120,7 +120,10 @@ proc hang_sram_clock {inst offset masters} {
   foreach pin $sources {
     lappend arrivals [late_arrival $pin]
   }
-  set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+  # the mean arrival, against which the clock report counts the offset
+  # (the routed partition of part-eco-7 read 44 to 58 ps against the
+  # midpoint of the earliest and the latest that this used to take)
+  set middle [mean $arrivals]
 
   # register nearest the macro's clock pin
   set pin_box [[$inst findITerm clk] getBBox]
@@ -154,6 +157,11 @@ proc hang_sram_clock {inst offset masters} {
   set best {}
   foreach tap [tree_path $nearest] {
     lassign $tap tap_net tap_arrival
+    # a balance stage (part_clock_balance.tcl) is too weak to take a load
+    set tap_driver [driver_iterm $tap_net]
+    if {$tap_driver ne "NULL" && [string match clkbal_* [[$tap_driver getInst] getName]]} {
+      continue
+    }
     if {$middle - $tap_arrival < $offset} {
       continue
     }
