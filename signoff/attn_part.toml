@@ -1,10 +1,10 @@
 include = "signoff/attn_part.limits.toml"
 design = "designs/attn_part.json"
 
-# the flow variant of the routed partition (-D variant=eco to eco4 for an
-# earlier ECO round)
+# the flow variant of the routed partition's last ECO round (-D variant=base
+# for the flow's own final stage)
 [vars]
-variant = "eco5"
+variant = "eco"
 
 [files]
 synth = "build/flow/attn_part/results/asap7/attn_part/base/1_2_yosys.v"
