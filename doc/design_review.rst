@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - 250 ps of trunk and 300 ps in the partition put the registers at 550 ps and a late SRAM at 610 ps, over the 595 ps cap.
      - serious
      - With the early SRAM clock the macros sit near 480 ps. The offset is counted inside the 100 ps skew limit, and insertion is budgeted per level.
-     - flat clock report over both levels at SS (``make check-clocks``) on tile-eco-6 with the fifth partition round, with the nets across partition pins joined: SRAMs at 464.0 to 504.0 ps, registers up to 617.0 ps, spread 153.0 ps, so the cap and the skew limit are still missed (tile-eco-5: 617.0 and 153.1 ps); partition insertion in run part-cts-1 and the tile trunk in run tile-cts-1
+     - flat clock report over both levels at SS (``make check-clocks``) on tile-eco-6 with the fifth partition round, with the nets across partition pins joined: SRAMs at 464.0 to 504.0 ps, registers up to 617.0 ps, spread 153.0 ps, so the cap and the skew limit are still missed (tile-eco-5: 617.0 and 153.1 ps); partition insertion in run part-cts-1 and the tile trunk in run tile-cts-1; on the fixed outline the partition's tree is balanced when it is built, its registers at 280.6 to 336.2 ps and its macros at 256.7 to 275.5 ps at SS on placement estimates (run part-cts-2), not yet measured over both levels
    * - DR-6
      - The kit's SRAM model ORs each write into the old word and starts unknown, so the first scores are unknown and every refill returns the OR of two pages.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - At 105 x 168 um the synthesized cells and macros already fill 53.2%, and layout growth of 8 to 24% leaves no room.
      - serious
      - The partition is sized near 110 x 176 um and fixed at RTL freeze from the placed and routed area of the first full pass.
-     - utilization of the first routed partition (51.1% placed and 54.5% after the tree in run part-cts-1; 54.72% after the first ECO round in run part-signoff-2 54.73% after the third in run part-eco-5 and 54.74% after the fifth in run part-eco-7, with aspect 1.601)
+     - utilization of the first routed partition (51.1% placed and 54.5% after the tree in run part-cts-1; 54.72% after the first ECO round in run part-signoff-2 54.73% after the third in run part-eco-5 and 54.74% after the fifth in run part-eco-7, with aspect 1.601; the outline is then fixed from that routed area at 53%, a core of 128.790 x 206.010 um, on which the partition places at 49% (run part-cts-2); its routed figure is not yet measured)
    * - DR-9
      - Eight multipliers of a 24-bit entry by an 8-bit alpha come to about 3,700 cells, over the 3,500 budgeted.
      - minor

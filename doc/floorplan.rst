@@ -9,7 +9,7 @@ Partition
 Outline
 ~~~~~~~
 
-The outline is computed by ``flow/scripts/part_outline.tcl`` from the synthesized netlist before the floorplan is initialized. The standard-cell area is grown by 20% for the scan flops, buffering and the clock tree, the eight macros are added, and the sum is divided by the planned utilization of 53%. The core then takes an aspect ratio (height over width) of 1.6, rounded to whole sites (0.054 um) and rows (0.27 um), and a margin of 1.08 um is added on every side for the die.
+The outline is fixed at RTL freeze. The routed partition on the earlier outline, derived from the synthesized area (run part-eco-7), held 14,061.6 um2 of cells, taps and macros in a core of 126.684 x 202.770 um, 54.74%. At 53% that area needs 26,531 um2, which at an aspect ratio (height over width) of 1.6, in whole sites (0.054 um) and rows (0.27 um), is the core below. ``flow/scripts/part_outline.tcl`` takes it from ``PART_CORE_WIDTH`` and ``PART_CORE_HEIGHT`` in the configuration, checks it against the site and row grid and adds a margin of 1.08 um on every side for the die. Without those settings it derives the outline as before: the standard-cell area grown by 20% for the scan flops, buffering and the clock tree, plus the eight macros, over 53%.
 
 .. list-table::
    :header-rows: 1
@@ -17,17 +17,17 @@ The outline is computed by ``flow/scripts/part_outline.tcl`` from the synthesize
    * - Quantity
      - Value
    * - Standard-cell area after synthesis
-     - 6,655 um2 (44,875 cells)
+     - 6,655.8 um2 (44,875 cells)
    * - Macro area, 8 x 16.72 x 42.0 um
      - 5,618 um2
-   * - Core area, (1.2 x cells + macros) / 0.53
-     - 25,669 um2
-   * - Core
-     - 126.68 x 202.77 um
+   * - Routed area on the earlier outline (part-eco-7)
+     - 14,061.6 um2
+   * - Core, 2,385 sites by 763 rows
+     - 128.790 x 206.010 um (26,532 um2, aspect 1.600)
    * - Die
-     - 128.84 x 204.93 um
+     - 130.950 x 208.170 um
 
-The plan sized the partition at about 110 x 176 um for 26,000 cells of about 0.145 um2 each. The present RTL, with four lanes, synthesizes to 6,655 um2, which is why the derived outline is larger. The placed utilization, which counts cells, taps and macros over the core, must lie between 50% and 58%. It is 51.1% after placement.
+The plan sized the partition at about 110 x 176 um for 26,000 cells of about 0.145 um2 each. The present RTL, with four lanes, synthesizes to 6,655 um2, which is why the outline is larger. The placed utilization, which counts cells, taps and macros over the core, must lie between 46% and 53% (``scripts/check_floorplan.py``), since the tree, the hold buffers and the route add about 3.6 points (part-cts-1: 51.1% placed, 54.5% after the tree). It is 49.5% after global placement and 49% after detailed placement (part-cts-2).
 
 Macros
 ~~~~~~
@@ -143,7 +143,7 @@ Power grid
 
 Every macro supply pin is connected by ``global_connect`` and by a macro grid that places the M4 to M5 vias. The static drop allowed inside the partition is 0.5% of the supply.
 
-The grid above is the frozen floorplan's. With it the routed partition dropped 0.71% on VDD (part-signoff-2), mostly in the M2 rails between two via stacks and in the stacks themselves. The third ECO round removes the supply wires with the signal wires and builds the grid again with a second set of M5 straps halfway between the first (``flow/scripts/part_pdn_dense.tcl``), so that each rail has a strap every 2.7 um and twice the via stacks. The drop is then 0.29% on VDD and 0.32% on VSS (part-eco-5), and the straps take about 14% of the M5 tracks.
+Each rail has an M5 strap every 2.7 um, two sets of straps 5.4 um apart each. With the first set alone the routed partition dropped 0.71% on VDD (part-signoff-2), mostly in the M2 rails between two via stacks and in the stacks themselves; the third ECO round on the earlier outline built the grid again with the second set, and the drop was then 0.29% on VDD and 0.32% on VSS (part-eco-5), with the straps taking about 14% of the M5 tracks. The fixed outline's grid has both sets from the floorplan on.
 
 Scan
 ~~~~
@@ -156,6 +156,34 @@ Clock tree
 The tree starts at the ``clk`` pin in the middle of the east edge, which faces the spine, and is built by ``clock_tree_synthesis`` after placement. It uses ``BUFx12_ASAP7_75t_L`` alone, and its sinks are clustered in groups of at most 12 registers within 40 um. With the default clusters the late arrivals at SS spread over 75 ps, and with these over 49 ps, on the same placement. The tree builder estimates clock wires as M5 (``set_wire_rc -clock -layer M5``, 19 ohm/um), because the platform's clock wire of 51 ohm/um overstates the delay of the wide upper layers on which the tree is routed.
 
 The clock gates of the accumulator file, the result buffer and the bank read data registers each get a subtree of their own. The tree builder balances these against the free branches only coarsely, so the earliest and the latest registers both sit behind clock gates.
+
+The tree builder builds one tree for the clock gates and one for the free registers, and balances the two with delay buffers at the root of the registers' tree. On the fixed outline (run part-cts-2) it put two there (43 ps), so the free registers came at 301 to 320 ps at SS and the gated groups of ``u_query``, ``u_value``, ``u_result``, ``u_accum`` and the bank data registers at 267 to 286 ps; inside each leaf the registers differ by at most 9.5 ps. ``flow/scripts/part_clock_balance.tcl``, in the tree stage's hook, therefore takes the builder's delay buffers out and brings every register group to one target, the 90th percentile of the register arrivals, with ``BUFx2_ASAP7_75t_L`` stages ahead of the group's gate clock pin or leaf buffer. A group is the registers of one clock gate or the free registers of one leaf buffer; where a leaf buffer also drives buffers or gates, its registers are a group attached at their own clock pins. The first of two rounds adds whole stages of an assumed 20 ps, the second rounds each gap to the stage delay measured in the first (22.5 ps). The macros are hung afterwards against the balanced registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree stage, SS, placement estimates
+     - tree as built
+     - balanced
+   * - Registers
+     - 256 to 356 ps (before repair)
+     - 280.6 to 336.2 ps
+   * - Registers, 5% to 95%
+     - 270 to 330 ps (before repair)
+     - 288.0 to 312.6 ps
+   * - Macro clock pins
+     - 272.5 to 299.1 ps (before repair)
+     - 256.7 to 275.5 ps
+   * - Setup after the repair
+     - -23.9 ps
+     - -3.2 ps
+   * - Hold buffers
+     - 8,346
+     - 5,378
+
+Tries of the builder's own settings on the same placement (clusters of 20 um, several buffer sizes, ``-delay_buffer_derate``, ``-no_insertion_delay``) left the spread as it was or widened it, and moving late leaves one level up made the latest registers later, since each move loads the driver above (part-cts-2).
+
+The paragraphs and the table below are those of the earlier outline, before the balance.
 
 .. list-table::
    :header-rows: 1
@@ -178,14 +206,14 @@ The clock gates of the accumulator file, the result buffer and the bank read dat
 
 The insertion stays under the cap of 595 ps with the top's trunk of 230 ps, but the full spread of 89 ps at SS is above the 50 ps that the plan leaves for the tree beside the SRAM offset. Nine tenths of the registers lie within 46 ps at SS (260 to 306 ps). Grouped by the clock gate that they sit behind, the registers without a gate alone span 246.9 to 327.8 ps after the tree, the ``u_result`` segments 241.0 to 328.2 ps and the value buffer words 239.0 to 304.8 ps, so the spread lies inside the subtrees as much as between them. The builder's ``-balance_levels`` option is obsolete in the installed OpenROAD and gave the same tree.
 
-Two registers are clocked one tree level earlier on the routed partition. ``u_correct/op_low`` and ``u_value/slot`` each fan out to the correction or value lanes and started 126 of the 128 paths with less than 30 ps of setup slack, ending at gated ``u_result`` and ``u_accum`` segments that the tree had clocked 25 to 40 ps early. The third ECO round connects their clock pins to the input net of their leaf buffer, which makes them 39 and 36 ps earlier at SS, within their own input setup slack (at least 382 ps) and the hold slack of their paths (at least 33 ps). Delaying the early segments instead would have broken hold on several hundred scan hops between segments, because the chains are stitched by position (part-eco-5).
+On the earlier outline two registers were clocked one tree level earlier on the routed partition. ``u_correct/op_low`` and ``u_value/slot`` each fan out to the correction or value lanes and started 126 of the 128 paths with less than 30 ps of setup slack, ending at gated ``u_result`` and ``u_accum`` segments that the tree had clocked 25 to 40 ps early. The third ECO round connected their clock pins to the input net of their leaf buffer, which makes them 39 and 36 ps earlier at SS, within their own input setup slack (at least 382 ps) and the hold slack of their paths (at least 33 ps). Delaying the early segments instead would have broken hold on several hundred scan hops between segments, because the chains are stitched by position (part-eco-5).
 
-The partition's last ECO round (``make part-eco5``, part-eco-7) mends the slow edges that the third round's full reroute left. A select net in ``u_result`` with 37 loads gets four repeaters, two slow clock leaves get a clock buffer for their far pins, and one leaf driver is sized up. Only the changed nets are routed again, so every other wire and its timing stay as they are. Before that route the clock nets lose the tree's rule of double spacing, because the router reads their kept wires as too close to the supply rails where they leave their drivers' pins, rips up their neighbours in every iteration, and stopped on DRT-1231 (a pin without an access point) at registers far from the edits. The wires keep their shapes.
+The partition's last ECO round on the earlier outline (part-eco-7, flow of commit ``fe7bd46``) mended the slow edges that the third round's full reroute left. A select net in ``u_result`` with 37 loads gets four repeaters, two slow clock leaves get a clock buffer for their far pins, and one leaf driver is sized up. Only the changed nets are routed again, so every other wire and its timing stay as they are. Before that route the clock nets lose the tree's rule of double spacing, because the router reads their kept wires as too close to the supply rails where they leave their drivers' pins, rips up their neighbours in every iteration, and stopped on DRT-1231 (a pin without an access point) at registers far from the edits. The wires keep their shapes.
 
 Macro clocks
 ~~~~~~~~~~~~
 
-The SRAM inputs need 50 ps of hold at every corner, 55 ps with the derate of the typical-only view. Each SRAM clock pin is therefore clocked 30 to 50 ps before the bank registers that drive its 74 inputs, rather than buffering the inputs. The tree builder would put the macros on a tree of their own, so ``flow/scripts/part_cts_prepare.tcl`` disconnects the ``clk`` pin of every ``fakeram_256x64`` before the tree is built. Afterwards ``flow/scripts/part_cts_repair.tcl`` places a buffer beside each macro's clock pin and drives it from the register tree. The tap is a net on the path from the port to the leaf of the bank register nearest the pin. Each tap and each of ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12`` (LVT) is timed on placement parasitics, and the pair that places the pin 40 ps before the middle of its source registers' late arrivals at SS is kept. A second round repeats the choice with every macro in place, because each buffer loads the taps of the others.
+The SRAM inputs need 50 ps of hold at every corner, 55 ps with the derate of the typical-only view. Each SRAM clock pin is therefore clocked 30 to 50 ps before the bank registers that drive its 74 inputs, rather than buffering the inputs. The tree builder would put the macros on a tree of their own, so ``flow/scripts/part_cts_prepare.tcl`` disconnects the ``clk`` pin of every ``fakeram_256x64`` before the tree is built. Afterwards ``flow/scripts/part_cts_repair.tcl`` places a buffer beside each macro's clock pin and drives it from the register tree. The tap is a net on the path from the port to the leaf of the bank register nearest the pin. Each tap and each of ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12`` (LVT) is timed on placement parasitics, and the pair that places the pin 40 ps before the mean of its source registers' late arrivals at SS is kept (on the earlier outline the midpoint of the earliest and the latest, against which the routed partition of part-eco-7 read 44 to 58 ps over both levels; the clock report counts from the mean). A balance stage is never a tap, since it is too weak to take a load. A second round repeats the choice with every macro in place, because each buffer loads the taps of the others.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +310,7 @@ The tile outline is derived by ``flow/scripts/tile_outline.tcl`` from the size o
      - 2 x 5 um margin + 2 x partition height + 12 um channel
      - 432.000 um
 
-The values are those of the partition of 128.844 x 204.930 um. Between 1,300 and 1,700 crossbar wires run north and south through the middle of the spine. The plan's 40 um spine offers 1,111 tracks on M3 (0.036 um pitch), 833 on M5 (0.048 um) and 625 on M7 (0.064 um), 2,569 together, which left a third of the vertical tracks for the spine's own cells. The spine holds about 49,000 cells with buffers, three times the plan, and the placed tile's global route overflowed by 18,743 on the vertical layers in and beside a 40 um spine (run tile-place-3, design review DR-20). At 52 um the spine offers about 3,340 vertical tracks, and the same global route ends with an overflow of 53 after ten iterations (tile-place-4). At 64 um (run tile-route-1) the tile with its clock tree routes globally with an overflow of 71 after ten iterations, at the spine's east edge beside the channel.
+The values are those of the partition of 128.844 x 204.930 um on the earlier outline; the fixed outline's die of 130.950 x 208.170 um makes the tile about 4.3 um wider and 6.5 um taller. Between 1,300 and 1,700 crossbar wires run north and south through the middle of the spine. The plan's 40 um spine offers 1,111 tracks on M3 (0.036 um pitch), 833 on M5 (0.048 um) and 625 on M7 (0.064 um), 2,569 together, which left a third of the vertical tracks for the spine's own cells. The spine holds about 49,000 cells with buffers, three times the plan, and the placed tile's global route overflowed by 18,743 on the vertical layers in and beside a 40 um spine (run tile-place-3, design review DR-20). At 52 um the spine offers about 3,340 vertical tracks, and the same global route ends with an overflow of 53 after ten iterations (tile-place-4). At 64 um (run tile-route-1) the tile with its clock tree routes globally with an overflow of 71 after ten iterations, at the spine's east edge beside the channel.
 
 The tile's global route keeps more of the vertical layers than the stock cut of 25% (``flow/scripts/tile_fastroute.tcl``): M3 and M5 lose 10%, M7 5%, M4 and M6 20% and M2 30%. On the placed tile M3 carries 46% of its tracks, M5 40% and M7 29%, and the horizontal layers 11 to 23%. The channel of 12 um between the north and south partitions carries the east-west wiring of the top, which cannot cross a partition below M7. It offers 250 tracks on M4 and 187 on M6.
 

@@ -339,3 +339,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0 (no route)
      - 0 outside 18 stock classes in 300 of 1,496 windows
      - 1.68% VDD, 1.50% VSS drop; 264.1 mW
+   * - part-cts-2
+     - attn_part
+     - laid out again from synthesis on the fixed outline (128.790 x 206.010 um core) with the dense M5 grid; clock tree with the register groups balanced (``part_clock_balance.tcl``) and the macros hung against their registers' mean
+     - -3.2 ps (tree as built: -23.9 ps)
+     - -22.8 ps
+     - +0.9 ps (both corners), 5,378 hold buffers (tree as built: 8,346)
+     - not routed
+     - not routed
+     - 13,130 um2 placed, 49% of the fixed core; registers 280.6 to 336.2 ps, macros 256.7 to 275.5 ps at SS (placement estimates)

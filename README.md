@@ -4,9 +4,9 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![routed tile after its fifth repair round, run tile-eco-5, whose wiring the last round (tile-eco-6) keeps (picture of the flow's final report): the four partition blocks under their M7 straps around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-eco-5.png)
 
-Both levels pass the machine's sign-off: the partition's whole `signoff` run ends in SIGNOFF PASS with 27 checks passed (run part-eco-7) and the tile's in SIGNOFF PASS with 29 passed, levels among them (run tile-eco-6). The design is still **not finished**, because the project's own checks over both levels miss three targets of the specification that `signoff` does not measure: clock insertion and skew over both levels (617.0 ps and 153.0 ps against 595 and 100 ps), the SRAM clock offset (24 of 32 SRAMs 51 to 58 ps ahead of their registers against 30 to 50 ps), and flat hold at the fill and command input ports (-18.6 ps at FF). The partition outline is not yet fixed at 53% (54.74%), and `make signoff` has not been run from a clean checkout.
+**Status.** The design is **not finished**. The outline is now fixed at 53% utilization (partition core 128.790 x 206.010 um, die 130.950 x 208.170 um, aspect 1.600), and the partition is being laid out again on it: run part-cts-2 reached its clock tree, with the register groups balanced by the flow's own hook, and its route, repair round, views and sign-off are still to run, as is the whole tile on the new outline. Every layout figure in the table below that names a run other than part-cts-2 belongs to the layout on the earlier outline (partition core 126.684 x 202.770 um at 54.74%), whose flow is that of commit `fe7bd46`; on it both levels passed the machine's sign-off (partition: SIGNOFF PASS, 27 checks, run part-eco-7; tile: SIGNOFF PASS, 29 checks, run tile-eco-6), and the project's own checks over both levels missed three targets that `signoff` does not measure: clock insertion and skew over both levels (617.0 ps and 153.0 ps against 595 and 100 ps), the SRAM clock offset (24 of 32 SRAMs 51 to 58 ps ahead of their registers against 30 to 50 ps) and flat hold at the fill and command input ports (-18.6 ps at FF). Those databases are not kept; `make signoff` now builds the fixed outline.
 
-The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no change of its logic, and a later change needs a reason from a report, a review or a failing test. The one change since (`050e328`) starts the RTL's simulation checks only after a reset of at least 8 cycles, because the tile's gate-level simulation of tile-eco-4 failed from a random start on a reset pulse that the reset pipeline's own random state had put out. The partition is routed and has had five ECO rounds on its routed database, of which the first, third and fifth are used. The third (`make part-eco3`, run part-eco-5) clocks the two registers that started most setup misses one tree level earlier, builds the grid again with M5 straps every 2.7 um for each rail and routes every net afresh. The fifth (`make part-eco5`, run part-eco-7) puts four repeaters on a slow select, clock buffers on two slow clock leaves and one delay cell, and routes only the nets that these change, after the clock nets' rule of double spacing is taken off: with it, every partial route had stopped on DRT-1231 far from its edits. The tile (tile-route-3) routes with no violation, and five repair rounds on its routed database (`make tile-eco`, runs tile-eco-1 to tile-eco-5) changed flavors, sized up drivers, added repeaters, delay cells and M7 straps over the partitions, and routed again. The fifth round puts the third partition round's abstract into the tile database and routes again the 24 tile nets that come too close to its larger obstructions (`flow/scripts/tile_part_master.tcl`). The fifth partition round keeps that abstract, so the tile's last round (`eco6`, run tile-eco-6) only takes in the new partition and makes its final report and GDS again. Figures below come from the RTL of commit `26d6cb0` (with the checks of `050e328` where named), the partition flow of commit `db400ff` with its ECO rounds as in commit `dcc8413`, the tile flow of commit `b35925f` with its repair stage as in commit `41acdd6`, the own checks of commit `153a079`, and the runs named in the table, each with a record in `runs/`.
+The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no change of its logic, and a later change needs a reason from a report, a review or a failing test. The one change since (`050e328`) starts the RTL's simulation checks only after a reset of at least 8 cycles, because the tile's gate-level simulation of tile-eco-4 failed from a random start on a reset pulse that the reset pipeline's own random state had put out. On the earlier outline the partition had five ECO rounds on its routed database and the tile six repair rounds on its own (runs part-eco-1 to part-eco-7 and tile-eco-1 to tile-eco-6, flow of commit `fe7bd46`). What they learned now stands in the flow's own stages: the partition's grid has the M5 straps every 2.7 um that its third round built again, the tile's grid the M7 straps over the partitions that its second round added, and the partition's tree is balanced when it is built (`flow/scripts/part_clock_balance.tcl`), which on the same placement took the setup miss after the tree stage from -23.9 ps to -3.2 ps and the hold buffers from 8,346 to 5,378 (part-cts-2). One repair round at each level follows the route (`make part-eco`, `make tile-eco`); further rounds are added only for what the routed results call for. Figures below come from the RTL of commit `26d6cb0` (with the checks of `050e328` where named); those of the earlier outline from the partition flow of commit `db400ff` with its ECO rounds as in commit `dcc8413`, the tile flow of commit `b35925f` with its repair stage as in commit `41acdd6` and the own checks of commit `153a079`; those of part-cts-2 from the flow of the commit that adds its record. Each run has a record in `runs/`.
 
 ## Targets and results
 
@@ -33,12 +33,12 @@ The RTL of both levels is complete at full size with `LANES` = 4 and passes its 
 | `LANES` | nearest 26,000 cells a partition | 4: 44,875 cells, against 60,609 at 8 | part-cts-1 | set |
 | Partition cells | about 26,000 (plan), size bar 78,000 | 44,867 after synthesis, 54,857 placed | part-signoff-1 | within the bar, over the plan |
 | Spine cells | about 16,000 (plan), size bar 48,000 | 42,755 by the size count (49,187 with buffers) | tile-place-2 | within the bar, over the plan |
-| Partition utilization | 53%, aspect about 1.6 | 54.74% after the fifth ECO round; core 126.684 x 202.770 um (aspect 1.601), die 128.844 x 204.930 um; `make check-outline` PASS on it (50 to 56%) | part-eco-7 | within the check's range, outline not yet fixed at 53% |
-| Tile die | channels of at most 12 um | 331.722 x 432.000 um with a 64 um spine and 11.838 um channels; `make check-channels` PASS on the final tile | tile-eco-6 | channel met |
+| Partition utilization | 53%, aspect about 1.6 | outline fixed at RTL freeze from the routed area of part-eco-7 (14,061.6 um2 of cells and macros, 54.74% of its core): core 128.790 x 206.010 um (aspect 1.600), die 130.950 x 208.170 um; 49% placed on it (part-cts-2); the routed figure on it is not yet measured | part-eco-7, part-cts-2 | outline fixed, routed utilization open |
+| Tile die | channels of at most 12 um | on the earlier outline 331.722 x 432.000 um with a 64 um spine and 11.838 um channels, `make check-channels` PASS (tile-eco-6); on the fixed outline the tile's die follows from the partition abstract (`flow/scripts/tile_outline.tcl`: about 336 x 439 um) and is not yet laid out | tile-eco-6 | open on the fixed outline |
 | Scan shift | every chain shifts | the partition's 4 chains on its fifth ECO round and the tile's 6 chains (4 through the four partitions, 2 of the spine) on tile-eco-6, 0 wrong bits (`make scan-shift-part`, `make scan-shift-tile`, two-state, untimed) | part-eco-7, tile-eco-6 | met |
 | Read latency | identical for all banks, at most 10 cycles | 10 cycles for every engine and bank in simulation (`make read-latency`); 10 stages to the key and value lanes on tile-eco-6 with the fifth partition round (`make check-latency`; SRAM stages estimates) | own checks on tile-eco-6 | met |
-| Clock insertion and skew | 595 ps, 100 ps over both levels | 464.0 to 617.0 ps at SS over both levels (spine flops 565.1 to 617.0, partition flops 482.7 to 599.1, SRAMs 464.0 to 504.0), spread 153.0 ps (`make check-clocks`, nets across partition pins joined; tile-eco-5: 617.0 and 153.1 ps); the tile's own `signoff` clocks check passes (port skew 17.4 ps at SS, clock slew 48.3 ps at TT) | tile-eco-6 | missed |
-| SRAM clock offset | 30 to 50 ps ahead of the bank registers | over both levels, 8 of 32 SRAMs within (44.3 and 44.8 ps) and 24 at 51.1 to 58.2 ps ahead (`make check-clocks`); set inside the partition, unchanged by the tile | tile-eco-6 | missed |
+| Clock insertion and skew | 595 ps, 100 ps over both levels | 464.0 to 617.0 ps at SS over both levels (spine flops 565.1 to 617.0, partition flops 482.7 to 599.1, SRAMs 464.0 to 504.0), spread 153.0 ps (`make check-clocks`, nets across partition pins joined; tile-eco-5: 617.0 and 153.1 ps); the tile's own `signoff` clocks check passes (port skew 17.4 ps at SS, clock slew 48.3 ps at TT); on the fixed outline the partition's registers lie within 280.6 to 336.2 ps and its macros at 256.7 to 275.5 ps after its balanced tree (part-cts-2, placement estimates at SS; 239 to 328 ps and 247 to 264 ps in part-cts-1), the tile not yet built | tile-eco-6, part-cts-2 | missed on the earlier outline, open on the fixed one |
+| SRAM clock offset | 30 to 50 ps ahead of the bank registers | over both levels, 8 of 32 SRAMs within (44.3 and 44.8 ps) and 24 at 51.1 to 58.2 ps ahead (`make check-clocks`); set inside the partition, unchanged by the tile; on the fixed outline the macros are hung 33 to 46 ps ahead of their source registers' mean after the partition's tree (part-cts-2, placement estimates), not yet measured over both levels | tile-eco-6, part-cts-2 | missed on the earlier outline, open on the fixed one |
 | SLVT share | at most 35% of cells | 22.1% partition, 25.6% spine, 22.9% of the whole tile on the final netlists (`make check-slvt`) | part-eco-7, tile-eco-6 | met |
 | Static IR drop | 2.5% per rail (2.0% tile, 0.5% partition) | tile 1.68% VDD, 1.50% VSS with M7 straps every 2.7 um over the partitions and 63 bumps a rail at 50 um (tile-route-3: 2.63% and 2.09%); partition 0.29% VDD, 0.32% VSS with M5 straps every 2.7 um (part-signoff-2: 0.71% and 0.62%), with SRAMs at 5.0 mW each (estimate, abstract SRAM model); 1.978% VDD and 1.816% VSS through both levels (`make check-ir-share`) | tile-eco-6, part-eco-7 | met |
 | Power | reported | tile 264.1 mW at TT in the workload, 231.2 mW of it in the four partitions at 57.8 mW each (estimate: SRAMs from Liberty and the limits) | tile-eco-6, part-eco-7 | reported |
@@ -73,30 +73,26 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 |---|---|
 | `make ci` | the landing checks above |
 | `make part-place`, `make tile-place` | placement of each level under `build/flow/` |
-| `make part-cts`, `make part-route`, `make part-final` | the partition's later stages and its GDS |
-| `make part-eco`, `make part-abstract` | the ECO round on the routed partition in flow variant `eco` (netlist edits; a reroute of every signal net; an extraction; threshold-voltage changes on the routed database), and from it the LEF and Liberty that the tile reads (one session a corner, then `flow/scripts/part_view_min.tcl` adds each output's early clock-to-output in a session of the same corner) |
-| `make part-eco3` | the third ECO round in flow variant `eco3` (two launch registers clocked one tree level earlier, the second round's clock and hold edits, the grid built again with M5 straps every 2.7 um, a route of every net, an extraction and flavor changes); the tile's fourth and fifth rounds were laid out against its views |
-| `make part-eco4` | a fourth round (repeaters on a slow select net, clock buffers on slow clock leaves, every net routed afresh 0.27 um clear of the north and south edges); run part-eco-6, not used, since a detoured clock leaf missed hold |
-| `make part-eco5`, `make part-views` | the fifth ECO round in flow variant `eco5` (the fourth round's edits on the third round's result, a route of the edited nets alone with the clock nets' non-default rule taken off, an extraction and flavor changes), and its views, which the tile's last round, its GDS and sign-off read |
+| `make part-cts`, `make part-route`, `make part-final` | the partition's later stages and its GDS; the tree stage's hook balances the register groups and hangs each macro clock 40 ps ahead of its registers |
+| `make part-eco`, `make part-abstract`, `make part-views` | the repair round on the routed partition in flow variant `eco` (netlist edits; a reroute of every signal net; an extraction; threshold-voltage changes on the routed database), and from it the LEF and Liberty that the tile's repair round, its GDS, the tile's sign-off and the own checks read (one session a corner, then `flow/scripts/part_view_min.tcl` adds each output's early clock-to-output in a session of the same corner); the tile's earlier stages read the same views of the partition's own final stage (`base`) |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's later stages from its placed database |
-| `make tile-eco` | the repair of the routed tile in five rounds, each on the previous round's extraction in a flow variant of its own (`eco` to `eco5`): flavor changes, larger drivers, repeaters and delay cells, in the second round also M7 straps over the partitions, a new route (of every net in the first two rounds, of the nets near the edits in the later ones), an extraction and a last round of flavor changes; the fourth round reads the partition views of `make part-views` and merges that partition into the GDS, and the fifth also puts that partition's abstract into the tile database and routes again the tile nets that its obstructions reach; a last round (`eco6`) puts the partition's fifth round into the fifth round's database and makes its final report and GDS again; `signoff` and the own checks read that round's results (`TILE_FINAL_DIR` in `flow/flow.mk`) |
+| `make tile-eco` | the repair round of the routed tile in flow variant `eco`: the partition abstract of `make part-views` in place of the one that the tile was laid out against (`flow/scripts/tile_part_master.tcl`), flavor changes, larger drivers, repeaters and delay cells, a route of every net, an extraction and a last round of flavor changes; `signoff` and the own checks read its results (`TILE_FINAL_DIR` in `flow/flow.mk`). The template `TILE_ECO_ROUND` (and `PART_REPAIR_ROUND` for the partition) makes further rounds from a round's results |
 | `make tile-views` | the tile's LEF and Liberty (slow, typical, fast) from the tile's last round, one session a corner, with early clock-to-output arcs |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `own-layout-checks` and `own-sim-checks` |
 | `make own-layout-checks`, `make own-sim-checks` | the project's own checks (`doc/checks.rst`, `doc/testbench.rst`), each with a self-test on a bad input |
 | `make model` | the Murphi models and their planted faults |
 | `make cases` | regenerates `tests/cases/` |
 
-`make signoff` has not yet been run to its end from a clean checkout; the tile of tile-route-3 was run stage by stage from its grid step on the synthesized netlist of tile-route-2 (the RTL's logic and the tile's synthesis settings are unchanged since), and its repair rounds and the partition's ECO rounds each from the previous round's results. The own layout checks were run on tile-eco-6 with the fifth partition round (the partition's parasitics from its whole `signoff` run, the tile's from the whole run of tile-eco-5, whose netlist and wiring are the same, and flat timing and the clock report again from tile-eco-6's own run, with the same figures): the latency, the SLVT share, the channels, the partition outline, the IR share and the views pass; the clock report (insertion 617.0 ps, spread 153.0 ps) and flat timing (hold -18.6 ps at FF at the fill and command input ports, setup +12.4 ps) fail. Flat timing joins each net that crosses a partition pin from both levels' SPEF (`scripts/spef_stitch.py`). The own simulation checks (`make own-sim-checks`: the scan shift of 4 and 6 chains with 0 wrong bits, the reset x-check on the synthesized and final netlists, the read latency) pass on the same results, each with its self-test.
+`make signoff` has not yet been run to its end from a clean checkout. On the fixed outline the partition was built from synthesis to its clock tree by `make part-place` and `make part-cts` from the committed files (part-cts-2). On the earlier outline the tile was run stage by stage and its repair rounds and the partition's ECO rounds each from the previous round's results; the own checks were run on tile-eco-6 with the fifth partition round: the latency, the SLVT share, the channels, the partition outline (54.74%, within the check's band), the IR share and the views passed, and the clock report (insertion 617.0 ps, spread 153.0 ps) and flat timing (hold -18.6 ps at FF at the fill and command input ports, setup +12.4 ps) failed. Flat timing joins each net that crosses a partition pin from both levels' SPEF (`scripts/spef_stitch.py`). The own simulation checks (`make own-sim-checks`: the scan shift of 4 and 6 chains with 0 wrong bits, the reset x-check on the synthesized and final netlists, the read latency) passed on the same results, each with its self-test.
 
 `build/` holds every generated file and is never committed.
 
 ## Open items
 
-- Both levels pass `signoff`, but the clock, SRAM offset and flat hold targets below, which only the project's own checks measure, are missed, so the design is not finished. The partition's hold at FF has 0.3 ps to spare (part-eco-7).
-- The outline is not fixed. The routed partition stands at 54.74% (aspect 1.601); at 53% with the same cells and macros its core would be about 128.8 x 206.0 um, which needs a new layout of both levels. The partition's denser M5 straps, now built by its ECO round, and the tile's M7 straps over the partitions would then move into the grid steps, and the partition's clock and select nets could be built for the slew limits there rather than mended after a route.
-- Clock insertion over both levels (617.0 ps against 595, at the spine's flops) and its spread (153.0 ps against 100), and 24 of the 32 SRAM clocks 51.1 to 58.2 ps ahead of their registers against 30 to 50 ps. Inside the partition the tree alone spreads the registers over 89 ps after the tree is built, within its subtrees as much as between them (`doc/floorplan.rst`, Clock tree), so the fix is a rebuilt tree at both levels.
-- Flat timing over both levels: hold at the fill and command input ports (-18.6 ps at FF on 474 endpoints) against the register nearest the mean clock arrival of both levels, which in a flat session is a partition register clocked about 80 ps before the fill registers, and one shift-mode hold path at -2.9 ps. Setup passes (+12.4 ps at SS). Sign-off, which reads the partitions through their views, passes every port of the tile.
-- The partitions' input pins carry no transition limit in their views, and the tile drives 318 of them on 190 nets over 320 ps at SS (worst 695.2 ps at `u_part_nw/eng_cmd_data[232]`, a net that one buffer drives to all four partitions). A fifth-round variant that gave 207 such nets a repeater (`eco5b`) made the four-partition nets worse and left one short, and is not used; they need a repeater for each partition. Sign-off times the partitions' inputs against that transition through their views but holds no pin of a view to the limit.
-- The tile's hand-off views (`make tile-views`, from tile-eco-6) belong to a tile that passes `signoff` but misses the targets above; `make check-views` reads them back against their LEF and across corners, and no level above has read them.
+- The layout on the fixed outline is not finished: the partition of part-cts-2 has its clock tree; its route, repair round, views and whole `signoff` run, the whole tile, the tile's `signoff` run and the own layout and simulation checks on it are still to run. Until then no level of the current flow is signed off. The earlier outline's results (both levels SIGNOFF PASS, the own checks' three misses) stand in their records.
+- Clock insertion and skew over both levels (617.0 ps and 153.0 ps against 595 and 100 ps on the earlier outline) and the SRAM clock offset (24 of 32 SRAMs 51.1 to 58.2 ps ahead against 30 to 50 ps). On the fixed outline the partition's registers lie within 280.6 to 336.2 ps (5% to 95% within 25 ps) and its macros at 256.7 to 275.5 ps after the tree, on placement estimates; over both levels this needs the tile's spine to be balanced to the partitions' registers, whose insertion the tile reads from the partition's views, and a faster tile trunk: on the earlier outline it brought the clock to the partition pins in 325 ps at SS before any delay stage, on placement estimates, against the plan's 230 ps (`doc/floorplan.rst`, Clock tree). The 336 ps end of the partition's range is one group of 8 registers spread over 44 um.
+- Flat timing over both levels on the earlier outline: hold at the fill and command input ports (-18.6 ps at FF on 474 endpoints) against the register nearest the mean clock arrival of both levels, which in a flat session is a partition register clocked about 80 ps before the fill registers, and one shift-mode hold path at -2.9 ps. Setup passed (+12.4 ps at SS). Sign-off, which reads the partitions through their views, passed every port of the tile.
+- The partitions' input pins carry no transition limit in their views, and on the earlier outline the tile drove 318 of them on 190 nets over 320 ps at SS (worst 695.2 ps at `u_part_nw/eng_cmd_data[232]`, a net that one buffer drives to all four partitions); they need a repeater for each partition. Sign-off times the partitions' inputs against that transition through their views but holds no pin of a view to the limit.
+- The tile's hand-off views of the earlier outline (tile-eco-6) are not kept; `make tile-views` makes them again from the tile's repair round.
 - Six surviving mutants, each with its reason in `signoff/pending`: by reading the RTL, each changes only the timing of the ports, which the interface leaves open.
 - `make signoff` has not been run from a clean checkout. `.ci/run` took 21.7 minutes from a clean clone of `3da8a1a` beside one layout run, 45 minutes from `b42482f` beside the tile's whole sign-off run and the own checks, 23.2 minutes from `5be5abb` beside the own flat checks and 28.0 minutes from `3029ea2` on an idle machine, against an aim of 20. The partition's early run could start beside the view sessions, which it does not read.
