@@ -63,8 +63,15 @@ part-final: part-route
 # last setup and hold misses and unbuffered output ports, mended on the
 # routed database by edits, a route of every net, an extraction and
 # threshold-voltage changes
-ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=62 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
-  ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_INPUT_SPEF=6_0_eco_in.spef ECO_REROUTE=all ECO_VT_OUTPUT=6_0_eco_vt
+# On the earlier outline this round left clock pins at 72 ps at SS (64.9 ps
+# at TT, against 60) with a limit of 62 ps at SS (part-signoff-2), so the
+# limit is 58 ps, as in the later rounds there. Registers that launch most of
+# the misses take their clock one tree level earlier (part-eco-5), capturing
+# flops of the last misses move to SLVT, and the flavor pass speeds up the
+# drivers of pins over 320 ps (part-eco-5).
+ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=58 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+  ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_INPUT_SPEF=6_0_eco_in.spef ECO_REROUTE=all \
+  ECO_SETUP_FLOPS=1 ECO_LAUNCH_SETUP=30 ECO_LAUNCH_ENDPOINTS=10 ECO_VT_SLEW_LIMIT=320 ECO_VT_OUTPUT=6_0_eco_vt
 part-eco: part-final
 	mkdir -p $(PART_ECO_DIR)
 	cp $(PART_RESULTS_DIR)/6_final.odb $(PART_ECO_DIR)/6_0_eco_in.odb
