@@ -10,7 +10,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 
-.PHONY: help ci test sources bench early model cases check-floorplan signoff signoff-part signoff-tile
+.PHONY: help ci test sources bench early model cases check-floorplan signoff signoff-part signoff-tile restamp
 
 help:
 	@echo "make ci         the landing checks (README)"
@@ -19,6 +19,7 @@ help:
 	@echo "make signoff    both levels to GDS, the whole signoff run of each, the own checks"
 	@echo "make model      Murphi models of the page protocol"
 	@echo "make cases      regenerate tests/cases from the reference model"
+	@echo "make restamp    tracked files to their last commit's time, for a kept build folder"
 
 ci: sources bench early check-floorplan
 
@@ -46,6 +47,11 @@ model:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# In a new checkout beside a kept build folder, so that the flow redoes only
+# the stages whose inputs a later commit changed.
+restamp:
+	$(PYTHON) scripts/restamp.py
 
 # Every level to GDS, then the whole sign-off run of each and the project's
 # own checks. A failing level does not stop the next one, and make fails at
