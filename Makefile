@@ -19,7 +19,7 @@ help:
 	@echo "make signoff    both levels to GDS, the whole signoff run of each, the own checks"
 	@echo "make model      Murphi models of the page protocol"
 	@echo "make cases      regenerate tests/cases from the reference model"
-	@echo "make restamp    tracked files to their last commit's time, for a kept build folder"
+	@echo "make restamp    tracked files to the times recorded for their content in build/"
 
 ci: sources bench early check-floorplan
 
@@ -49,7 +49,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # In a new checkout beside a kept build folder, so that the flow redoes only
-# the stages whose inputs a later commit changed.
+# the stages whose inputs changed in content (scripts/restamp.py).
 restamp:
 	$(PYTHON) scripts/restamp.py
 

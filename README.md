@@ -82,7 +82,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make own-layout-checks`, `make own-sim-checks` | the project's own checks (`doc/checks.rst`, `doc/testbench.rst`), each with a self-test on a bad input |
 | `make model` | the Murphi models and their planted faults |
 | `make cases` | regenerates `tests/cases/` |
-| `make restamp` | sets every tracked file to the time of the last commit that changed it (`scripts/restamp.py`), so that in a new checkout beside a kept `build/` the flow's date-based stage rules redo only the stages whose inputs a later commit or an uncommitted edit changed |
+| `make restamp` | gives each tracked file the modification time that `build/restamp.json` records for its content (`scripts/restamp.py`) and records new or changed files with their own, so that in a new checkout beside a kept `build/` the flow's date-based stage rules redo only the stages whose inputs changed in content |
 
 `make signoff` has not yet been run to its end from a clean checkout. On the fixed outline the partition was built from synthesis to its clock tree by `make part-place` and `make part-cts` from the committed files (part-cts-2). On the earlier outline the tile was run stage by stage and its repair rounds and the partition's ECO rounds each from the previous round's results; the own checks were run on tile-eco-6 with the fifth partition round: the latency, the SLVT share, the channels, the partition outline (54.74%, within the check's band), the IR share and the views passed, and the clock report (insertion 617.0 ps, spread 153.0 ps) and flat timing (hold -18.6 ps at FF at the fill and command input ports, setup +12.4 ps) failed. Flat timing joins each net that crosses a partition pin from both levels' SPEF (`scripts/spef_stitch.py`). The own simulation checks (`make own-sim-checks`: the scan shift of 4 and 6 chains with 0 wrong bits, the reset x-check on the synthesized and final netlists, the read latency) passed on the same results, each with its self-test.
 
