@@ -348,3 +348,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - not routed
      - not routed
      - 13,130 um2 placed, 49% of the fixed core; registers 280.6 to 336.2 ps, macros 256.7 to 275.5 ps at SS (placement estimates)
+   * - part-route-1
+     - attn_part
+     - part-cts-2 routed and finished by the flow's own stages
+     - +2.9 ps (SS and FF, extracted)
+     - 0
+     - -5.7 ps at an input port, -2.6 ps register to register (FF)
+     - 0
+     - 0 router violations after 7 iterations, 0 antenna violations; 10 pins over 320 ps on the u_result select
+     - 14,144 um2, 53.31% of the fixed core
