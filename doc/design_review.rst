@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - An SRAM clocked 60 ps after its bank registers needs about 118 ps of data arrival for hold at FF, about five buffers on each of 2,368 SRAM inputs.
      - serious
      - Each SRAM clock pin is placed 30 to 50 ps before the bank registers that drive it, taken from the address path's setup slack.
-     - hold report at FF on every SRAM input and the count of hold buffers on them, run part-cts-1 after the clock tree (worst 9.9 ps, no buffer on an SRAM input); on the routed partition (part-signoff-2) the one hold miss at FF was a scan hop in ``u_result``, not an SRAM input, after the third ECO round (part-eco-5) hold passes at FF with +3.2 ps, and after the fifth (part-eco-7) with +0.3 ps
+     - hold report at FF on every SRAM input and the count of hold buffers on them, run part-cts-1 after the clock tree (worst 9.9 ps, no buffer on an SRAM input); on the routed partition (part-signoff-2) the one hold miss at FF was a scan hop in ``u_result``, not an SRAM input, after the third ECO round (part-eco-5) hold passes at FF with +3.2 ps, and after the fifth (part-eco-7) with +0.3 ps; on the fixed outline the tree stage left 7.5 to 19.7 ps of hold slack on the SRAM inputs with no hold buffer on any of them (run part-cts-2)
    * - DR-5
      - 250 ps of trunk and 300 ps in the partition put the registers at 550 ps and a late SRAM at 610 ps, over the 595 ps cap.
      - serious
