@@ -357,3 +357,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 router violations after 7 iterations, 0 antenna violations; 10 pins over 320 ps on the u_result select
      - 14,144 um2, 53.31% of the fixed core
+   * - tile-place-5
+     - attn_tile
+     - synthesis, floorplan and placement around the fixed-outline partition (views of part-route-1)
+     - +9.8 ps (ideal clock)
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 335.934 x 438.480 um die, channels 11.862 um, spine 63.738 um

@@ -394,7 +394,9 @@ def check_tile(report, block, settings):
         report.check("tile: {} halo".format(name), parts[name].getHalo() is not None)
     spine = boxes["u_part_se"][0] - boxes["u_part_sw"][2]
     channel = boxes["u_part_nw"][1] - boxes["u_part_sw"][3]
-    report.check("tile: spine width", 35.0 <= spine <= 45.0, "{:.2f} um".format(spine))
+    # the plan's 40 um, widened after the design review (DR-20), as the
+    # TILE_SPINE setting above
+    report.check("tile: spine width", 50.0 <= spine <= 70.0, "{:.2f} um".format(spine))
     report.check("tile: channel", channel <= 12.0 + 0.01, "{:.2f} um".format(channel))
     edges = [boxes["u_part_sw"][0] - die[0], boxes["u_part_sw"][1] - die[1],
              die[2] - boxes["u_part_ne"][2], die[3] - boxes["u_part_ne"][3]]
