@@ -1,7 +1,7 @@
 part-cts-2: partition at the fixed outline, balanced clock tree
 ==============================================================
 
-The partition was laid out again from synthesis on the fixed outline (``make part-place``, ``make part-cts``, 8 threads), with the RTL of commit ``26d6cb0`` (frozen) and the flow of the commit that adds this record. The build folder of the earlier runs was not at hand, so every stage ran from the committed files. Figures are at SS in func with 5% OCV and placement parasitics (clock wires as M5) unless marked FF; the SRAM views are typical-only, so figures on SRAM paths are estimates.
+The partition was laid out again from synthesis on the fixed outline (``make part-place``, ``make part-cts``, 8 threads), with the RTL of commit ``26d6cb0`` (frozen) and the flow of commit ``6350abd``. The build folder of the earlier runs was not at hand, so every stage ran from the committed files. Figures are at SS in func with 5% OCV and placement parasitics (clock wires as M5) unless marked FF; the SRAM views are typical-only, so figures on SRAM paths are estimates.
 
 Changes against the flow of part-cts-1 and its ECO rounds
 ----------------------------------------------------------
