@@ -366,3 +366,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - not routed
      - not routed
      - 335.934 x 438.480 um die, channels 11.862 um, spine 63.738 um
+   * - tile-cts-5
+     - attn_tile
+     - clock tree and balance around the fixed-outline partition (views of part-route-1)
+     - -3.6 ps
+     - 
+     - -1.0 ps (both corners)
+     - not routed
+     - not routed
+     - partition pins 296 ps, spine flops 594.5 to 639.9 ps at SS (placement estimates), over the 595 ps cap

@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![routed tile after its fifth repair round, run tile-eco-5, whose wiring the last round (tile-eco-6) keeps (picture of the flow's final report): the four partition blocks under their M7 straps around the 64 um spine, the spine's wiring, margins and channel](runs/img/tile-eco-5.png)
 
-**Status.** The design is **not finished**. The outline is now fixed at 53% utilization (partition core 128.790 x 206.010 um, die 130.950 x 208.170 um, aspect 1.600), and the partition is being laid out again on it: its clock tree is balanced by the flow's own hook (run part-cts-2), and its route ends with 0 router violations at 53.31% utilization, +2.9 ps of setup and hold misses of up to -5.7 ps at FF (run part-route-1); its repair round, views and sign-off are still to run. The tile is placed around it (run tile-place-5: 335.934 x 438.480 um, channels 11.862 um, +9.8 ps with ideal clocks); its tree, route, repair round and sign-off are still to run. Every layout figure in the table below that names a run other than part-cts-2 belongs to the layout on the earlier outline (partition core 126.684 x 202.770 um at 54.74%), whose flow is that of commit `fe7bd46`; on it both levels passed the machine's sign-off (partition: SIGNOFF PASS, 27 checks, run part-eco-7; tile: SIGNOFF PASS, 29 checks, run tile-eco-6), and the project's own checks over both levels missed three targets that `signoff` does not measure: clock insertion and skew over both levels (617.0 ps and 153.0 ps against 595 and 100 ps), the SRAM clock offset (24 of 32 SRAMs 51 to 58 ps ahead of their registers against 30 to 50 ps) and flat hold at the fill and command input ports (-18.6 ps at FF). Those databases are not kept; `make signoff` now builds the fixed outline.
+**Status.** The design is **not finished**. The outline is now fixed at 53% utilization (partition core 128.790 x 206.010 um, die 130.950 x 208.170 um, aspect 1.600), and the partition is being laid out again on it: its clock tree is balanced by the flow's own hook (run part-cts-2), and its route ends with 0 router violations at 53.31% utilization, +2.9 ps of setup and hold misses of up to -5.7 ps at FF (run part-route-1); its repair round, views and sign-off are still to run. The tile is placed around it (run tile-place-5: 335.934 x 438.480 um, channels 11.862 um, +9.8 ps with ideal clocks); its tree is built (run tile-cts-5: the trunk reaches the partition pins at 296 ps and the spine's flops lie at 594.5 to 639.9 ps on placement estimates, over the 595 ps cap); its route, repair round and sign-off are still to run. Every layout figure in the table below that names a run other than part-cts-2 belongs to the layout on the earlier outline (partition core 126.684 x 202.770 um at 54.74%), whose flow is that of commit `fe7bd46`; on it both levels passed the machine's sign-off (partition: SIGNOFF PASS, 27 checks, run part-eco-7; tile: SIGNOFF PASS, 29 checks, run tile-eco-6), and the project's own checks over both levels missed three targets that `signoff` does not measure: clock insertion and skew over both levels (617.0 ps and 153.0 ps against 595 and 100 ps), the SRAM clock offset (24 of 32 SRAMs 51 to 58 ps ahead of their registers against 30 to 50 ps) and flat hold at the fill and command input ports (-18.6 ps at FF). Those databases are not kept; `make signoff` now builds the fixed outline.
 
 The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no change of its logic, and a later change needs a reason from a report, a review or a failing test. The one change since (`050e328`) starts the RTL's simulation checks only after a reset of at least 8 cycles, because the tile's gate-level simulation of tile-eco-4 failed from a random start on a reset pulse that the reset pipeline's own random state had put out. On the earlier outline the partition had five ECO rounds on its routed database and the tile six repair rounds on its own (runs part-eco-1 to part-eco-7 and tile-eco-1 to tile-eco-6, flow of commit `fe7bd46`). What they learned now stands in the flow's own stages: the partition's grid has the M5 straps every 2.7 um that its third round built again, the tile's grid the M7 straps over the partitions that its second round added, and the partition's tree is balanced when it is built (`flow/scripts/part_clock_balance.tcl`), which on the same placement took the setup miss after the tree stage from -23.9 ps to -3.2 ps and the hold buffers from 8,346 to 5,378 (part-cts-2). One repair round at each level follows the route (`make part-eco`, `make tile-eco`); further rounds are added only for what the routed results call for. Figures below come from the RTL of commit `26d6cb0` (with the checks of `050e328` where named); those of the earlier outline from the partition flow of commit `db400ff` with its ECO rounds as in commit `dcc8413`, the tile flow of commit `b35925f` with its repair stage as in commit `41acdd6` and the own checks of commit `153a079`; those of part-cts-2 and part-route-1 from the flow of commit `6350abd` and those of tile-place-5 from `f75bc3a`. Each run has a record in `runs/`.
 
@@ -90,8 +90,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 ## Open items
 
-- The layout on the fixed outline is not finished: the partition is routed (part-route-1) and the tile placed (tile-place-5); the partition's repair round, views and whole `signoff` run, the tile's tree, route and repair round, the tile's `signoff` run and the own layout and simulation checks on it are still to run. Until then no level of the current flow is signed off. The earlier outline's results (both levels SIGNOFF PASS, the own checks' three misses) stand in their records.
-- Clock insertion and skew over both levels (617.0 ps and 153.0 ps against 595 and 100 ps on the earlier outline) and the SRAM clock offset (24 of 32 SRAMs 51.1 to 58.2 ps ahead against 30 to 50 ps). On the fixed outline the partition's registers lie within 280.6 to 336.2 ps (5% to 95% within 25 ps) and its macros at 256.7 to 275.5 ps after the tree, on placement estimates; over both levels this needs the tile's spine to be balanced to the partitions' registers, whose insertion the tile reads from the partition's views, and a faster tile trunk: on the earlier outline it brought the clock to the partition pins in 325 ps at SS before any delay stage, on placement estimates, against the plan's 230 ps (`doc/floorplan.rst`, Clock tree). The 336 ps end of the partition's range is one group of 8 registers spread over 44 um.
+- The layout on the fixed outline is not finished: the partition is routed (part-route-1) and the tile has its clock tree (tile-cts-5); the partition's repair round, views and whole `signoff` run, the tile's route and repair round, the tile's `signoff` run and the own layout and simulation checks on it are still to run. Until then no level of the current flow is signed off. The earlier outline's results (both levels SIGNOFF PASS, the own checks' three misses) stand in their records.
+- Clock insertion and skew over both levels (617.0 ps and 153.0 ps against 595 and 100 ps on the earlier outline) and the SRAM clock offset (24 of 32 SRAMs 51.1 to 58.2 ps ahead against 30 to 50 ps). On the fixed outline the partition's registers lie within 280.6 to 336.2 ps (5% to 95% within 25 ps) and its macros at 256.7 to 275.5 ps after the tree, on placement estimates; over both levels this needs the tile's spine to be balanced to the partitions' registers, whose insertion the tile reads from the partition's views, and a faster tile trunk: on the earlier outline it brought the clock to the partition pins in 325 ps at SS before any delay stage, on placement estimates, against the plan's 230 ps (`doc/floorplan.rst`, Clock tree). The 336 ps end of the partition's range is one group of 8 registers spread over 44 um. On the fixed outline's placed tile the trunk reaches the partition pins at 296 ps and, with the partition's insertion of 319.9 ps from its view, the spine's flops lie at 594.5 to 639.9 ps (tile-cts-5, estimates): the trunk or the partition's balance target has to come down.
 - Flat timing over both levels on the earlier outline: hold at the fill and command input ports (-18.6 ps at FF on 474 endpoints) against the register nearest the mean clock arrival of both levels, which in a flat session is a partition register clocked about 80 ps before the fill registers, and one shift-mode hold path at -2.9 ps. Setup passed (+12.4 ps at SS). Sign-off, which reads the partitions through their views, passed every port of the tile.
 - The partitions' input pins carry no transition limit in their views, and on the earlier outline the tile drove 318 of them on 190 nets over 320 ps at SS (worst 695.2 ps at `u_part_nw/eng_cmd_data[232]`, a net that one buffer drives to all four partitions); they need a repeater for each partition. Sign-off times the partitions' inputs against that transition through their views but holds no pin of a view to the limit.
 - The tile's hand-off views of the earlier outline (tile-eco-6) are not kept; `make tile-views` makes them again from the tile's repair round.
