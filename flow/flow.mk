@@ -111,8 +111,12 @@ PART_VIEWS = $(PART_ECO_DIR)/attn_part_typ.lib
 
 part-views: $(PART_VIEWS)
 
+# the repair round's views, made once its database stands (part-abstract
+# runs the round again first)
 $(PART_VIEWS): $(PART_ECO_DIR)/6_0_eco_vt.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) part-abstract
+	$(call PART_VIEW,slow)
+	$(call PART_VIEW,fast)
+	$(call PART_VIEW,typ)
 
 # one session a corner, so that each view keeps its own clock-to-output;
 # part_view_min.tcl then adds each output's early clock-to-output, in a
