@@ -66,6 +66,6 @@ The hold misses at the input ports and in ``u_result``, the slow select and the 
    eco: edited setup 9.8 ps, tns 0.0 ps, hold 2.1 ps
    eco: 290 nets edited
 
-Its route of every net had read 18,370 and 2,776 violations after iterations 0 and 1 when it was stopped at the end of the session, so the round has no routed database, extraction, flavor pass, GDS or views. Not run on this database: the rest of the repair round, the views, the whole ``signoff`` run and the own checks. The tree builder resized five macro clock buffers to ``BUFx8`` in this edit for their edges (84 ps), which moves those macros' clocks; their offset has to be read again after the round.
+Its route of every net had read 18,370 and 2,776 violations after iterations 0 and 1 when it was stopped at the end of the session, so the round has no routed database, extraction, flavor pass, GDS or views. Not run on this database: the rest of the repair round, the views, the whole ``signoff`` run and the own checks. The edit resized five macro clock buffers to ``BUFx8`` for their edges (84 ps), which moves those macros' clocks; their offset has to be read again after the round.
 
 Before the final stage the first try of ``make part-final`` redid the floorplan, the placement and, until it was stopped by hand, the clock tree stage, because the first form of ``make restamp`` had given every tracked file the time of its last commit, later than the stages run before those commits. The redone floorplan and placement wrote databases with the same hashes as the first (``2_4_floorplan_pdn`` a80e8e99636c192752de, ``3_5_place_dp`` 36eb0cf4b9d7107f23ca), so the clock tree and routed databases of the first run stand; the tree stage's own log was overwritten by the stopped run, and its figures in part-cts-2 were taken from that log before. ``scripts/restamp.py`` now records the times by content hash in the build folder.
