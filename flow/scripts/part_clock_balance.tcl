@@ -19,21 +19,15 @@
 # leaf buffer; its attachment is the gate's clock pin or the leaf buffer's
 # input. Where a leaf buffer drives other buffers or gates as well, its own
 # registers form a group attached at their clock pins, since delay ahead of
-# the buffer would move the groups below it too. The first round adds whole stages below each gap at an assumed
-# 20 ps a stage, the second rounds each gap to the nearest stage at the
-# delay measured in the first. Moving a late leaf one level up the tree was
-# tried and made the latest registers later (356 to 373 ps), because it
-# loads the driver above. Macro clocks are hung afterwards against the
+# the buffer would move the groups below it too. The first round adds whole
+# stages below each gap at an assumed 20 ps a stage, the second rounds each
+# gap to the nearest stage at the delay measured in the first. Moving a late
+# leaf one level up the tree was tried and made the latest registers later
+# (356 to 373 ps), because it loads the driver above. Macro clocks are hung afterwards against the
 # balanced registers (sram_clock.tcl).
 
-proc balance_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
+# driver_iterm, mean
+source $::env(FLOW_DIR)/scripts/sram_clock.tcl
 
 proc balance_is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
@@ -63,7 +57,7 @@ proc balance_group {iterm} {
   set net [$iterm getNet]
   set leaf ""
   for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [balance_driver $net]
+    set driver [driver_iterm $net]
     if {$driver eq "NULL"} {
       break
     }
@@ -133,15 +127,6 @@ proc balance_groups {} {
     dict set groups $key [dict create attachment [dict get $attachments $key] arrivals $values]
   }
   return $groups
-}
-
-proc balance_median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-proc balance_mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 proc balance_add_delay {attachments stages master} {
@@ -230,11 +215,9 @@ foreach round {1 2} {
   }
   set delayed 0
   set stages 0
-  set measured {}
   dict for {key group} $groups {
     set attachment [dict get $group attachment]
-    set mean [balance_mean [dict get $group arrivals]]
-    set gap [expr {$part_balance_target - $mean}]
+    set gap [expr {$part_balance_target - [mean [dict get $group arrivals]]}]
     if {$gap > $part_balance_stage / 2.0} {
       set count [expr {int(round($gap / $part_balance_stage))}]
       if {$round == 1} {
@@ -265,7 +248,7 @@ foreach round {1 2} {
       }
     }
     if {[llength $delays]} {
-      set part_balance_stage [balance_mean $delays]
+      set part_balance_stage [mean $delays]
     }
   }
 }
