@@ -27,7 +27,7 @@ The outline is fixed at RTL freeze. The routed partition on the earlier outline,
    * - Die
      - 130.950 x 208.170 um
 
-The plan sized the partition at about 110 x 176 um for 26,000 cells of about 0.145 um2 each. The present RTL, with four lanes, synthesizes to 6,655 um2, which is why the outline is larger. The placed utilization, which counts cells, taps and macros over the core, must lie between 46% and 53% (``scripts/check_floorplan.py``), since the tree, the hold buffers and the route add about 3.6 points (part-cts-1: 51.1% placed, 54.5% after the tree). It is 49.5% after global placement and 49% after detailed placement (part-cts-2).
+The plan sized the partition at about 110 x 176 um for 26,000 cells of about 0.145 um2 each. The present RTL, with four lanes, synthesizes to 6,655 um2, which is why the outline is larger. The placed utilization, which counts cells, taps and macros over the core, must lie between 48% and 53% (``scripts/check_floorplan.py``), since the tree, the hold buffers and the route add 3.6 to 3.8 points (part-cts-1; part-route-1: 49.5% placed, 53.31% routed). It is 49.5% after global placement and 49% after detailed placement (part-cts-2).
 
 Macros
 ~~~~~~

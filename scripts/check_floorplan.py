@@ -9,9 +9,11 @@ import sys
 RESULTS = "build/flow/{0}/results/asap7/{0}/base/3_place.odb"
 # The outline is fixed so that the routed partition fills 53% of its core.
 # The placed design stands below that by what the tree, the hold buffers and
-# the route add (part-cts-1: 51.1% placed, 54.74% routed on the earlier
-# outline), so the placed partition is held between 46% and 53%.
-UTILIZATION_PCT = (46.0, 53.0)
+# the route add: 3.6 points on the earlier outline (part-cts-1: 51.1% placed,
+# 54.74% routed) and 3.8 on the fixed one (49.5% after global placement,
+# 53.31% routed, part-route-1). The placed partition is therefore held
+# between 48% and 53%, which keeps the routed figure near 52 to 57%.
+UTILIZATION_PCT = (48.0, 53.0)
 ASPECT = (1.5, 1.7)
 PART_LAYER = "M6"
 TILE_LAYER = "M7"

@@ -173,7 +173,7 @@ proc balance_report {label groups} {
 
 set part_balance_master [[ord::get_db] findMaster $::env(PART_DELAY_BUFFER)]
 if {$part_balance_master eq "NULL"} {
-  utl::error FLW 943 "no master $::env(PART_DELAY_BUFFER)"
+  utl::error FLW 989 "no master $::env(PART_DELAY_BUFFER)"
 }
 set ::part_balance_leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 if {![info exists ::part_balance_count]} {

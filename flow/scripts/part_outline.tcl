@@ -26,7 +26,7 @@ if {[info exists ::env(PART_CORE_WIDTH)] && $::env(PART_CORE_WIDTH) ne ""} {
   set core_height $::env(PART_CORE_HEIGHT)
   if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
       || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
-    utl::error FLW 931 "fixed core $core_width x $core_height um is not on the site and row grid"
+    utl::error FLW 988 "fixed core $core_width x $core_height um is not on the site and row grid"
   }
   puts [format "outline: fixed core; the synthesized area with growth %.2f would fill %.1f%% of it" \
     $::env(PART_GROWTH) [expr {100.0 * ($cell_area * $::env(PART_GROWTH) + $macro_area) / ($core_width * $core_height)}]]
