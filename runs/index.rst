@@ -375,3 +375,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - not routed
      - not routed
      - partition pins 296 ps, spine flops 594.5 to 639.9 ps at SS (placement estimates), over the 595 ps cap
+   * - tile-cts-6
+     - attn_tile
+     - clock tree with the spine balanced to the partition's mean insertion (269.0 ps, was read as 319.9); global route
+     - +4.3 ps
+     - 
+     - +0.8 ps (both corners)
+     - 0
+     - 
+     - partition pins 297 ps, spine flops 554.8 to 598.8 ps at SS (placement estimates)

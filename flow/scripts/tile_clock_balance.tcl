@@ -100,9 +100,18 @@ proc partition_insertion {master_name pin_name} {
     set end [string first "pin(" $text [expr {$start + 4}]]
     set pin_text [string range $text $start $end]
     set values {}
+    # The first value after each arc type is its cell_rise. A regular
+    # expression across both arcs took the max arc's value for the min arc
+    # too (Tcl gives the whole expression the greed of its first quantifier),
+    # so that the insertion read as the latest path, 319.9 ps in tile-cts-5,
+    # where the mean of the two is 269.0 ps.
     foreach kind {min max} {
-      if {[regexp "timing_type\\s*:\\s*${kind}_clock_tree_path;.*?cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"" \
-          $pin_text -> value]} {
+      set at [string first "${kind}_clock_tree_path" $pin_text]
+      if {$at < 0} {
+        continue
+      }
+      set at [string first "values(\"" $pin_text $at]
+      if {$at >= 0 && [regexp -start $at {values\("([0-9.]+)"} $pin_text -> value]} {
         dict set values $kind $value
       }
     }
