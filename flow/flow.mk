@@ -34,9 +34,9 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_BASE_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-report
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco1 tile-views tile-report
 
 part-synth:
 	$(PART_MAKE) synth
@@ -72,7 +72,11 @@ part-final: part-route
 ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=58 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
   ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_INPUT_SPEF=6_0_eco_in.spef ECO_REROUTE=all \
   ECO_SETUP_FLOPS=1 ECO_LAUNCH_SETUP=30 ECO_LAUNCH_ENDPOINTS=10 ECO_VT_SLEW_LIMIT=320 ECO_VT_OUTPUT=6_0_eco_vt
-part-eco: part-final
+# The round is a file target, so that the views and the tile's repair round
+# that read it can be made from a clean checkout.
+PART_ECO_GDS = $(PART_ECO_DIR)/6_final.gds
+part-eco: $(PART_ECO_GDS)
+$(PART_ECO_GDS): $(PART_BASE_DIR)/6_final.odb
 	mkdir -p $(PART_ECO_DIR)
 	cp $(PART_RESULTS_DIR)/6_final.odb $(PART_ECO_DIR)/6_0_eco_in.odb
 	cp $(PART_RESULTS_DIR)/6_final.sdc $(PART_ECO_DIR)/6_0_eco_in.sdc
@@ -106,17 +110,45 @@ endef
 # part-eco-3 to part-eco-7) mended that layout's own misses and are not
 # carried over to the fixed outline, whose grid already has the third
 # round's M5 straps and whose tree is balanced when it is built.
-PART_FINAL_DIR = $(PART_ECO_DIR)
-PART_VIEWS = $(PART_ECO_DIR)/attn_part_typ.lib
+# A second round for the hold misses that the first round's route of every
+# net left at FF (part-eco-8: -16.5 ps on 8 endpoints after its flavor pass,
+# scan hops between u_result segments whose gated clocks lie 60 ps apart at
+# FF, and one bank address register). Delay cells on those endpoints, with
+# a hold margin of 5 ps for the 4 to 6 ps that a block's hold loses in flat
+# timing; only the edited nets are routed again, so that no clock leaf is
+# detoured, and the clock nets lose the tree's double-spacing rule, as in the
+# fifth round on the earlier outline (part-eco-7).
+PART_ECO2_DIR = $(PART_WORK)/results/asap7/attn_part/eco2
+PART_ECO2_MAKE = $(PART_MAKE) FLOW_VARIANT=eco2
+PART_ECO2_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco2 ECO_SETUP_MARGIN=0 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 ECO_CLOCK_SLEW=58 \
+  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=edited \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_DRC_REPORT_STEP=1 ECO_CLEAR_NDR=1 ECO_VT_SLEW_LIMIT=320 ECO_VT_OUTPUT=6_1_fill
+$(eval $(call PART_REPAIR_ROUND,eco2,$(PART_ECO_DIR),PART_ECO2_SETTINGS))
+
+part-eco2: $(PART_ECO2_DIR)/6_final.gds
+
+# The tile's first repair round reads the first round's views; the second
+# round's views serve the tile's second round, its sign-off and the own
+# checks.
+PART_FINAL_DIR = $(PART_ECO2_DIR)
+PART_ECO_VIEWS = $(PART_ECO_DIR)/attn_part_typ.lib
+PART_VIEWS = $(PART_ECO2_DIR)/attn_part_typ.lib
 
 part-views: $(PART_VIEWS)
 
-# the repair round's views, made once its database stands (part-abstract
-# runs the round again first)
-$(PART_VIEWS): $(PART_ECO_DIR)/6_0_eco_vt.odb
+# each round's views, made once its database stands (part-abstract runs
+# the first round again first)
+$(PART_ECO_VIEWS): $(PART_ECO_GDS)
 	$(call PART_VIEW,slow)
 	$(call PART_VIEW,fast)
 	$(call PART_VIEW,typ)
+
+$(PART_VIEWS): $(PART_ECO2_DIR)/6_final.gds
+	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),slow)
+	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),fast)
+	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),typ)
 
 # one session a corner, so that each view keeps its own clock-to-output;
 # part_view_min.tcl then adds each output's early clock-to-output, in a
@@ -230,17 +262,32 @@ TILE_ECO_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
 $(eval $(call TILE_ECO_ROUND,eco,$(TILE_RESULTS_DIR),TILE_ECO_SETTINGS,$(PART_ECO_DIR),master))
-$(TILE_ECO_RESULTS)/eco/6_final.gds: $(PART_VIEWS)
+$(TILE_ECO_RESULTS)/eco/6_final.gds: $(PART_ECO_VIEWS)
 
 # Later rounds use TILE_ECO_ROUND. The second to the sixth rounds of the tile
 # on the partition's earlier outline (runs tile-eco-2 to tile-eco-6) are not
 # carried over: the M7 straps over the partitions that the second round
 # built are now in the tile's grid step (tile_pdn.tcl).
-TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco
+# Second round: the partition's second round in place of its first, whose
+# pins and outline it keeps, and the misses that its views bring, with a
+# route of the nets within 10 um of the edits and of the nets that the
+# abstract's changed obstructions touch, as the fifth round on the earlier
+# outline did (tile-eco-5); its GDS is merged with the new partition's.
+TILE_ECO2_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco2 ECO_SETUP_MARGIN=3 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
+  ECO_HOLD_MARGIN=3 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_VT_OUTPUT=6_1_fill
+$(eval $(call TILE_ECO_ROUND,eco2,$(TILE_ECO_RESULTS)/eco,TILE_ECO2_SETTINGS,$(PART_FINAL_DIR),master))
+$(TILE_ECO_RESULTS)/eco2/6_final.gds: $(PART_VIEWS)
+
+TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco2
 TILE_FINAL_ECO_GDS = $(TILE_FINAL_DIR)/6_final.gds
-TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco PART_RESULTS=$(PART_FINAL_DIR)
+TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco2 PART_RESULTS=$(PART_FINAL_DIR)
 
 tile-eco: $(TILE_FINAL_ECO_GDS)
+
+tile-eco1: $(TILE_ECO_RESULTS)/eco/6_final.gds
 
 tile-cts: $(TILE_CTS_ODB)
 
