@@ -384,3 +384,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 
      - partition pins 297 ps, spine flops 554.8 to 598.8 ps at SS (placement estimates)
+   * - part-eco-8
+     - attn_part
+     - repair round on part-route-1: edits, route of every net, extraction, flavor pass, GDS
+     - +14.7 ps (extracted)
+     - 0
+     - -16.5 ps at FF on 8 endpoints (u_result scan hops, one bank address register)
+     - 
+     - 0 router violations after 7 iterations; 2 pins over 320 ps
+     - 
