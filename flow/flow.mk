@@ -34,7 +34,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_BASE_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco1 tile-views tile-report
 
@@ -129,12 +129,24 @@ $(eval $(call PART_REPAIR_ROUND,eco2,$(PART_ECO_DIR),PART_ECO2_SETTINGS))
 
 part-eco2: $(PART_ECO2_DIR)/6_final.gds
 
-# The tile's first repair round reads the first round's views; the second
+# A third round for the hold misses that the second round's route left at FF
+# (part-eco-9: -14.0 ps on 6 scan hops in u_result). The worst was made by
+# that round's own clock buffer on the far pins of a u_result leaf, which the
+# routed wire made 18 ps slower than the edit's estimate, so this round
+# leaves the clock alone (no ECO_CLOCK_SLEW) and adds only delay cells.
+PART_ECO3_DIR = $(PART_WORK)/results/asap7/attn_part/eco3
+PART_ECO3_MAKE = $(PART_MAKE) FLOW_VARIANT=eco3
+PART_ECO3_SETTINGS = $(subst ECO_CLOCK_SLEW=58,,$(subst ECO_PREFIX=eco2,ECO_PREFIX=eco3,$(PART_ECO2_SETTINGS)))
+$(eval $(call PART_REPAIR_ROUND,eco3,$(PART_ECO2_DIR),PART_ECO3_SETTINGS))
+
+part-eco3: $(PART_ECO3_DIR)/6_final.gds
+
+# The tile's first repair round reads the first round's views; the last
 # round's views serve the tile's second round, its sign-off and the own
 # checks.
-PART_FINAL_DIR = $(PART_ECO2_DIR)
+PART_FINAL_DIR = $(PART_ECO3_DIR)
 PART_ECO_VIEWS = $(PART_ECO_DIR)/attn_part_typ.lib
-PART_VIEWS = $(PART_ECO2_DIR)/attn_part_typ.lib
+PART_VIEWS = $(PART_ECO3_DIR)/attn_part_typ.lib
 
 part-views: $(PART_VIEWS)
 
@@ -145,10 +157,10 @@ $(PART_ECO_VIEWS): $(PART_ECO_GDS)
 	$(call PART_VIEW,fast)
 	$(call PART_VIEW,typ)
 
-$(PART_VIEWS): $(PART_ECO2_DIR)/6_final.gds
-	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),slow)
-	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),fast)
-	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),typ)
+$(PART_VIEWS): $(PART_ECO3_DIR)/6_final.gds
+	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),slow)
+	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),fast)
+	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),typ)
 
 # one session a corner, so that each view keeps its own clock-to-output;
 # part_view_min.tcl then adds each output's early clock-to-output, in a
