@@ -393,3 +393,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 0 router violations after 7 iterations; 2 pins over 320 ps
      - 
+   * - part-eco-9
+     - attn_part
+     - second repair round on part-eco-8: repeaters, clock buffers, delay cells, route of edited nets
+     - +14.8 ps (extracted)
+     - 0
+     - -13.0 ps at FF on 6 u_result scan hops (one behind the round's own clock buffer)
+     - 
+     - 0 router violations after 4 iterations; 0 pins over 320 ps
+     - 
