@@ -280,19 +280,21 @@ $(TILE_ECO_RESULTS)/eco/6_final.gds: $(PART_ECO_VIEWS)
 # on the partition's earlier outline (runs tile-eco-2 to tile-eco-6) are not
 # carried over: the M7 straps over the partitions that the second round
 # built are now in the tile's grid step (tile_pdn.tcl).
-# Second step: the tile's first round with the partition's last round in
-# place of its first. That round and the one before it routed only their
-# edited nets inside the partition, so the abstract is expected to be the
-# same file; the step stops if it is not, since the tile would then need a
-# round of its own around the new obstructions. The tile's database is
-# copied and its GDS merged with the new partition's, and sign-off times it
-# against the new views.
-TILE_ECO2_DIR = $(TILE_ECO_RESULTS)/eco2
-$(TILE_ECO2_DIR)/6_final.gds: $(TILE_ECO_RESULTS)/eco/6_final.gds $(PART_VIEWS)
-	cmp $(PART_ECO_DIR)/attn_part.lef $(PART_FINAL_DIR)/attn_part.lef
-	mkdir -p $(TILE_ECO2_DIR)
-	for kind in odb sdc spef v def; do cp $(TILE_ECO_RESULTS)/eco/6_final.$$kind $(TILE_ECO2_DIR)/; done
-	$(TILE_MAKE) FLOW_VARIANT=eco2 PART_RESULTS=$(PART_FINAL_DIR) do-gds
+# Second round: the partition's last round in place of its first, and the
+# hold misses that the first round's route of every net left at FF
+# (tile-eco-7: -13.5 ps on about 20 spine registers that capture partition
+# outputs, after its flavor pass), with delay cells, a hold margin of 5 ps
+# and a route of the nets within 10 um of the edits and of those that the
+# abstract's changed obstructions touch, as the fifth round on the earlier
+# outline did (tile-eco-5). The partitions' input pins are left out of the
+# slew repair here; the first round held them to the limit as well.
+TILE_ECO2_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco2 ECO_SETUP_MARGIN=3 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_SLEW_BLOCK_PINS=0 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
+  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_VT_OUTPUT=6_1_fill
+$(eval $(call TILE_ECO_ROUND,eco2,$(TILE_ECO_RESULTS)/eco,TILE_ECO2_SETTINGS,$(PART_FINAL_DIR),master))
+$(TILE_ECO_RESULTS)/eco2/6_final.gds: $(PART_VIEWS)
 
 TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco2
 TILE_FINAL_ECO_GDS = $(TILE_FINAL_DIR)/6_final.gds
