@@ -402,3 +402,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 0 router violations after 4 iterations; 0 pins over 320 ps
      - 
+   * - tile-eco-7
+     - attn_tile
+     - route of tile-cts-6, then the first repair round against part-eco-8's views (route of every net)
+     - +10.3 ps (extracted)
+     - 0
+     - -13.5 ps at FF, about 20 spine registers capturing partition outputs
+     - 0
+     - 0 router violations (route: 8 iterations; round: 9 iterations)
+     - 
