@@ -411,3 +411,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 router violations (route: 8 iterations; round: 9 iterations)
      - 
+   * - part-eco-10
+     - attn_part
+     - third repair round on part-eco-9: 7 delay cells, route of edited nets; views
+     - +14.8 ps (extracted)
+     - 0
+     - +5.0 ps at FF
+     - 
+     - 0 router violations after 2 iterations; 0 pins over 320 ps
+     - 14,159 um2, 53%
