@@ -34,7 +34,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_BASE_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-eco4 part-eco4-views part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco1 tile-views tile-report
 
@@ -140,6 +140,27 @@ PART_ECO3_SETTINGS = $(subst ECO_CLOCK_SLEW=58,,$(subst ECO_PREFIX=eco2,ECO_PREF
 $(eval $(call PART_REPAIR_ROUND,eco3,$(PART_ECO2_DIR),PART_ECO3_SETTINGS))
 
 part-eco3: $(PART_ECO3_DIR)/6_final.gds
+
+# A fourth round for the clock pins that the second round's clock buffers
+# left over sign-off's 60 ps at TT (part-signoff-3: 16 u_result clock pins,
+# up to 64.9 ps at TT and 67.3 ps at SS on the routed wires, where the
+# second round's edit had estimated them below 58 ps at SS). The limit at SS
+# is set 8 ps lower for that error, and the hold margin raised to 8 ps for
+# the clock buffers' own error on hold (18 ps on one hop in part-eco-9).
+PART_ECO4_DIR = $(PART_WORK)/results/asap7/attn_part/eco4
+PART_ECO4_MAKE = $(PART_MAKE) FLOW_VARIANT=eco4
+PART_ECO4_SETTINGS = $(subst ECO_HOLD_MARGIN=5,ECO_HOLD_MARGIN=8,$(subst ECO_CLOCK_SLEW=58,ECO_CLOCK_SLEW=50,$(subst ECO_PREFIX=eco2,ECO_PREFIX=eco4,$(PART_ECO2_SETTINGS))))
+$(eval $(call PART_REPAIR_ROUND,eco4,$(PART_ECO3_DIR),PART_ECO4_SETTINGS))
+
+part-eco4: $(PART_ECO4_DIR)/6_final.gds
+
+PART_ECO4_VIEWS = $(PART_ECO4_DIR)/attn_part_typ.lib
+$(PART_ECO4_VIEWS): $(PART_ECO4_DIR)/6_final.gds
+	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),slow)
+	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),fast)
+	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),typ)
+
+part-eco4-views: $(PART_ECO4_VIEWS)
 
 # The tile's first repair round reads the first round's views; the last
 # round's views serve the tile's second round, its sign-off and the own
