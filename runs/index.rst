@@ -420,3 +420,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 0 router violations after 2 iterations; 0 pins over 320 ps
      - 14,159 um2, 53%
+   * - part-signoff-3
+     - attn_part
+     - whole ``signoff`` run on part-eco-10: SIGNOFF FAIL, clocks only (clock slew 64.9 ps at TT on 16 pins)
+     - +10.5 ps
+     - 0
+     - +3.6 ps at FF
+     - 
+     - drc 0 judged markers, lvs and routing pass
+     - 8,403 um2 cells, die 27,260 um2
