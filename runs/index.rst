@@ -429,3 +429,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - drc 0 judged markers, lvs and routing pass
      - 8,403 um2 cells, die 27,260 um2
+   * - tile-eco-8
+     - attn_tile
+     - second repair round on tile-eco-7 against part-eco-10's views: delay cells, route of nets near the edits
+     - +10.5 ps (extracted)
+     - 0
+     - -1.0 ps at FF on one endpoint
+     - 
+     - 0 router violations after 9 iterations; 0 tile pins over 320 ps
+     - 
