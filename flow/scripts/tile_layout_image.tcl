@@ -3,8 +3,11 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # Partitions and the routed clock alone. The signal wiring of the whole
 # tile makes a picture of several megabytes.
 set options {}
-foreach control {Nets/Signal Nets/Power Nets/Ground Nets/Reset Nets/Tie Misc/Instances/Names \
-    Instances/StdCells Instances/Physical} {
+# This OpenROAD has no controls Instances/StdCells, Instances/Physical,
+# Nets/Reset and Nets/Tie
+# (GUI-0013): the standard cells go with Layers/M1 and Layers/V1.
+foreach control {Nets/Signal Nets/Power Nets/Ground Misc/Instances/Names \
+    Layers/M1 Layers/V1} {
   lappend options -display_option [list $control false]
 }
 lappend options -display_option [list Nets/Clock true]
