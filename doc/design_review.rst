@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - An SRAM clocked 60 ps after its bank registers needs about 118 ps of data arrival for hold at FF, about five buffers on each of 2,368 SRAM inputs.
      - serious
      - Each SRAM clock pin is placed 30 to 50 ps before the bank registers that drive it, taken from the address path's setup slack.
-     - hold report at FF on every SRAM input and the count of hold buffers on them, run part-cts-1 after the clock tree (worst 9.9 ps, no buffer on an SRAM input); on the routed partition (part-signoff-2) the one hold miss at FF was a scan hop in ``u_result``, not an SRAM input, after the third ECO round (part-eco-5) hold passes at FF with +3.2 ps, and after the fifth (part-eco-7) with +0.3 ps; on the fixed outline the tree stage left 7.5 to 19.7 ps of hold slack on the SRAM inputs with no hold buffer on any of them (run part-cts-2)
+     - hold report at FF on every SRAM input and the count of hold buffers on them, run part-cts-1 after the clock tree (worst 9.9 ps, no buffer on an SRAM input); on the routed partition (part-signoff-2) the one hold miss at FF was a scan hop in ``u_result``, not an SRAM input, after the third ECO round (part-eco-5) hold passes at FF with +3.2 ps, and after the fifth (part-eco-7) with +0.3 ps; on the fixed outline the tree stage left 7.5 to 19.7 ps of hold slack on the SRAM inputs with no hold buffer on any of them (run part-cts-2); on the fixed outline's routed partition after its third repair round, sign-off's hold at FF passes with +3.6 ps at worst, at a scan input (run part-signoff-3), and the hold misses that the repair rounds' reports name are register inputs, none an SRAM pin (runs part-eco-8 to part-eco-10); the count of hold buffers on SRAM inputs was not taken on this layout
    * - DR-5
      - 250 ps of trunk and 300 ps in the partition put the registers at 550 ps and a late SRAM at 610 ps, over the 595 ps cap.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - At 105 x 168 um the synthesized cells and macros already fill 53.2%, and layout growth of 8 to 24% leaves no room.
      - serious
      - The partition is sized near 110 x 176 um and fixed at RTL freeze from the placed and routed area of the first full pass.
-     - utilization of the first routed partition (51.1% placed and 54.5% after the tree in run part-cts-1; 54.72% after the first ECO round in run part-signoff-2 54.73% after the third in run part-eco-5 and 54.74% after the fifth in run part-eco-7, with aspect 1.601; the outline is then fixed from that routed area at 53%, a core of 128.790 x 206.010 um, on which the partition places at 49% (run part-cts-2); its routed figure is not yet measured)
+     - utilization of the first routed partition (51.1% placed and 54.5% after the tree in run part-cts-1; 54.72% after the first ECO round in run part-signoff-2 54.73% after the third in run part-eco-5 and 54.74% after the fifth in run part-eco-7, with aspect 1.601; the outline is then fixed from that routed area at 53%, a core of 128.790 x 206.010 um, on which the partition places at 49% (run part-cts-2), routes at 53.31% (run part-route-1, ``scripts/part_outline_check.py`` PASS) and ends its repair rounds at 14,159 um2, 53% by the flow's final report (run part-eco-10))
    * - DR-9
      - Eight multipliers of a 24-bit entry by an 8-bit alpha come to about 3,700 cells, over the 3,500 budgeted.
      - minor
