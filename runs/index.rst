@@ -438,3 +438,30 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 0 router violations after 9 iterations; 0 tile pins over 320 ps
      - 
+   * - own-checks-2
+     - both levels
+     - own layout and simulation checks on tile-eco-8 with part-eco-10
+     - +14.1 ps (flat, SS)
+     - 0
+     - -3.5 ps at FF (flat, 3 command-port endpoints)
+     - 
+     - 
+     - partition 53.36%, channels 11.862 um; insertion 625.2 ps, spread 149.6 ps
+   * - part-eco-11
+     - attn_part
+     - fourth repair round on part-eco-10 (clock buffers for clock slew, 571 delay cells): route stopped on DRT-1231
+     - 
+     - 
+     - 
+     - 
+     - stopped in iteration 2 (979, 47 violations before)
+     - 
+   * - tile-signoff-1
+     - attn_tile
+     - whole ``signoff`` run on tile-eco-8 with part-eco-10: SIGNOFF FAIL (slack, clocks, levels)
+     - +10.4 ps
+     - 0
+     - -0.955 ps at FF on 1 endpoint
+     - 0
+     - drc 0 judged markers in 300 windows; lvs 0 shorts, 0 opens; clock slew 87.2 ps at TT on 3 pins
+     - die 147,300 um2
