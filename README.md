@@ -4,7 +4,7 @@ Helike-ATTN is the decode-attention tile of a data-center inference accelerator.
 
 ![the routed tile of tile-eco-8 (flow/scripts/tile_layout_image.tcl): the four partition blocks around the 64 um spine and the tile's routed clock, from the pin at the south-west corner along the south margin and up the spine](runs/img/tile-eco-8-clock.png)
 
-**Status.** The design is **not finished**: both levels are laid out to GDS on the fixed outline (partition core 128.790 x 206.010 um, die 130.950 x 208.170 um, aspect 1.600; tile die 335.934 x 438.480 um, 11.862 um channels, 63.738 um spine) and were run through the whole `signoff`, and neither is signed off. The partition (run part-signoff-3, on its third repair round part-eco-10) fails one check, clocks: 16 `u_result` clock pins at 64.9 ps at TT against 60 ps; setup +10.5 ps, hold +3.6 ps, IR 0.26%, DRC, LVS, gate-level simulation and the other 25 checks pass. The tile (run tile-signoff-1, on its second repair round tile-eco-8 with that partition) fails three checks: hold by 0.955 ps at FF on one endpoint (a partition output into a spine register), clock slew (87.2 ps at TT on 3 clock pins against 60) and levels (the partition is not signed off); setup +10.4 ps, IR 1.61% VDD and 1.47% VSS, DRC, LVS, equivalence, gate-level simulation and 22 other checks pass. The project's own checks over both levels (run own-checks-2) pass latency (10 stages), SLVT share (21.9%), partition outline (53.36%), channels and views, and miss flat hold (-3.5 ps at FF on 3 command-port endpoints), clock insertion and skew (625.2 ps and 149.6 ps against 595 and 100) and the SRAM offset (12 of 32 within 30 to 50 ps). On the earlier outline (partition core 126.684 x 202.770 um at 54.74%, flow of commit `fe7bd46`) both levels had passed the machine's sign-off (part-eco-7, tile-eco-6); those databases are not kept. Figures of the fixed outline come from the flow of commits `0ed0838` (tile tree) to `7d12e14` (last repair round) and the own checks of `9781614`; those of part-cts-2 and part-route-1 from `6350abd`, of tile-place-5 from `f75bc3a`.
+**Status.** The design is **not finished**: both levels are laid out to GDS on the fixed outline (partition core 128.790 x 206.010 um, die 130.950 x 208.170 um, aspect 1.600; tile die 335.934 x 438.480 um, 11.862 um channels, 63.738 um spine) and were run through the whole `signoff`, and neither is signed off. The partition (run part-signoff-3, on its third repair round part-eco-10) fails one check, clocks: 16 `u_result` clock pins at 64.9 ps at TT against 60 ps; the other 26 checks pass, among them slack (setup +10.5 ps, hold +3.6 ps), IR (0.26%), DRC, LVS and gate-level simulation. The tile (run tile-signoff-1, on its second repair round tile-eco-8 with that partition) fails three checks: hold by 0.955 ps at FF on one endpoint (a partition output into a spine register), clock slew (87.2 ps at TT on 3 clock pins against 60) and levels (the partition is not signed off); setup passes at +10.4 ps, and 26 checks pass, among them IR (1.61% VDD, 1.47% VSS), DRC, LVS, equivalence and gate-level simulation. The project's own checks over both levels (run own-checks-2) pass latency (10 stages), SLVT share (21.9%), partition outline (53.36%), channels and views, and miss flat hold (-3.5 ps at FF on 3 command-port endpoints), clock insertion and skew (625.2 ps and 149.6 ps against 595 and 100) and the SRAM offset (12 of 32 within 30 to 50 ps). On the earlier outline (partition core 126.684 x 202.770 um at 54.74%, flow of commit `fe7bd46`) both levels had passed the machine's sign-off (part-eco-7, tile-eco-6); those databases are not kept. Figures of the fixed outline come from the flow of commits `0ed0838` (tile tree) to `7d12e14` (last repair round) and the own checks of `9781614`; those of part-cts-2 and part-route-1 from `6350abd`, of tile-place-5 from `f75bc3a`.
 
 The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks, and it is frozen at commit `26d6cb0`: the routed runs of both levels called for no change of its logic, and a later change needs a reason from a report, a review or a failing test. The one change since (`050e328`) starts the RTL's simulation checks only after a reset of at least 8 cycles, because the tile's gate-level simulation of tile-eco-4 failed from a random start on a reset pulse that the reset pipeline's own random state had put out. On the earlier outline the partition had five ECO rounds on its routed database and the tile six repair rounds on its own (runs part-eco-1 to part-eco-7 and tile-eco-1 to tile-eco-6, flow of commit `fe7bd46`). What they learned now stands in the flow's own stages: the partition's grid has the M5 straps every 2.7 um that its third round built again, the tile's grid the M7 straps over the partitions that its second round added, and the partition's tree is balanced when it is built (`flow/scripts/part_clock_balance.tcl`), which on the same placement took the setup miss after the tree stage from -23.9 ps to -3.2 ps and the hold buffers from 8,346 to 5,378 (part-cts-2). One repair round at each level follows the route (`make part-eco`, `make tile-eco`); further rounds are added only for what the routed results call for. Figures below come from the RTL of commit `26d6cb0` (with the checks of `050e328` where named); those of the earlier outline from the partition flow of commit `db400ff` with its ECO rounds as in commit `dcc8413`, the tile flow of commit `b35925f` with its repair stage as in commit `41acdd6` and the own checks of commit `153a079`; those of part-cts-2 and part-route-1 from the flow of commit `6350abd` and those of tile-place-5 from `f75bc3a`. Each run has a record in `runs/`.
 
