@@ -110,8 +110,7 @@ proc partition_insertion {master_name pin_name} {
       if {$at < 0} {
         continue
       }
-      set at [string first "values(\"" $pin_text $at]
-      if {$at >= 0 && [regexp -start $at {values\("([0-9.]+)"} $pin_text -> value]} {
+      if {[regexp -start $at {values\("([0-9.]+)"} $pin_text -> value]} {
         dict set values $kind $value
       }
     }
