@@ -67,7 +67,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), takes the partition through global placement, writes its views from that database, synthesizes the tile beside it, runs `signoff --early` on the placed partition and on the synthesized tile against those views, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` (12 minutes) run beside the partition's flow. It passed from a clean clone of commit `c97c4c2` with an empty HOME in 17.4 minutes with the machine otherwise nearly idle, from `9781614` in 26.3 minutes at a lower priority beside the tile's sign-off run and a partition repair round, from `b013225` in 18.6 minutes with the machine otherwise idle, from `3404725` in 21.7 minutes at a lower priority beside the partition's repair round on 8 threads, from `6350abd` in 20.8 minutes beside the partition's route, from `3029ea2` in 28.0 minutes with the machine otherwise idle (the partition's global placement 7 minutes, its views 4.5 minutes, the two early runs 3.5 minutes after them), from `5be5abb` in 23.2 minutes beside the own flat timing checks, and from `3da8a1a` in 21.7 minutes at a lower priority beside a partition ECO round, against 34 minutes from `e0733ea` when the partition was still placed in detail and the tile synthesized after its views. The aim is 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, checks that the generated cases and file lists are current, runs `signoff` on the RTL (lock, design, bench, coverage and mutants), takes the partition through global placement, writes its views from that database, synthesizes the tile beside it, runs `signoff --early` on the placed partition and on the synthesized tile against those views, and holds the placed partition to the floorplan and scan targets with `scripts/check_floorplan.py`. `.ci/run` runs it as `make -j3 ci` with 7 threads a job, so that the RTL checks of `signoff` (12 minutes) run beside the partition's flow. It passed from a clean clone of commit `99d92f4` with an empty HOME in 18.3 minutes with the machine otherwise idle, from `c97c4c2` in 17.4 minutes, from `9781614` in 26.3 minutes at a lower priority beside the tile's sign-off run and a partition repair round, from `b013225` in 18.6 minutes with the machine otherwise idle, from `3404725` in 21.7 minutes at a lower priority beside the partition's repair round on 8 threads, from `6350abd` in 20.8 minutes beside the partition's route, from `3029ea2` in 28.0 minutes with the machine otherwise idle (the partition's global placement 7 minutes, its views 4.5 minutes, the two early runs 3.5 minutes after them), from `5be5abb` in 23.2 minutes beside the own flat timing checks, and from `3da8a1a` in 21.7 minutes at a lower priority beside a partition ECO round, against 34 minutes from `e0733ea` when the partition was still placed in detail and the tile synthesized after its views. The aim is 20 minutes.
 
 | Command | Result |
 |---|---|
@@ -96,4 +96,4 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 - Flat timing over both levels: hold -3.5 ps at FF on 3 command-port endpoints, whose minimum input delay counts from the register nearest the mean clock arrival of both levels, a partition register (own-checks-2; -18.6 ps on 474 endpoints on the earlier outline). Setup +14.1 ps. Sign-off, which reads the partitions through their views, passes every port of the tile.
 - The partitions' input pins carry no transition limit in their views. The tile's first repair round held them to 320 ps as well and left 491 pins over it after its repeaters (tile-eco-7; the worst before repair 858.8 ps at `u_part_ne/bank_wr_addr[5]`); the second round left them out. Sign-off times the partitions' inputs against that transition through their views but holds no pin of a view to the limit.
 - Six surviving mutants, each with its reason in `signoff/pending`: by reading the RTL, each changes only the timing of the ports, which the interface leaves open.
-- `make signoff` has not been run from a clean checkout (the chain is longer than a session). `.ci/run` took 17.4 minutes from a clean clone of `c97c4c2`, 26.3 minutes from `9781614` beside the tile's sign-off run, 18.6 minutes from `b013225` on an idle machine, within the aim of 20, 21.7 minutes from `3404725` beside the partition's repair round, 20.8 minutes from `6350abd` beside the partition's route, 21.7 minutes from `3da8a1a` beside one layout run, 45 minutes from `b42482f` beside the tile's whole sign-off run and the own checks, 23.2 minutes from `5be5abb` beside the own flat checks and 28.0 minutes from `3029ea2` on an idle machine, against an aim of 20. The partition's early run could start beside the view sessions, which it does not read.
+- `make signoff` has not been run from a clean checkout (the chain is longer than a session). `.ci/run` took 18.3 minutes from a clean clone of `99d92f4`, 17.4 minutes from `c97c4c2`, 26.3 minutes from `9781614` beside the tile's sign-off run, 18.6 minutes from `b013225` on an idle machine, within the aim of 20, 21.7 minutes from `3404725` beside the partition's repair round, 20.8 minutes from `6350abd` beside the partition's route, 21.7 minutes from `3da8a1a` beside one layout run, 45 minutes from `b42482f` beside the tile's whole sign-off run and the own checks, 23.2 minutes from `5be5abb` beside the own flat checks and 28.0 minutes from `3029ea2` on an idle machine, against an aim of 20. The partition's early run could start beside the view sessions, which it does not read.
