@@ -47,8 +47,8 @@ port_delays input $core 0.55 [get_ports {eng_cmd_* eng_res_ready}]
 port_delays output $core 0.50 [get_ports {eng_res_valid eng_res_data* eng_res_buf_free eng_res_can_start}]
 
 # page and stall
-port_delays input $core 0.55 [get_ports {page_full_* pair_stall}]
-port_delays output $core 0.50 [get_ports {page_rel* stall_req}]
+port_delays input $core 0.55 [get_ports {page_full_* pair_stall*}]
+port_delays output $core 0.50 [get_ports {page_rel* stall_req*}]
 
 # configuration and reset
 port_delays input $core 0.55 [get_ports {cfg_* rst_n}]

@@ -31,8 +31,8 @@ module attn_part #(
   input  logic [1:0]   page_full_half,
   input  logic [7:0]   page_full_bank,
   output logic [1:0]   page_rel,
-  input  logic         pair_stall,
-  output logic         stall_req,
+  input  logic [1:0]   pair_stall,
+  output logic [1:0]   stall_req,
   input  logic [7:0]   cfg_thr,
   input  logic [4:0]   cfg_ratio,
   input  logic         scan_en,
@@ -57,7 +57,7 @@ module attn_part #(
   logic [1:0]   page_valid_q;
   logic [1:0]   page_half_q;
   logic [7:0]   page_bank_q;
-  logic         pair_stall_q;
+  logic [1:0]   pair_stall_q;
   logic         res_ready_q;
 
   logic         walk_near_end;
@@ -186,7 +186,7 @@ module attn_part #(
       cmd_valid_q <= 1'b0;
       rsp_valid_q <= 2'b00;
       page_valid_q <= 2'b00;
-      pair_stall_q <= 1'b0;
+      pair_stall_q <= 2'b00;
       res_ready_q <= 1'b0;
     end else begin
       cmd_valid_q <= eng_cmd_valid;

@@ -69,8 +69,8 @@ module attn_tile (
   logic [3:0][1:0]      page_full_half;
   logic [3:0][1:0][3:0] page_full_bank;
   logic [3:0][1:0]      page_rel;
-  logic [3:0]           stall_req;
-  logic [1:0]           pair_stall;
+  logic [3:0][1:0]      stall_req;
+  logic [1:0][1:0]      pair_stall;
   logic [3:0][3:0]      part_scan_out;
 
   // fill

@@ -43,7 +43,6 @@ module eng_result #(
   logic [4:0]       pairs;
   logic [3:0]       word;
   logic [13:0]      word_select;
-  logic [3:0]       entry_word;
   logic             word_ready;
   logic             send;
   logic [127:0]     header;
@@ -89,8 +88,11 @@ module eng_result #(
 
   // word sequence: header, zero, then the entries in 128-bit words
   assign header = {16'd0, count[read_pointer[0]], sum[read_pointer[0]], 16'd0, max[read_pointer[0]], tag[read_pointer[0]], 16'd0};
-  assign entry_word = word - 4'd2;
-  assign word_ready = word < 4'd2 || 9'(pairs) * 9'(6 * LANES) >= 9'(entry_word + 4'd1) * 9'd16;
+
+  // The first word waits for the last row pair. Once the spine has begun a
+  // result it serves that engine alone, so no later word may wait on a walk
+  // that the pair stall can hold.
+  assign word_ready = pairs >= 5'(NSEG / 2);
   assign send = res_ready && head_valid && word_ready;
 
   // one-hot word select, so the output multiplexer is an and-or tree

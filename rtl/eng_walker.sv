@@ -5,7 +5,7 @@ module eng_walker #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        pair_stall,
+  input  logic [1:0]  pair_stall,
   input  logic [1:0]  page_valid,
   input  logic [1:0]  page_half,
   input  logic [7:0]  page_bank,
@@ -28,7 +28,7 @@ module eng_walker #(
   output logic [1:0]  req_half,
   output logic [7:0]  req_bank,
   output logic [15:0] req_addr,
-  output logic        stall_req
+  output logic [1:0]  stall_req
 );
 
   localparam int W = 8 / LANES;
@@ -51,6 +51,7 @@ module eng_walker #(
   logic [DELAY-1:0] delay_last;
   logic             due;
   logic             freeze;
+  logic             key_freeze;
   logic             value_issue;
   logic [7:0]       value_addr;
 
@@ -78,15 +79,18 @@ module eng_walker #(
   // Every value request repeats a key request DELAY walking cycles later, so
   // its word reaches the value lanes just after the token's weight. A value
   // request that cannot go holds the whole walk, which keeps the two
-  // streams aligned and the engines of a pair in step.
+  // streams aligned and the engines of a pair in step. A key stall holds the
+  // key walk alone: the value requests already due finish the older tokens,
+  // whose results the key lanes can be waiting for.
   assign due = delay_valid[DELAY-1];
-  assign freeze = pair_stall || (due && !(value_page_valid && !value_credit_empty));
+  assign freeze = pair_stall[1] || (due && !(value_page_valid && !value_credit_empty));
+  assign key_freeze = freeze || pair_stall[0];
   assign value_issue = due && !freeze;
   assign value_page_last = value_addr == 8'hff || delay_last[DELAY-1];
 
   assign key_last = key_left == 19'd0;
   assign key_page_last = key_addr == 8'hff || key_last;
-  assign key_issue = active && !freeze && key_page_valid && !key_credit_empty && pace_ok;
+  assign key_issue = active && !key_freeze && key_page_valid && !key_credit_empty && pace_ok;
   assign key_meta = {key_buf, key_first, key_left[18:3] == 16'd0};
   assign key_push = key_issue;
   assign value_push = value_issue;
@@ -107,7 +111,7 @@ module eng_walker #(
     always_ff @(posedge clk) begin
       if (reset) begin
         key_pace <= 1'b0;
-      end else if (!freeze) begin
+      end else if (!key_freeze) begin
         key_pace <= key_issue;
       end
     end
@@ -164,10 +168,10 @@ module eng_walker #(
   always_ff @(posedge clk) begin
     if (reset) begin
       req_valid <= 2'b00;
-      stall_req <= 1'b0;
+      stall_req <= 2'b00;
     end else begin
       req_valid <= {value_issue, key_issue};
-      stall_req <= key_credit_low || value_credit_low || value_hold;
+      stall_req <= {value_credit_low || value_hold, key_credit_low};
     end
   end
 

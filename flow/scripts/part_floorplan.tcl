@@ -131,7 +131,7 @@ proc bank_pins {block bank} {
 
 set north [concat [bank_pins $block 0] [bank_pins $block 1] \
   [port_bits $block eng_res_*] [port_bits $block xbar_req_*] [port_bits $block xbar_rsp_*] \
-  [port_bits $block page_*] [port_bits $block pair_stall] [port_bits $block stall_req] \
+  [port_bits $block page_*] [port_bits $block pair_stall*] [port_bits $block stall_req*] \
   [port_bits $block cfg_*]]
 set south [concat [port_bits $block scan_*] [port_bits $block eng_cmd_*] \
   [bank_pins $block 3] [bank_pins $block 2]]
