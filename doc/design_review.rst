@@ -70,7 +70,7 @@ The plan was reviewed against the requirements before design work began, and aga
    * - DR-12
      - Commands load and start south query A, load and start B, load C, then start north query X. C waits for a buffer with X's start behind it, while the fill has packed words of A and X into one beat, which waits for X's start and holds A's words. Both ports hang.
      - serious
-     - Interface rule: a fill lane carries a query's words only after that query's start has been accepted, and the sender clears the lane's keep until then. Starts are accepted into a queue of two per pair ahead of the engines' readiness, so loads and starts of the other pair pass them.
+     - Interface rule: a fill lane carries a query's words only after that query's start has been accepted, and the sender clears the lane's keep until then. Starts enter a queue of two per pair ahead of the engines' readiness, so loads and starts of the other pair pass them.
      - the bench's fill driver enforces and asserts the rule in every run, and case ``lockstep`` has the command order above
    * - DR-13
      - Port delays counted from the ``clk`` pin cannot close with about 510 ps of insertion: ``kv_tready`` would need 1,030 ps, and 550 inputs would need about 500 ps of hold delay each.

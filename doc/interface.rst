@@ -126,11 +126,11 @@ A header with any other opcode, or a start with N = 0 or a mask of 0, is dropped
 Ordering and blocking
 ~~~~~~~~~~~~~~~~~~~~~
 
-Commands are accepted in order. A load waits at the port until its engine's idle buffer is free, which holds every command behind it. A buffer is free again once the query loaded into it has been started and the engine has taken it as current.
+Commands are accepted in order. The port holds one header at a time. A header is accepted at once, and while it waits in the port every command behind it waits too. A load waits until its engine's idle buffer is free. A buffer is free again once the query loaded into it has been started and the engine has taken it as current.
 
-A start is accepted once its pair has room for it in two queues, each of depth two: the dispatch queue, which a start leaves when it is dispatched, and the tracker's queue of each of the pair's two streams, which a start leaves when the fill has written its query's last word of that stream. It is then dispatched to its engines, at the same edge for both, when every engine of the mask has a loaded idle buffer and has finished walking its current query. A start is accepted before its engines are ready, so loads and starts of the other pair pass it.
+A start waits in the port until its pair has room for it in two queues, each of depth two: the dispatch queue, which a start leaves when it is dispatched, and the tracker's queue of each of the pair's two streams, which a start leaves when the fill has written its query's last word of that stream. The start then enters these queues. It is dispatched to its engines, at the same edge for both, when every engine of the mask has a loaded idle buffer and has finished walking its current query. A start enters the queues before its engines are ready, so loads and starts of the other pair pass it.
 
-The threshold and exponential-ratio registers of each engine in the mask are copied when the start is accepted. A ring write to them therefore applies to every start accepted after the write's response has left the tile, and never to a query that was accepted earlier.
+The threshold and exponential-ratio registers of each engine in the mask are copied when the start is accepted, before it waits for room in the queues. A ring write to them therefore applies to every start accepted after the write's response has left the tile, and never to a query that was accepted earlier.
 
 A load to an engine that is running is legal and fills the idle buffer. A second load to the same engine before the first is started waits at the port.
 
@@ -162,7 +162,7 @@ The fill is a 256-bit AXI4-Stream without a header. Lane j, bits 64j+63 to 64j, 
 
 A stream carries the words of its pair's queries in the order in which their starts were accepted. Each query takes exactly 8N words of the key stream and 8N of the value stream. Word 8t + w of a query holds elements 8w to 8w+7 of token t's key or value row, element 8w + i at bits 8i+7 to 8i, in FP8 E4M3. No padding or header separates two queries.
 
-A lane may carry a word of a query only after that query's start has been accepted on the command port, in an earlier cycle. Until then the sender clears the lane's keep bits. The tile holds ``kv_tready`` low while any lane that a beat keeps cannot yet be written, so a sender that breaks this rule can stall the fill and, through the pages that are never filled, the command port behind it.
+A lane may carry a word of a query only after that query's start has been accepted on the command port, in an earlier cycle. Until then the sender clears the lane's keep bits. The tile holds ``kv_tready`` low while any lane that a beat keeps cannot yet be written. A word of a start that still waits in the port is held in the same way. A sender that breaks this rule can stall the fill and, through the pages that are never filled, the command port behind it.
 
 The sender must keep the K and V streams of a pair in step: every beat that carries a word of one of the pair's lanes carries the word of the same index in the other. An engine uses a token's value only after its key, so a stream that runs ahead can hold its lane on a slot that the engines release only after reading words that the held beat keeps back, and the fill then stops for good.
 
@@ -190,7 +190,7 @@ Shared resources
    * - Two engines read different addresses, or different halves, of one bank in one cycle
      - Round robin between the read ports of the bank. The loser waits at the head of its in-order queue. Every engine receives its words in the order it asked for them.
    * - Two pairs' streams mapped onto one bank
-     - Legal. Reads of the two pairs arbitrate as above. Two lanes of one beat that write the same bank are written in consecutive cycles, lower lane first.
+     - Legal. Reads of the two pairs arbitrate as above. Two lanes of one beat that write the same bank are written in consecutive cycles, lower lane first. The rate of one token every 64 / ``LANES`` cycles holds while no bank carries two streams. Streams that share a bank can lower it.
    * - The fill writes one half of a bank while an engine reads the other
      - Both proceed in the same cycle.
    * - A read and a write of the same half
@@ -237,8 +237,8 @@ The ring carries packets of six bytes. A byte whose bit 7 is clear outside a pac
      - Request
      - Response
    * - 0
-     - [7:6] = 2'b10, [5] write
-     - [7:6] = 2'b11, [5] as in the request
+     - [7:6] = 2'b10, [5] write, [4:0] zero
+     - [7:6] = 2'b11, [5] and [4:0] as in the request
    * - 1
      - hop count
      - zero
@@ -247,15 +247,17 @@ The ring carries packets of six bytes. A byte whose bit 7 is clear outside a pac
      - as in the request
    * - 3
      - write data [7:0]
-     - read data [7:0], or the write data
+     - read data [7:0] of a read executed without error, otherwise as in the request
    * - 4
      - write data [15:8]
-     - read data [15:8], or the write data
+     - read data [15:8] of a read executed without error, otherwise as in the request
    * - 5
      - zero
      - [0] error, [1] core in reset
 
-A request with a hop count above zero is forwarded with the count lowered by one. A request with a hop count of zero is for this tile. It is executed, and its response takes its place in the byte stream. Responses are forwarded unchanged. A read returns the register's value and a write returns its data. An address that names no register, or a write to a read-only register, returns the error bit and changes nothing. While the core is in reset (or its reset has not yet been seen by the ring node), a request for this tile returns bits 0 and 1 and is not executed. A packet must be followed by at least one idle byte before the next one.
+A request with a hop count above zero is forwarded with the count lowered by one. A request with a hop count of zero is for this tile. It is executed, and its response takes its place in the byte stream. Requests for this tile are executed in the order in which they arrive. Responses are forwarded unchanged. An address that names no register, or a write to a read-only register, returns the error bit and changes nothing. While the core is in reset (or its reset has not yet been seen by the ring node), a request for this tile returns bits 0 and 1 and is not executed. A request for this tile whose first byte enters ``ring_in`` at the first ``ring_clk`` edge after ``rst_n`` rises, or later, is executed. A packet must be followed by at least one idle byte before the next one.
+
+The ring answers requests only while the ``clk`` period is at most half the ``ring_clk`` period. The node waits three ``ring_clk`` cycles for the register access, which takes about five ``clk`` cycles. With a slower ``clk`` a request can return the core-in-reset response and still be executed.
 
 Registers
 ~~~~~~~~~
@@ -309,9 +311,9 @@ All registers are 16 bits wide and lie in the ``clk`` domain. Core reset sets th
      - ``TOKENS[e]``
      - read
      - 0
-     - tokens retired by engine e, modulo 2\ :sup:`16`
+     - sum of N over the results of engine e whose header has left the tile, modulo 2\ :sup:`16`
 
-The reset values of ``BANKMAP[j]`` and ``SLOTHALF[j]`` place stream j in both halves of bank j of every partition: (12 + j) << 12 | (8 + j) << 8 | (4 + j) << 4 | j. Unused bits of a register read as zero and ignore writes.
+The reset values of ``BANKMAP[j]`` and ``SLOTHALF[j]`` place stream j in both halves of bank j of every partition: (12 + j) << 12 | (8 + j) << 8 | (4 + j) << 4 | j. Unused bits of a register read as zero and ignore writes. A dropped header sets its ``STATUS`` bit at the third ``clk`` edge after it is accepted, and a set wins over a clear in the same cycle.
 
 Resets
 ------
@@ -334,6 +336,6 @@ Both resets are asynchronous at the pins and are synchronized in every domain th
      - everything
      - nothing
 
-From the third ``clk`` edge after ``rst_n`` falls, while it is low, and for the six cycles that its synchronizer and pipeline take after it rises, ``cmd_ready`` and ``kv_tready`` are low and ``res_valid`` is low. Because no flop has an asynchronous reset, the ports close on the synchronized reset and not at the instant the pin falls. ``ring_out`` is 0 from the second ``ring_clk`` edge after ``ring_rst_n`` falls. A command, fill beat or result in flight when the core reset falls is lost. After the reset the tile has no query loaded, no page, and the registers at their reset values. The first transfer is accepted in the first cycle in which the ready is high. A ring request that was being executed when either reset fell is never half done. A core reset gives the core-in-reset response, and the write then did not take place. A ring reset can cut the response, and the write may then have taken place without one, so after a ring reset the controller reads back any write that was in flight. A byte that enters ``ring_in`` at the first ``ring_clk`` edge after ``ring_rst_n`` rises is passed on.
+From the third ``clk`` edge after ``rst_n`` falls until the sixth ``clk`` edge after it rises, ``cmd_ready``, ``kv_tready`` and ``res_valid`` are low. Because no flop has an asynchronous reset, the ports close on the synchronized reset and not at the instant the pin falls. ``ring_out`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the byte that enters ``ring_in`` at the first edge after it rises leaves, and that byte and every later one are passed on. Bytes that enter ``ring_in`` while ``ring_rst_n`` is low are dropped. A command, fill beat or result in flight when the core reset falls is lost. After the reset the tile has no query loaded, no page, and the registers at their reset values. The first transfer is accepted in the first cycle in which the ready is high. A ring request that was being executed when either reset fell is never half done. A core reset gives the core-in-reset response, and the write then did not take place. A ring reset can cut the response, and the write may then have taken place without one, so after a ring reset the controller reads back any write that was in flight.
 
 SRAM contents are not cleared by reset. The tracker starts with every slot free, so no stale word is read.

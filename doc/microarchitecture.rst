@@ -69,7 +69,7 @@ Read flow control
 
 Each read port of an engine holds 16 credits, one for each word of its response buffer. The walker spends a credit on each request and regains it when the lanes take the word out of the buffer. So a word in flight always has a place, and a stall of the lanes never loses one. The spine's request queue of each port holds 16 entries, so it can never overflow either.
 
-The engine raises ``stall_req`` when it cannot keep issuing at full rate: fewer than 4 credits left on either port, or the value lanes held by the scoreboard. The spine ORs the two ``stall_req`` of a pair into one registered ``pair_stall``, and both walkers of the pair obey it in the same cycle. The two engines of a pair then issue identical requests in identical cycles, so their reads merge. The margin of 4 credits covers the three cycles between the credit count that raises ``stall_req`` and the ``pair_stall`` that reaches the walker, so a walker never runs out of credit on its own. In steady state 11 words are in flight on each port (cycles 0 to 10 of the read pipeline), which leaves 5 credits, so an uncontended walker is never stalled by credit. Value requests are paced so that their words reach the buffer when the value lanes need them. A value request repeats its key request 64 / ``LANES`` + 17 walking cycles later at eight lanes and 2 × 64 / ``LANES`` + 11 at four, where a walking cycle is one without ``pair_stall``. The longer delay at four lanes lets the correction pass for a rescale at a query's last token end before that token's adds begin, so the drain follows those adds exactly as it does without a rescale. At eight lanes the four-entry queue of token weights is full in steady state and cannot take a longer delay, and such a rescale delays the result by one cycle.
+The engine raises ``stall_req`` when it cannot keep issuing at full rate: fewer than 4 credits left on either port, or the value lanes held by the scoreboard. The spine ORs the two ``stall_req`` of a pair into one registered ``pair_stall``, and both walkers of the pair obey it in the same cycle. The two engines of a pair then issue identical requests in identical cycles, so their reads merge. The margin of 4 credits covers the three cycles between the credit count that raises ``stall_req`` and the ``pair_stall`` that reaches the walker, so a walker never runs out of credit on its own. In steady state 11 words are in flight on each port (cycles 0 to 10 of the read pipeline), which leaves 5 credits, so an uncontended walker is never stalled by credit. Value requests are paced so that their words reach the buffer when the value lanes need them. A value request repeats its key request 64 / ``LANES`` + 17 walking cycles later at eight lanes and 2 × 64 / ``LANES`` + 11 at four, where a walking cycle is one without ``pair_stall``. The longer delay at four lanes lets the correction pass for a rescale at a query's last token end before that token's adds begin, so the drain follows those adds exactly as it does without a rescale. At eight lanes the four-entry queue of token weights is full in steady state and cannot take a longer delay, and such a rescale can delay the result by a few cycles.
 
 A pair enters this lockstep at its start. The command distribution holds a start until every engine of its mask is ready and then sends one registered start to them over paths of equal latency. An engine alone in its mask runs the same way.
 
@@ -132,7 +132,7 @@ The tracker holds, for each of the 32 halves, its state (free, open, full), its 
 Partition ports
 ---------------
 
-All ports of ``attn_part`` except ``clk`` lie on its east edge, which faces the spine in every placement.
+All ports of ``attn_part`` except ``clk`` lie on its east edge, which faces the spine in every placement. Bank b, or port p (0 key, 1 value), is field b or p of each vector.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ All ports of ``attn_part`` except ``clk`` lie on its east edge, which faces the 
    * - ``eng_res_valid``, ``eng_res_data``
      - 1, 128
      - out
-     - result word (half a result beat, low half first)
+     - result word (half a result beat, low half first), sent only two cycles after a cycle with ``eng_res_ready`` high
    * - ``eng_res_ready``
      - 1
      - in
@@ -242,7 +242,7 @@ All ports of ``attn_part`` except ``clk`` lie on its east edge, which faces the 
      - in, out
      - the partition's four scan chains
 
-The spine keeps a four-word buffer for each engine's results, which covers the two registers on each side of ``eng_res_ready``, and packs two words into each result beat.
+``eng_res_buf_free`` and ``eng_res_can_start`` follow a command on ``eng_cmd`` within three cycles. The spine keeps a four-word buffer for each engine's results, which covers the two registers on each side of ``eng_res_ready``, and packs two words into each result beat. The partition leaves the engine field of a result header zero, and the spine sets it.
 
 Register ring node
 ------------------

@@ -8,14 +8,14 @@ Rules
 
 The rules below are the ones the models implement and check. Rules 1 to 9 restate the Interface and Microarchitecture chapters, made exact with the choices listed under Decisions. Rules 10 and 11 are new sender rules that the counterexamples at the end of this chapter call for.
 
-1. A start is accepted when the pair's start queue has a free entry. The queue holds two starts of the pair, with N and mask, for both streams of the pair.
-2. A stream's word is written only after the start of its query has been accepted in an earlier cycle. The first word of a page needs the stream's current slot k to be free. It opens the slot and copies the mask of the query into the slot's pending-reader mask. The later words of the page go to the same open slot.
+1. A start enters its pair's start queue when the queue has a free entry. The queue holds two starts of the pair, with N and mask, for both streams of the pair.
+2. A stream's word is written only after the start of its query has entered the start queue in an earlier cycle. The first word of a page needs the stream's current slot k to be free. It opens the slot and copies the mask of the query into the slot's pending-reader mask. The later words of the page go to the same open slot.
 3. A page closes after 256 words or after the last word of its query, whichever comes first, and the stream's current slot then moves to k + 1. The next query's first word starts a new page.
 4. A slot becomes full a fixed number of cycles after the last write of its page, once that write has reached the SRAM. The pages of a stream become full in the order in which they were written.
 5. The tracker reports each full page to every engine of its mask. Each engine receives the reports of a stream in the order in which the pages became full, and keeps them in a page list as deep as the stream has slots.
 6. An engine reads the pages of its current query in the order of its page list, and the words of each page in order. It releases a page once the read data of the last word that it reads there has arrived.
 7. A release clears the engine's bit in the oldest full slot of the stream whose mask still holds that bit. The slot is free when its mask is empty. The oldest such slot is the first one found from the stream's current slot k onward, in the order of k.
-8. A start leaves the queue when it has been dispatched to its engines and the fill has written the last word of its query in both streams. Starts of a pair are dispatched in the order of acceptance, at the same edge to every engine of the mask, once each of these engines holds a loaded idle buffer and has issued the last read of its current query.
+8. A start leaves the queue when it has been dispatched to its engines and the fill has written the last word of its query in both streams. Starts of a pair are dispatched in the order in which they entered the queue, at the same edge to every engine of the mask, once each of these engines holds a loaded idle buffer and has issued the last read of its current query.
 9. No word is read from a slot that is not full, and no word is written to a slot that is not open. A read and a write of the same half never meet in one cycle.
 10. The sender loads every engine of a start's mask before it sends the start.
 11. The sender keeps the key and value lanes of a pair in step. Every beat that keeps one lane of the pair keeps the other, with the same word index of its stream.
@@ -184,7 +184,7 @@ Decisions
 The Interface and Microarchitecture chapters leave the following open. The models use the choices given here, and the RTL must follow them or the models must be changed first.
 
 - The pair has one start queue of two entries, shared by both streams and the command distribution. An entry is freed only when its start has been dispatched and both streams have written its last word (rule 8).
-- Starts of a pair are dispatched in the order of acceptance, so a start waits behind an earlier start of its pair even when their masks share no engine.
+- Starts of a pair are dispatched in the order in which they enter the start queue, so a start waits behind an earlier start of its pair even when their masks share no engine.
 - An engine has finished walking a query when it has issued the request for the last word in both streams. It may take the next query while read data of the previous one is still arriving.
 - The tracker reports the pages of a stream to an engine in the order in which they became full. The fixed full delay gives this order in hardware. A report out of order makes the engine read another query's page, which the data check reports.
 - The oldest full slot that waits for an engine is found by searching from the stream's current slot k in the order of k. This holds only while ``BANKMAP`` is unchanged. A map written while its stream holds pages breaks the order of k, so the tracker then needs an age order of its own, for example a queue of the halves of each stream's open and full pages.
