@@ -58,7 +58,7 @@ The engine retires one token every 64 / ``LANES`` cycles in steady state. A key 
    * - response buffers
      - one 16-word buffer for each read port, which the walker's credits guard
    * - drain
-     - reads the file out through the free port slots while the next query runs, scales the entries and l by f9 on the correction multipliers, and sends the result
+     - reads the file out through the free port slots while the next query runs, scales the entries and l by f9 on the correction multipliers, and sends the result once every row pair is read out
    * - results
      - ``eng_res_*`` words to the spine, with a ready
 
@@ -69,7 +69,7 @@ Read flow control
 
 Each read port of an engine holds 16 credits, one for each word of its response buffer. The walker spends a credit on each request and regains it when the lanes take the word out of the buffer. So a word in flight always has a place, and a stall of the lanes never loses one. The spine's request queue of each port holds 16 entries, so it can never overflow either.
 
-The engine raises ``stall_req`` when it cannot keep issuing at full rate: fewer than 4 credits left on either port, or the value lanes held by the scoreboard. The spine ORs the two ``stall_req`` of a pair into one registered ``pair_stall``, and both walkers of the pair obey it in the same cycle. The two engines of a pair then issue identical requests in identical cycles, so their reads merge. The margin of 4 credits covers the three cycles between the credit count that raises ``stall_req`` and the ``pair_stall`` that reaches the walker, so a walker never runs out of credit on its own. In steady state 11 words are in flight on each port (cycles 0 to 10 of the read pipeline), which leaves 5 credits, so an uncontended walker is never stalled by credit. Value requests are paced so that their words reach the buffer when the value lanes need them. A value request repeats its key request 64 / ``LANES`` + 17 walking cycles later at eight lanes and 2 × 64 / ``LANES`` + 11 at four, where a walking cycle is one without ``pair_stall``. The longer delay at four lanes lets the correction pass for a rescale at a query's last token end before that token's adds begin, so the drain follows those adds exactly as it does without a rescale. At eight lanes the four-entry queue of token weights is full in steady state and cannot take a longer delay, and such a rescale can delay the result by a few cycles.
+The engine raises a stall request for a port when it cannot keep issuing at full rate there: ``stall_req[0]`` when fewer than 4 key credits are left, and ``stall_req[1]`` when fewer than 4 value credits are left or the value lanes are held by the scoreboard. The spine ORs each bit over the two engines of a pair into a registered ``pair_stall``, and both walkers of the pair obey it in the same cycle. A key stall holds the key walk alone, so the value requests already due still go and finish the older tokens, whose results the key lanes may be waiting for. A value stall holds the whole walk. The two engines of a pair then issue identical requests in identical cycles, so their reads merge. The margin of 4 credits covers the three cycles between the credit count that raises ``stall_req`` and the ``pair_stall`` that reaches the walker, so a walker never runs out of credit on its own. In steady state 11 words are in flight on each port (cycles 0 to 10 of the read pipeline), which leaves 5 credits, so an uncontended walker is never stalled by credit. Value requests are paced so that their words reach the buffer when the value lanes need them. A value request repeats its key request 64 / ``LANES`` + 17 walking cycles later at eight lanes and 2 × 64 / ``LANES`` + 11 at four, where a walking cycle is one without a value stall. The longer delay at four lanes lets the correction pass for a rescale at a query's last token end before that token's adds begin, so the drain follows those adds exactly as it does without a rescale. At eight lanes the four-entry queue of token weights is full in steady state and cannot take a longer delay, and such a rescale can delay the result by a few cycles.
 
 A pair enters this lockstep at its start. The command distribution holds a start until every engine of its mask is ready and then sends one registered start to them over paths of equal latency. An engine alone in its mask runs the same way.
 
@@ -222,13 +222,13 @@ All ports of ``attn_part`` except ``clk`` lie on its east edge, which faces the 
      - out
      - release of the oldest unreleased key (bit 0) or value (bit 1) page
    * - ``pair_stall``
-     - 1
+     - 2
      - in
-     - the pair's registered stall
+     - the pair's registered stall of the key walk (bit 0) and of the whole walk (bit 1)
    * - ``stall_req``
-     - 1
+     - 2
      - out
-     - this engine asks its pair to stall
+     - this engine asks its pair to stall for its key port (bit 0) or its value port (bit 1)
    * - ``cfg_thr``, ``cfg_ratio``
      - 8, 5
      - in
@@ -242,7 +242,7 @@ All ports of ``attn_part`` except ``clk`` lie on its east edge, which faces the 
      - in, out
      - the partition's four scan chains
 
-``eng_res_buf_free`` and ``eng_res_can_start`` follow a command on ``eng_cmd`` within three cycles. The spine keeps a four-word buffer for each engine's results, which covers the two registers on each side of ``eng_res_ready``, and packs two words into each result beat. The partition leaves the engine field of a result header zero, and the spine sets it.
+``eng_res_buf_free`` and ``eng_res_can_start`` follow a command on ``eng_cmd`` within three cycles. The spine keeps a four-word buffer for each engine's results, which covers the two registers on each side of ``eng_res_ready``, and packs two words into each result beat. The spine serves one engine from a result's first beat to its seventh, so an engine offers a result's first word only when all of its row pairs are drained, and no word of a started result waits on a walk that a pair stall holds. The partition leaves the engine field of a result header zero, and the spine sets it.
 
 Register ring node
 ------------------
