@@ -116,7 +116,7 @@ In the flow alone ``scan_en`` is timed, and its paths get a setup multicycle of 
 Partition port budgets
 ----------------------
 
-Every partition port is registered on both sides, so each budget splits one ``clk`` period between the spine side and the partition side. The figures below are a first split from the read pipeline and the floorplan. They will be set again against flat timing of both levels with extracted parasitics.
+Every partition port is registered on both sides, so each budget splits one ``clk`` period between the spine side and the partition side. The figures below are the first split, from the read pipeline and the floorplan. They have not been set again against flat timing of both levels with extracted parasitics, and each port group's measured spine-side and partition-side delays are not yet known.
 
 The split rests on these delays at SS with RVT cells, from OpenSTA on the kit's Liberty with lumped wire loads. A ``DFFHQNx1`` takes about 75 ps from clock to output and needs about 30 ps of setup. A ``BUFx4`` driving about 50 um of signal wire (9 fF at the platform's 0.17 fF per um) takes about 60 ps, so a buffered wire costs about 1.3 ps per um. The outer banks' channel lies about 90 um from the partition's spine edge, across an inner bank over which no buffer can be placed.
 

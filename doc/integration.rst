@@ -27,7 +27,7 @@ Port budgets
    * - ``scan_*`` and the rest
      - 40% of the period
 
-Minimum delays are 0. Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The return signals (``cmd_ready``, ``kv_tready``, ``res_ready``) have the same budget as the data that they pace. The partition's own budgets are a first split from the plan and are given in the Constraints chapter.
+Minimum delays are 0. Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The return signals (``cmd_ready``, ``kv_tready``, ``res_ready``) have the same budget as the data that they pace. The partition's own budgets are the first split from the read pipeline and the floorplan, given in the Constraints chapter, and have not been set again against flat timing.
 
 Resets and scan
 ---------------
