@@ -80,7 +80,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=stall +case=lockstep +seed=11",
+      "+test=stall +case=lockstep,result_hold:hold,result_hold_mirror:hold,own_queries:sparse +seed=11",
       "+test=stall +case=onebank,contention +seed=12",
       "+test=stall +case=idle_engine,shared_half +seed=13",
       "+test=stall +case=refill,split_pair +seed=14",

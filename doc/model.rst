@@ -231,11 +231,30 @@ Cases
      - 36
      - 392
      - 914
+   * - ``result_hold``
+     - engine 2 alone on 6 tokens, then engine 1 on 10 and 1, engine 0 on 10 and engine 1 on 10 tokens, each engine of the south pair alone on its queries
+     - 5
+     - 20
+     - 248
+     - 494
+   * - ``result_hold_mirror``
+     - ``result_hold`` with the pairs swapped
+     - 5
+     - 20
+     - 248
+     - 494
+   * - ``own_queries``
+     - the masks and token counts of ``result_hold`` on each pair's own engines, both pairs at once, four times over
+     - 40
+     - 160
+     - 1184
+     - 1814
 
 Each case covers the design review findings as follows:
 
 - ``lockstep`` covers design review findings DR-12 and DR-1. The load of C waits until A has been walked, so every beat of A passes while the start of X waits behind C. No beat holds a word of X before that start, and a tile that stops taking the fill of A while C waits at its command port hangs. In the queries after that the pages are full before the start can be dispatched, so the testbench can measure the pair's token interval from a standing start.
 - ``onebank`` covers design review findings DR-2, DR-16 and DR-17. Both pairs read each bank of their streams, on different halves, and every key and value word reaches a result, so a lost or reordered read changes it. The first ring write is the map of DR-17 (``BANKMAP[2]`` = 0xC840 while KS holds both halves of those banks) and is refused. ``SLOTHALF[0]`` and ``SLOTHALF[1]`` = 0x0000, ``SLOTHALF[2]`` and ``SLOTHALF[3]`` = 0x00FF, ``BANKMAP[2]`` = 0xC840 and ``BANKMAP[3]`` = 0xD951 then share the banks, in that order, because each stream must leave a half before the other stream may take it. During traffic ``SLOTHALF[0]`` = 0x00FF is refused, because KN names those halves.
+- ``result_hold``, ``result_hold_mirror`` and ``own_queries`` run with a result port that is held low for a long stretch, or that takes a beat on a tenth of the cycles. A started result must then owe nothing to the walk of its pair, which the other engine's stall can hold, or the tile stops for good.
 - ``idle_engine`` covers design review finding DR-3. A tile that waits for the idle engine's release stops after eight pages of the long query.
 - ``refill`` covers design review finding DR-6. A bank model that kept bits of the earlier page would corrupt the later results.
 - ``cfg_midquery`` covers design review finding DR-10. The generator checks that every result whose registers are written again after its start differs from the result that the later values would give.

@@ -47,10 +47,10 @@ Sign-off runs the bench once for each line below (``bench.plusargs`` in ``design
      - Back-to-back queries on all four engines, commands and fill at full rate, ``res_ready`` always high. Every result, ``STATUS`` and ``TOKENS``. Prints ``FIGURE lanes`` from the ``LANES`` register and ``FIGURE token_cycles``. This run gives the activity for power.
      - DR-1
      - 4,000
-   * - ``+test=stall +case=lockstep +seed=11``
-     - Random idle cycles on the command and fill ports (30%) and a random ``res_ready`` (40% low, with occasional stretches of 8 to 50 cycles), ring traffic for other tiles throughout. Every result, no unexpected result, ``STATUS`` and ``TOKENS``. The same holds for each stall run below.
+   * - ``+test=stall +case=lockstep,result_hold:hold,result_hold_mirror:hold,own_queries:sparse +seed=11``
+     - Random idle cycles on the command and fill ports (30%) and a random ``res_ready`` (40% low, with occasional stretches of 8 to 50 cycles), ring traffic for other tiles throughout. Every result, no unexpected result, ``STATUS`` and ``TOKENS``. The same holds for each stall run below. Then three cases, each after a core reset, with the commands and the fill at full rate and a sink of their own. In ``result_hold`` engine 2 runs one query and engines 0 and 1 then run four queries of their own, and ``res_ready`` is held low for 776 cycles (``+hold_cycles``) from the fourth cycle (``+hold_after``) after the first result beat is taken, so the south engines run their queries while engine 2's result waits. ``result_hold_mirror`` is the same with the pairs swapped. In ``own_queries`` each pair runs the masks and token counts of ``result_hold`` (01, 10, 10, 01 and 10 with N of 6, 10, 1, 10 and 10) on its own engines, both pairs at once and four times over, against a ``res_ready`` that is high on a random 10% of the cycles (``+ready_percent``). A case named ``NAME:hold`` or ``NAME:sparse`` takes the held or the sparse sink.
      - DR-1, DR-12
-     - 10,000
+     - 17,800
    * - ``+test=stall +case=onebank,contention +seed=12``
      - Both pairs on shared banks, a refused and an accepted map write during traffic. Then, after a core reset, KS and VN on the two halves of four banks and requests behind the heads of the crossbar queues (see Crossbar queues).
      - DR-2, DR-15, DR-16, DR-17

@@ -931,8 +931,41 @@ def contention():
     return case
 
 
+def result_hold():
+    case = Case("result_hold", 14, "engine 2 alone on one query, then engines 0 and 1 each on queries of their own while the "
+                "result of engine 2 waits at the result port", 1414)
+    pair_query(case, 1, 6, mask=1)
+    pair_query(case, 0, 10, mask=2)
+    pair_query(case, 0, 1, mask=2)
+    pair_query(case, 0, 10, mask=1)
+    pair_query(case, 0, 10, mask=2)
+    return case
+
+
+def result_hold_mirror():
+    case = Case("result_hold_mirror", 15, "engine 0 alone on one query, then engines 2 and 3 each on queries of their own "
+                "while the result of engine 0 waits at the result port", 1515)
+    pair_query(case, 0, 6, mask=1)
+    pair_query(case, 1, 10, mask=2)
+    pair_query(case, 1, 1, mask=2)
+    pair_query(case, 1, 10, mask=1)
+    pair_query(case, 1, 10, mask=2)
+    return case
+
+
+def own_queries():
+    # numbers 1 to 15 are taken, and 16 << 12 would not fit the 16-bit tag
+    case = Case("own_queries", 0, "every engine alone on its queries, both pairs at once, N of 1, 6 and 10", 1616)
+    # the masks and N of result_hold on each pair's own engines, both pairs at once
+    for _ in range(4):
+        for mask, tokens in ((1, 6), (2, 10), (2, 1), (1, 10), (2, 10)):
+            for pair in (1, 0):
+                pair_query(case, pair, tokens, mask=mask)
+    return case
+
+
 CASES = [workload, lockstep, onebank, idle_engine, refill, rescale, within_threshold, cfg_midquery, ratio, errors, shared_half, split_pair,
-         contention]
+         contention, result_hold, result_hold_mirror, own_queries]
 
 
 def generate(out_directory, names):
@@ -973,7 +1006,7 @@ def main():
         return 1
 
     for name, info in summary:
-        print("%-17s %3d results %5d command beats %6d fill beats  about %6d cycles  rescales %s  half writes %d to %d" % (
+        print("%-18s %3d results %5d command beats %6d fill beats  about %6d cycles  rescales %s  half writes %d to %d" % (
             name, info["results"], info["command_beats"], info["fill_beats"], info["cycles"],
             " ".join(str(r) for r in info["rescales"]), min(info["writes"].values()), max(info["writes"].values())))
     return 0

@@ -91,6 +91,9 @@ module attn_tile_tb;
   int sweep_from = 4;
   int sweep_to = 17;
   int reset_rounds = 6;
+  int hold_after = 4;
+  int hold_cycles = 776;
+  int ready_percent = 10;
 
   // run state
   int errors = 0;
@@ -138,6 +141,10 @@ module attn_tile_tb;
   int fill_stall_percent = 0;
   int result_stall_percent = 0;
   int result_low_cycles = 0;
+  int result_ready_percent = 0;
+  bit hold_armed = 1'b0;
+  int hold_from = 0;
+  int hold_to = 0;
   bit first_beat_now = 1'b0;
   bit null_beat_first = 1'b0;
   bit fill_rule_reported = 1'b0;
@@ -759,6 +766,12 @@ module attn_tile_tb;
     result_hold = res_valid && !res_ready;
     result_hold_data = res_data;
     if (!(res_valid && res_ready)) return;
+    if (hold_armed) begin
+      hold_armed = 1'b0;
+      hold_from = cycle + hold_after;
+      hold_to = hold_from + hold_cycles;
+      $display("res_ready held low from cycle %0d for %0d cycles", hold_from, hold_cycles);
+    end
     result_buffer[256*result_beat +: 256] = res_data;
     result_beat++;
     if (result_beat == 7) begin
@@ -768,8 +781,13 @@ module attn_tile_tb;
   endtask
 
   // result ready
+  // the hold window counts rising edges, and the next one is cycle + 1
   always @(negedge clk) begin
-    if (result_low_cycles > 0) begin
+    if (cycle + 1 >= hold_from && cycle + 1 < hold_to) begin
+      res_ready = 1'b0;
+    end else if (result_ready_percent > 0) begin
+      res_ready = chance(result_ready_percent);
+    end else if (result_low_cycles > 0) begin
       res_ready = 1'b0;
       result_low_cycles--;
     end else if (result_stall_percent == 0) begin
@@ -1282,22 +1300,59 @@ module attn_tile_tb;
     wait_core_ready();
   endtask
 
+  // a case named NAME:hold or NAME:sparse runs its commands and fill at full rate
+  // against that sink, the others against the random stalls
+  task automatic split_sink(inout string name, output string sink);
+    sink = "";
+    for (int k = 0; k < name.len(); k++) begin
+      if (name[k] == ":") begin
+        sink = name.substr(k + 1, name.len() - 1);
+        name = name.substr(0, k - 1);
+        break;
+      end
+    end
+  endtask
+
+  task automatic set_sink(input string sink);
+    result_ready_percent = 0;
+    hold_armed = 1'b0;
+    if (sink == "") begin
+      command_stall_percent = 30;
+      fill_stall_percent = 30;
+      result_stall_percent = 40;
+      return;
+    end
+    command_stall_percent = 0;
+    fill_stall_percent = 0;
+    result_stall_percent = 0;
+    result_low_cycles = 0;
+    hold_from = 0;
+    hold_to = 0;
+    if (sink == "hold") begin
+      hold_armed = 1'b1;
+    end else if (sink == "sparse") begin
+      result_ready_percent = ready_percent;
+    end else begin
+      fail($sformatf("unknown sink %s", sink));
+    end
+  endtask
+
   task automatic test_stall();
     string list;
     string name;
+    string sink;
     bit first;
     list = case_list;
     first = 1'b1;
-    command_stall_percent = 30;
-    fill_stall_percent = 30;
-    result_stall_percent = 40;
     while (list.len() > 0) begin
       next_case_name(list, name);
+      split_sink(name, sink);
       if (!first) begin
         enter_phase("reset between cases");
         core_reset_pulse($urandom_range(20, 0));
       end
       first = 1'b0;
+      set_sink(sink);
       enter_phase(name);
       load_case(name);
       ring_noise = 1'b1;
@@ -1732,6 +1787,9 @@ module attn_tile_tb;
     void'($value$plusargs("sweep_from=%d", sweep_from));
     void'($value$plusargs("sweep_to=%d", sweep_to));
     void'($value$plusargs("rounds=%d", reset_rounds));
+    void'($value$plusargs("hold_after=%d", hold_after));
+    void'($value$plusargs("hold_cycles=%d", hold_cycles));
+    void'($value$plusargs("ready_percent=%d", ready_percent));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($urandom(seed));
     reset_min_ns = 24.0 * clk_period;
