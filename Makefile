@@ -10,18 +10,19 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 
-.PHONY: help ci test sources bench early model cases check-floorplan signoff signoff-part signoff-tile restamp
+.PHONY: help ci test sources bench part-bench early model cases check-floorplan signoff signoff-part signoff-tile restamp
 
 help:
 	@echo "make ci         the landing checks (README)"
 	@echo "make bench      signoff lock, design and bench on the RTL"
+	@echo "make part-bench the partition bench at eight and at four lanes"
 	@echo "make early      signoff --early on both levels"
 	@echo "make signoff    both levels to GDS, the whole signoff run of each, the own checks"
 	@echo "make model      Murphi models of the page protocol"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make restamp    tracked files to the times recorded for their content in build/"
 
-ci: sources bench early check-floorplan
+ci: sources bench part-bench early check-floorplan
 
 test: ci
 
@@ -32,6 +33,11 @@ sources:
 
 bench:
 	$(SIGNOFF) run signoff/attn_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_bench
+
+# the partition alone against a model of the spine, with late value reads
+part-bench:
+	$(PYTHON) scripts/part_bench.py build/part_bench/lanes8 --lanes 8
+	$(PYTHON) scripts/part_bench.py build/part_bench/lanes4 --lanes 4
 
 early: part-abstract-placed tile-netlist
 	$(SIGNOFF) run signoff/attn_part.toml --early $(PART_GP_ODB) -j $(NUM_CORES) --out build/signoff/early_attn_part

@@ -150,6 +150,35 @@ The bench does not check the following:
 
 After a core reset the ring node may answer core-in-reset for a while. The bench retries a read up to six times and a write up to four times within 400 cycles of the release, so a node that stays in that state slightly longer than the tile's pipeline would still pass.
 
+Partition bench
+---------------
+
+The testbench ``part_stall_tb`` in ``tb/part_stall_tb.sv`` runs one ``attn_part`` against a model of the spine and judges it only at its ports. ``scripts/part_bench.py`` writes the case with the reference model, builds the bench with Verilator from the file list of ``designs/attn_part.json`` and ``tb/fakeram_256x64.sv`` in the folder given as its argument, and runs it. ``make part-bench`` runs it at eight and at four lanes. The width of ``stall_req`` and ``pair_stall`` is set by the define ``STALL_WIDTH`` (2 by default), and a partition whose ports have another width stops the run at once.
+
+The model stands for engine 0 of the south pair with its partner idle. Loads and starts leave in the order of the command port, a load only while ``eng_res_buf_free`` is high and a start only while ``eng_res_can_start`` is high. The fill writes both streams in step into the slots of the reset maps once the start has entered the pair's start queue. A page is reported three cycles after its last write, and its slot is free two cycles after the release. Banks 0 to 3 are written and read through the partition's own bank ports, and the bench holds the other banks. A key read is answered 8 cycles after its request, and a value read ``+value_delay`` cycles later, each port in order. Each stall bit passes two registers, as in the spine, and the result intake keeps the spine's four-word buffer and its ready rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failure reported
+   * - every request names the next word of the oldest page reported full to its port
+     - the bank, half and word asked for and expected
+   * - at most 16 reads of a port are outstanding
+     - the request beyond the credits
+   * - a release follows the data of the last word of a held page
+     - the early or unexpected release
+   * - every result matches the reference model
+     - tag, N, m, l, unused header bits or the differing entries
+   * - no result word beyond the expected results, and none into a full intake buffer
+     - the word
+   * - at the end every page is released, every word was read once and ``stall_req`` is low
+     - the counts
+   * - some port moves at least every 2,000 cycles, and the run ends within 20,000
+     - the stall bits, outstanding reads, pages and result words reached
+
+The script plays the queries N = 31, 1, 1, 1 and 100 with ``THR`` 64 and ``RATIO`` 8 and a value delay of 30 cycles, once as it is and then with 16 seeds in which every value read is up to ``+value_jitter`` (60) cycles later still. The extra delay of a read depends only on the seed and the read's index, so two designs meet the same delays. The seeds are needed because a fixed delay gives one phase between the value credits and the query boundaries, and a stall that holds a value request which an older result needs shows at some phases only. The script fails unless every run ends with ``BENCH PASS``, and also when Verilator or the build fails. Every run ends with ``FIGURE cycles``.
+
 Simulation checks
 -----------------
 
