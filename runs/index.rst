@@ -465,3 +465,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - drc 0 judged markers in 300 windows; lvs 0 shorts, 0 opens; clock slew 87.2 ps at TT on 3 pins
      - die 147,300 um2
+   * - bench-rtl-3
+     - tile and partition RTL
+     - bench, coverage, mutants, partition bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
