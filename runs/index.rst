@@ -474,3 +474,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 
      - 
+   * - part-route-2
+     - attn_part
+     - synthesis to final stage of the stall mend's RTL
+     - -7.8 ps
+     - -23.7 ps
+     - -4.4 ps at FF
+     - 0
+     - 0 after 9 iterations
+     - 14,147 um2, 53%
