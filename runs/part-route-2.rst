@@ -41,6 +41,8 @@ The whole chain took 3 h 7 min. The detailed route took 36 minutes longer than p
    worst slack max -7.77, tns max -23.69       (final report, SS)
    max slew violation count 0, max fanout 0, max capacitance 0
 
+``scripts/part_outline_check.py`` on ``6_final.odb``: core 128.79 x 206.01 um, 60,729 cells of 8,528.7 um2 and 8 macros of 5,617.9 um2 (fill and decap left out), **53.32% utilization**, aspect 1.600 (core) and 1.590 (die), PASS.
+
 The repair round's edit session read, on this database's extraction:
 
 .. code-block:: text
@@ -53,4 +55,4 @@ The repair round's edit session read, on this database's extraction:
 
 The picture is the flow's view of ``6_final.odb`` (``flow/scripts/layout_image.tcl``, supply wires left out). It has the shape of part-eco-10's: the banks in the corners, the engine in the middle band, the pins on the east edge.
 
-Compared with part-route-1 the routed layout is 4.8 ps worse in setup at SS (-7.8 against +2.9 ps on the flow's extraction) and 1.3 ps better in hold at FF (-4.4 against -5.7 ps), with the same utilization. Not run on this database: sign-off, the drop analysis, the clock slew at TT and the own checks. The misses are the repair round's work (``make part-eco``, part-eco-12).
+Compared with part-route-1 the routed layout is 4.8 ps worse in setup at SS (-7.8 against +2.9 ps on the flow's extraction) and 1.3 ps better in hold at FF (-4.4 against -5.7 ps), with the same utilization. Not run on this database: sign-off, the drop analysis, the clock slew at TT and the own checks other than the outline check. The misses are the repair round's work (``make part-eco``, part-eco-12).
