@@ -34,7 +34,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_BASE_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-eco4 part-eco4-views part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco1 tile-views tile-report
 
@@ -105,69 +105,15 @@ $(PART_WORK)/results/asap7/attn_part/$(1)/6_final.gds: $(2)/6_final.gds $(4)
 	$$(PART_MAKE) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
 endef
 
-# Later rounds on the routed partition use PART_REPAIR_ROUND. The rounds of
-# the partition on its earlier outline (the second to the fifth, runs
-# part-eco-3 to part-eco-7) mended that layout's own misses and are not
-# carried over to the fixed outline, whose grid already has the third
-# round's M5 straps and whose tree is balanced when it is built.
-# A second round for the hold misses that the first round's route of every
-# net left at FF (part-eco-8: -16.5 ps on 8 endpoints after its flavor pass,
-# scan hops between u_result segments whose gated clocks lie 60 ps apart at
-# FF, and one bank address register). Delay cells on those endpoints, with
-# a hold margin of 5 ps for the 4 to 6 ps that a block's hold loses in flat
-# timing; only the edited nets are routed again, so that no clock leaf is
-# detoured, and the clock nets lose the tree's double-spacing rule, as in the
-# fifth round on the earlier outline (part-eco-7).
-PART_ECO2_DIR = $(PART_WORK)/results/asap7/attn_part/eco2
-PART_ECO2_MAKE = $(PART_MAKE) FLOW_VARIANT=eco2
-PART_ECO2_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco2 ECO_SETUP_MARGIN=0 \
-  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 ECO_CLOCK_SLEW=58 \
-  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=edited \
-  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
-  ECO_DRC_REPORT_STEP=1 ECO_CLEAR_NDR=1 ECO_VT_SLEW_LIMIT=320 ECO_VT_OUTPUT=6_1_fill
-$(eval $(call PART_REPAIR_ROUND,eco2,$(PART_ECO_DIR),PART_ECO2_SETTINGS))
-
-part-eco2: $(PART_ECO2_DIR)/6_final.gds
-
-# A third round for the hold misses that the second round's route left at FF
-# (part-eco-9: -14.0 ps on 6 scan hops in u_result). The worst was made by
-# that round's own clock buffer on the far pins of a u_result leaf, which the
-# routed wire made 18 ps slower than the edit's estimate, so this round
-# leaves the clock alone (no ECO_CLOCK_SLEW) and adds only delay cells.
-PART_ECO3_DIR = $(PART_WORK)/results/asap7/attn_part/eco3
-PART_ECO3_MAKE = $(PART_MAKE) FLOW_VARIANT=eco3
-PART_ECO3_SETTINGS = $(subst ECO_CLOCK_SLEW=58,,$(subst ECO_PREFIX=eco2,ECO_PREFIX=eco3,$(PART_ECO2_SETTINGS)))
-$(eval $(call PART_REPAIR_ROUND,eco3,$(PART_ECO2_DIR),PART_ECO3_SETTINGS))
-
-part-eco3: $(PART_ECO3_DIR)/6_final.gds
-
-# A fourth round for the clock pins that the second round's clock buffers
-# left over sign-off's 60 ps at TT (part-signoff-3: 16 u_result clock pins,
-# up to 64.9 ps at TT and 67.3 ps at SS on the routed wires, where the
-# second round's edit had estimated them below 58 ps at SS). The limit at SS
-# is set 8 ps lower for that error, and the hold margin raised to 8 ps for
-# the clock buffers' own error on hold (18 ps on one hop in part-eco-9).
-PART_ECO4_DIR = $(PART_WORK)/results/asap7/attn_part/eco4
-PART_ECO4_MAKE = $(PART_MAKE) FLOW_VARIANT=eco4
-PART_ECO4_SETTINGS = $(subst ECO_HOLD_MARGIN=5,ECO_HOLD_MARGIN=8,$(subst ECO_CLOCK_SLEW=58,ECO_CLOCK_SLEW=50,$(subst ECO_PREFIX=eco2,ECO_PREFIX=eco4,$(PART_ECO2_SETTINGS))))
-$(eval $(call PART_REPAIR_ROUND,eco4,$(PART_ECO3_DIR),PART_ECO4_SETTINGS))
-
-part-eco4: $(PART_ECO4_DIR)/6_final.gds
-
-PART_ECO4_VIEWS = $(PART_ECO4_DIR)/attn_part_typ.lib
-$(PART_ECO4_VIEWS): $(PART_ECO4_DIR)/6_final.gds
-	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),slow)
-	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),fast)
-	$(call LEVEL_VIEW,$(PART_ECO4_MAKE),typ)
-
-part-eco4-views: $(PART_ECO4_VIEWS)
-
-# The tile's first repair round reads the first round's views; the last
-# round's views serve the tile's second round, its sign-off and the own
-# checks.
-PART_FINAL_DIR = $(PART_ECO3_DIR)
+# Later rounds on the routed partition use PART_REPAIR_ROUND and are added
+# for what a routed result calls for. The rounds that mended the layout of
+# the RTL before the stall mend stand in flow/rounds_before_stall_mend.mk,
+# which the flow does not include.
+# The repair round's views serve the tile's repair round, both sign-off
+# runs and the own checks.
+PART_FINAL_DIR = $(PART_ECO_DIR)
 PART_ECO_VIEWS = $(PART_ECO_DIR)/attn_part_typ.lib
-PART_VIEWS = $(PART_ECO3_DIR)/attn_part_typ.lib
+PART_VIEWS = $(PART_ECO_VIEWS)
 
 part-views: $(PART_VIEWS)
 
@@ -177,11 +123,6 @@ $(PART_ECO_VIEWS): $(PART_ECO_GDS)
 	$(call PART_VIEW,slow)
 	$(call PART_VIEW,fast)
 	$(call PART_VIEW,typ)
-
-$(PART_VIEWS): $(PART_ECO3_DIR)/6_final.gds
-	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),slow)
-	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),fast)
-	$(call LEVEL_VIEW,$(PART_ECO3_MAKE),typ)
 
 # one session a corner, so that each view keeps its own clock-to-output;
 # part_view_min.tcl then adds each output's early clock-to-output, in a
@@ -297,29 +238,12 @@ TILE_ECO_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 \
 $(eval $(call TILE_ECO_ROUND,eco,$(TILE_RESULTS_DIR),TILE_ECO_SETTINGS,$(PART_ECO_DIR),master))
 $(TILE_ECO_RESULTS)/eco/6_final.gds: $(PART_ECO_VIEWS)
 
-# Later rounds use TILE_ECO_ROUND. The second to the sixth rounds of the tile
-# on the partition's earlier outline (runs tile-eco-2 to tile-eco-6) are not
-# carried over: the M7 straps over the partitions that the second round
-# built are now in the tile's grid step (tile_pdn.tcl).
-# Second round: the partition's last round in place of its first, and the
-# hold misses that the first round's route of every net left at FF
-# (tile-eco-7: -13.5 ps on about 20 spine registers that capture partition
-# outputs, after its flavor pass), with delay cells, a hold margin of 5 ps
-# and a route of the nets within 10 um of the edits and of those that the
-# abstract's changed obstructions touch, as the fifth round on the earlier
-# outline did (tile-eco-5). The partitions' input pins are left out of the
-# slew repair here; the first round held them to the limit as well.
-TILE_ECO2_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco2 ECO_SETUP_MARGIN=3 \
-  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_SLEW_BLOCK_PINS=0 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
-  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
-  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
-  ECO_VT_OUTPUT=6_1_fill
-$(eval $(call TILE_ECO_ROUND,eco2,$(TILE_ECO_RESULTS)/eco,TILE_ECO2_SETTINGS,$(PART_FINAL_DIR),master))
-$(TILE_ECO_RESULTS)/eco2/6_final.gds: $(PART_VIEWS)
-
-TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco2
+# Later rounds use TILE_ECO_ROUND and are added for what a routed result
+# calls for. The second round of the layout of the RTL before the stall
+# mend (tile-eco-8) stands in flow/rounds_before_stall_mend.mk.
+TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco
 TILE_FINAL_ECO_GDS = $(TILE_FINAL_DIR)/6_final.gds
-TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco2 PART_RESULTS=$(PART_FINAL_DIR)
+TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco PART_RESULTS=$(PART_FINAL_DIR)
 
 tile-eco: $(TILE_FINAL_ECO_GDS)
 
