@@ -483,3 +483,21 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 9 iterations
      - 14,147 um2, 53%
+   * - tile-route-4
+     - attn_tile
+     - placement, tree, global route of the stall mend's tile; detailed route stopped in iteration 2
+     - +4.2 ps after the tree (estimate)
+     - 
+     - +3.0 ps after the tree (estimate)
+     - 0
+     - 7,919 after iteration 1, stopped
+     - die 147,300 um2
+   * - part-eco-12
+     - attn_part
+     - first repair round on part-route-2: edits, route of every net stopped unfinished in its fourth iteration
+     - +12.3 ps edited (estimate)
+     - 0 edited (estimate)
+     - +4.0 ps edited (estimate)
+     - 
+     - 1,947 after iteration 2, stopped
+     - 
