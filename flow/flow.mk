@@ -61,8 +61,15 @@ part-final: part-route
 	$(PART_MAKE) finish
 
 # last setup and hold misses and unbuffered output ports, mended on the
-# routed database by edits, a route of every net, an extraction and
+# routed database by edits, a route of the edited nets, an extraction and
 # threshold-voltage changes
+# The route of every net after the same edits took the mended RTL's
+# partition from an estimate of +12.3 ps of setup and +4.0 ps of hold to
+# -66.2 ps and -33.3 ps (part-eco-13), so only the edited nets are routed
+# again, by an incremental global route, and the other wires keep the
+# delays that the edit read. The clock nets lose their double spacing
+# first, as in the partial routes before the stall mend (part-eco-9,
+# part-eco-10).
 # On the earlier outline this round left clock pins at 72 ps at SS (64.9 ps
 # at TT, against 60) with a limit of 62 ps at SS (part-signoff-2), so the
 # limit is 58 ps, as in the later rounds there. Registers that launch most of
@@ -70,7 +77,7 @@ part-final: part-route
 # flops of the last misses move to SLVT, and the flavor pass speeds up the
 # drivers of pins over 320 ps (part-eco-5).
 ECO_SETTINGS = ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_SLEW=58 ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
-  ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_INPUT_SPEF=6_0_eco_in.spef ECO_REROUTE=all \
+  ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_INPUT_SPEF=6_0_eco_in.spef ECO_REROUTE=edited ECO_CLEAR_NDR=1 \
   ECO_SETUP_FLOPS=1 ECO_LAUNCH_SETUP=30 ECO_LAUNCH_ENDPOINTS=10 ECO_VT_SLEW_LIMIT=320 ECO_VT_OUTPUT=6_0_eco_vt
 # The round is a file target, so that the views and the tile's repair round
 # that read it can be made from a clean checkout.
@@ -226,13 +233,25 @@ $(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) do-6_final.sdc do-6_report do-gds
 endef
 
-# first round: every cell of a path below 10 ps to SLVT, slow edges, delay
-# cells for hold, and every net routed afresh (tile-eco-1), against the
-# views of the partition's repair round, whose abstract replaces the one
-# that the tile was laid out against
-TILE_ECO_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 \
+# first round: every cell of a path below 10 ps to SLVT, slow edges, slow
+# clock leaves, delay cells for hold, and the signal nets near the edits
+# routed again, against the views of the partition's repair round, whose
+# abstract replaces the one that the tile was laid out against
+# Clock leaves over 50 ps at SS get a larger driver or a buffer of their own.
+# Before the stall mend the round left three spine clock pins at 87.2 ps at
+# TT against 60 (tile-signoff-1), and in the partition a limit of 58 ps at SS
+# on the edit ended at 64.9 ps at TT after the route (part-signoff-3).
+# Before the mend the route of every net moved hold by up to 18 ps from the
+# edit's estimate and left -13.5 ps at FF with a hold margin of 5 ps
+# (tile-eco-7), where a route of the signal nets within 10 um of the edits,
+# which keeps the clock wires, held it to 6 ps (tile-eco-8). This round
+# therefore routes the nets near the edits, with a margin of 10 ps. On the
+# routed tile of the mended RTL a margin of 15 ps took the edit's setup
+# estimate from -4.3 ps to -2.2 ns, and 10 ps left it at -4.3 ps
+# (tile-eco-9).
+TILE_ECO_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=50 ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL \
   ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_REPEATER=BUFx4f_ASAP7_75t_L \
-  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=all \
+  ECO_HOLD_MARGIN=10 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
 $(eval $(call TILE_ECO_ROUND,eco,$(TILE_RESULTS_DIR),TILE_ECO_SETTINGS,$(PART_ECO_DIR),master))

@@ -501,3 +501,30 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 1,947 after iteration 2, stopped
      - 
+   * - tile-route-5
+     - attn_tile
+     - global and detailed route, fill, final report and GDS of the stall mend's tile against the partition's base views
+     - -82.4 ps (the repair script's extraction)
+     - -3,122.5 ps
+     - -15.1 ps at FF
+     - 0
+     - 0 after 8 iterations
+     - die 147,300 um2
+   * - part-eco-13
+     - attn_part
+     - first repair round on part-route-2 with a route of every net, to its flavor pass; stopped in its final report
+     - -60.2 ps
+     - -937.1 ps
+     - -24.6 ps at FF
+     - 0
+     - 0 after 7 iterations
+     - 
+   * - tile-eco-9
+     - attn_tile
+     - trials of the repair edit on tile-route-5, stopped before the route
+     - -4.3 ps edited at a 10 ps hold margin, -2.2 ns at 15 ps (estimates)
+     - 
+     - +10.0 ps edited (estimate)
+     - 
+     - 
+     - 

@@ -1,8 +1,9 @@
 # Second session of an ECO round: the new and resized cells are legalized
 # and the nets routed again, every signal net (ECO_REROUTE = all) or those
 # with a pin within ECO_REROUTE_RADIUS um of a moved cell (ECO_REROUTE =
-# near), or only those whose pins all lie there (ECO_REROUTE = local); the
-# edited nets are rerouted in each case.
+# near), or only those whose pins all lie there (ECO_REROUTE = local), or
+# the edited nets alone by an incremental global route (ECO_REROUTE =
+# edited); the edited nets are rerouted in each case.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 load_design 6_0_${round}_edit.odb $::env(ECO_INPUT).sdc
@@ -20,6 +21,10 @@ set edited_cells [read_names 6_0_${round}_cells.txt]
 
 # only the new and resized cells move
 remove_fillers
+if {$::env(ECO_REROUTE) eq "edited"} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  global_route -start_incremental
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $edited_cells [$inst getName]] < 0} {
@@ -59,6 +64,11 @@ set edited_nets [lsort -unique $edited_nets]
 set rerouted 0
 if {$::env(ECO_REROUTE) eq "all"} {
   set nets [$block getNets]
+} elseif {$::env(ECO_REROUTE) eq "edited"} {
+  set nets {}
+  foreach name $edited_nets {
+    lappend nets [$block findNet $name]
+  }
 } else {
   set dbu [$block getDbUnitsPerMicron]
   set radius [expr {round($::env(ECO_REROUTE_RADIUS) * $dbu)}]
@@ -152,11 +162,25 @@ if {[info exists ::env(ECO_GRID)] && $::env(ECO_GRID) ne ""} {
   pdngen
 }
 
-source $::env(PLATFORM_DIR)/fastroute.tcl
-if {[info exists ::env(ECO_GRID)] && $::env(ECO_GRID) ne ""} {
+# With ECO_CLEAR_NDR = 1 the clock nets lose the tree's double spacing
+# before a partial route, since the router read their kept wires as too
+# close to the rails at their drivers' pins (part-eco-7).
+if {[info exists ::env(ECO_CLEAR_NDR)] && $::env(ECO_CLEAR_NDR)} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
+if {$::env(ECO_REROUTE) eq "edited"} {
+  global_route -end_incremental -allow_congestion -verbose
+} elseif {[info exists ::env(ECO_GRID)] && $::env(ECO_GRID) ne ""} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_0_${round}_congestion.rpt
   write_db $::env(RESULTS_DIR)/6_0_${round}_grt.odb
 } else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -congestion_iterations 30
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${round}_drc.rpt -verbose 1

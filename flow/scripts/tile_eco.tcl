@@ -273,8 +273,13 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
       dict lappend slow_leaves [[$iterm getNet] getName] $iterm
     }
   }
-  set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  set clock_buffer [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  # the tile's tree has no CTS_BUF_LIST and is built of SLVT buffers
+  set sizes {BUFx4 BUFx4f BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f BUFx24}
+  if {[info exists ::env(ECO_CLOCK_BUFFER)]} {
+    set clock_buffer [$db findMaster $::env(ECO_CLOCK_BUFFER)]
+  } else {
+    set clock_buffer [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  }
   set plan {}
   dict for {name iterms} $slow_leaves {
     set net [$block findNet $name]
@@ -289,9 +294,15 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     lassign $entry name iterms driver driver_slew
     set net [$block findNet $name]
     set inst [$driver getInst]
-    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    set driver_base ""
+    set flavor ""
+    regexp {^(.*)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] whole driver_base flavor
+    set size [lsearch -exact $sizes $driver_base]
+    set master NULL
     if {$driver_slew > 0.7 * $limit && $size >= 0 && $size < [llength $sizes] - 1} {
-      set master [$db findMaster [lindex $sizes [expr {min($size + 2, [llength $sizes] - 1)}]]]
+      set master [$db findMaster [lindex $sizes [expr {min($size + 2, [llength $sizes] - 1)}]]$flavor]
+    }
+    if {$master ne "NULL"} {
       puts [format "eco: %s %s to %s for %d clock pins (driver edge %.1f ps)" [$inst getName] \
         [[$inst getMaster] getName] [$master getName] [llength $iterms] $driver_slew]
       $inst swapMaster $master
