@@ -34,7 +34,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_BASE_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco1 tile-views tile-report
 
@@ -116,11 +116,33 @@ endef
 # for what a routed result calls for. The rounds that mended the layout of
 # the RTL before the stall mend stand in flow/rounds_before_stall_mend.mk,
 # which the flow does not include.
-# The repair round's views serve the tile's repair round, both sign-off
-# runs and the own checks.
-PART_FINAL_DIR = $(PART_ECO_DIR)
+# A second round for the hold misses and slow clock pins that the first
+# round left (part-eco-14: hold -3.9 ps at FF on u_result scan hops after
+# its flavor pass; 16 clock pins over 60 ps at TT, up to 79.7 ps, on one
+# u_result segment-clock leaf whose driver lies 25 to 36 um from them).
+# Slow leaves get a clock buffer at the centre of their slow pins, judged at
+# 50 ps at SS, because before the mend a limit of 58 ps on the edit ended at
+# 64.9 ps at TT (part-signoff-3). Delay cells follow, with the hold margin
+# of 5 ps for the 4 to 6 ps that a block's hold loses in flat timing; a
+# margin of 8 ps put 567 delay cells in and stopped the route on DRT-1231
+# (part-eco-11). Only the edited nets are routed again (part-eco-10).
+PART_ECO2_DIR = $(PART_WORK)/results/asap7/attn_part/eco2
+PART_ECO2_MAKE = $(PART_MAKE) FLOW_VARIANT=eco2
+PART_ECO2_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco2 ECO_SETUP_MARGIN=0 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 ECO_CLOCK_SLEW=50 \
+  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=edited \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_DRC_REPORT_STEP=1 ECO_CLEAR_NDR=1 ECO_VT_SLEW_LIMIT=320 ECO_VT_OUTPUT=6_1_fill
+$(eval $(call PART_REPAIR_ROUND,eco2,$(PART_ECO_DIR),PART_ECO2_SETTINGS))
+
+part-eco2: $(PART_ECO2_DIR)/6_final.gds
+
+# The last round's views serve the tile's final stage, both sign-off runs
+# and the own checks; the first round's views serve the tile's repair edit
+# and route.
+PART_FINAL_DIR = $(PART_ECO2_DIR)
 PART_ECO_VIEWS = $(PART_ECO_DIR)/attn_part_typ.lib
-PART_VIEWS = $(PART_ECO_VIEWS)
+PART_VIEWS = $(PART_ECO2_DIR)/attn_part_typ.lib
 
 part-views: $(PART_VIEWS)
 
@@ -130,6 +152,11 @@ $(PART_ECO_VIEWS): $(PART_ECO_GDS)
 	$(call PART_VIEW,slow)
 	$(call PART_VIEW,fast)
 	$(call PART_VIEW,typ)
+
+$(PART_VIEWS): $(PART_ECO2_DIR)/6_final.gds
+	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),slow)
+	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),fast)
+	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),typ)
 
 # one session a corner, so that each view keeps its own clock-to-output;
 # part_view_min.tcl then adds each output's early clock-to-output, in a
@@ -216,9 +243,15 @@ $(TILE_FINAL_GDS): $(TILE_ROUTE_ODB)
 # abstract in place of the one in the tile database first, for a partition
 # that was routed again (tile_part_master.tcl). Its copy under another name
 # stays out of the results folder, whose LEF files the GDS merge reads all.
+# A sixth argument names the partition round whose views and GDS the final
+# report and the GDS merge read, where a later partition round that keeps
+# the abstract followed the one that the edits and the route read.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/attn_tile
 define TILE_ECO_ROUND
-$(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
+$(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(TILE_ECO_RESULTS)/$(1)/6_1_fill.odb
+	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(or $(6),$(4)), PART_RESULTS=$(or $(6),$(4))) do-6_final.sdc do-6_report do-gds
+
+$(TILE_ECO_RESULTS)/$(1)/6_1_fill.odb: $(2)/6_final.gds
 	mkdir -p $(TILE_ECO_RESULTS)/$(1)
 	cp $(2)/6_final.odb $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.odb
 	cp $(2)/6_final.sdc $(TILE_ECO_RESULTS)/$(1)/6_0_eco_in.sdc
@@ -230,7 +263,6 @@ $(TILE_ECO_RESULTS)/$(1)/6_final.gds: $(2)/6_final.gds
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3))$(if $(5), ECO_EXTRA_NETS=$(TILE_ECO_RESULTS)/$(1)/6_0_eco_master_nets.txt) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_rcx.tcl RUN_LOG_NAME_STEM=6_0_eco_rcx
 	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) $$($(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	$$(TILE_MAKE) FLOW_VARIANT=$(1)$(if $(4), PART_RESULTS=$(4)) do-6_final.sdc do-6_report do-gds
 endef
 
 # first round: every cell of a path below 10 ps to SLVT, slow edges, slow
@@ -254,8 +286,11 @@ TILE_ECO_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 ECO_C
   ECO_HOLD_MARGIN=10 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=near ECO_REROUTE_DISTANCE=10 \
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
-$(eval $(call TILE_ECO_ROUND,eco,$(TILE_RESULTS_DIR),TILE_ECO_SETTINGS,$(PART_ECO_DIR),master))
-$(TILE_ECO_RESULTS)/eco/6_final.gds: $(PART_ECO_VIEWS)
+# The edits and the route read the partition's first round, and the final
+# stage its second, which routes only its own edited nets.
+$(eval $(call TILE_ECO_ROUND,eco,$(TILE_RESULTS_DIR),TILE_ECO_SETTINGS,$(PART_ECO_DIR),master,$(PART_FINAL_DIR)))
+$(TILE_ECO_RESULTS)/eco/6_1_fill.odb: $(PART_ECO_VIEWS)
+$(TILE_ECO_RESULTS)/eco/6_final.gds: $(PART_VIEWS)
 
 # Later rounds use TILE_ECO_ROUND and are added for what a routed result
 # calls for. The second round of the layout of the RTL before the stall

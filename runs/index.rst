@@ -528,3 +528,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 
      - 
+   * - part-eco-14
+     - attn_part
+     - first repair round on part-route-2 with a route of the edited nets, to GDS and views
+     - +12.0 ps
+     - 0
+     - -3.9 ps at FF
+     - 0
+     - 0 after 6 iterations
+     - 
