@@ -34,7 +34,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_BASE_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco1 tile-views tile-report
 
@@ -137,12 +137,25 @@ $(eval $(call PART_REPAIR_ROUND,eco2,$(PART_ECO_DIR),PART_ECO2_SETTINGS))
 
 part-eco2: $(PART_ECO2_DIR)/6_final.gds
 
+# A third round for the hold misses that the second round's route left at
+# FF (part-eco-15: -3.2 ps on u_result scan hops after its flavor pass; the
+# routed clock leaves read about 15 ps later than the edit's estimate, in
+# both rounds). Delay cells alone, so that no clock wire changes, as the
+# third round before the mend (part-eco-10).
+PART_ECO3_DIR = $(PART_WORK)/results/asap7/attn_part/eco3
+PART_ECO3_MAKE = $(PART_MAKE) FLOW_VARIANT=eco3
+PART_ECO3_SETTINGS = $(subst ECO_CLOCK_SLEW=50,,$(subst ECO_PREFIX=eco2,ECO_PREFIX=eco3,$(PART_ECO2_SETTINGS)))
+$(eval $(call PART_REPAIR_ROUND,eco3,$(PART_ECO2_DIR),PART_ECO3_SETTINGS))
+
+part-eco3: $(PART_ECO3_DIR)/6_final.gds
+
 # The last round's views serve the tile's final stage, both sign-off runs
 # and the own checks; the first round's views serve the tile's repair edit
 # and route.
-PART_FINAL_DIR = $(PART_ECO2_DIR)
+PART_FINAL_DIR = $(PART_ECO3_DIR)
+PART_FINAL_MAKE = $(PART_ECO3_MAKE)
 PART_ECO_VIEWS = $(PART_ECO_DIR)/attn_part_typ.lib
-PART_VIEWS = $(PART_ECO2_DIR)/attn_part_typ.lib
+PART_VIEWS = $(PART_FINAL_DIR)/attn_part_typ.lib
 
 part-views: $(PART_VIEWS)
 
@@ -153,10 +166,10 @@ $(PART_ECO_VIEWS): $(PART_ECO_GDS)
 	$(call PART_VIEW,fast)
 	$(call PART_VIEW,typ)
 
-$(PART_VIEWS): $(PART_ECO2_DIR)/6_final.gds
-	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),slow)
-	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),fast)
-	$(call LEVEL_VIEW,$(PART_ECO2_MAKE),typ)
+$(PART_VIEWS): $(PART_FINAL_DIR)/6_final.gds
+	$(call LEVEL_VIEW,$(PART_FINAL_MAKE),slow)
+	$(call LEVEL_VIEW,$(PART_FINAL_MAKE),fast)
+	$(call LEVEL_VIEW,$(PART_FINAL_MAKE),typ)
 
 # one session a corner, so that each view keeps its own clock-to-output;
 # part_view_min.tcl then adds each output's early clock-to-output, in a

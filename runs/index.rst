@@ -537,3 +537,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 6 iterations
      - 
+   * - part-eco-15
+     - attn_part
+     - second repair round on part-eco-14: clock buffers on slow leaves, delay cells, route of the edited nets, to GDS
+     - +12.3 ps
+     - 0
+     - -3.2 ps at FF
+     - 0
+     - 0 after 4 iterations
+     - 
