@@ -300,7 +300,7 @@ TILE_ECO_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_SETUP_MARGIN=10 ECO_C
   ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   ECO_VT_OUTPUT=6_1_fill
 # The edits and the route read the partition's first round, and the final
-# stage its second, which routes only its own edited nets.
+# stage its last, whose rounds route only their own edited nets.
 $(eval $(call TILE_ECO_ROUND,eco,$(TILE_RESULTS_DIR),TILE_ECO_SETTINGS,$(PART_ECO_DIR),master,$(PART_FINAL_DIR)))
 $(TILE_ECO_RESULTS)/eco/6_1_fill.odb: $(PART_ECO_VIEWS)
 $(TILE_ECO_RESULTS)/eco/6_final.gds: $(PART_VIEWS)

@@ -48,6 +48,6 @@ An own session at TT on the round's final database and extraction read 16 clock 
    79.316406 {u_result/entries[468]$_DFF_P_/CLK}
    over 60 ps: 16
 
-Decision: a second round (``eco2``, ``PART_ECO2_SETTINGS`` in ``flow/flow.mk``) with a clock buffer at the centre of each slow leaf's slow pins (judged at 50 ps at SS), delay cells at a 5 ps hold margin and a route of its edited nets, as the rounds before the mend (part-eco-9, part-eco-10). A first start of that round with delay cells alone was stopped in its route once the clock pins had been read. The tile's repair edit and route read this round's views, since the second round keeps the abstract and changes only its own nets; the tile's final stage and sign-off read the second round.
+Decision: a second round (``eco2``, ``PART_ECO2_SETTINGS`` in ``flow/flow.mk``) with a clock buffer at the centre of each slow leaf's slow pins (judged at 50 ps at SS), delay cells at a 5 ps hold margin and a route of its edited nets, as the rounds before the mend (part-eco-9, part-eco-10). A first start of that round with delay cells alone was stopped in its route once the clock pins had been read. The tile's repair edit and route read this round's views, since the second round keeps the abstract and changes only its own nets; the tile's final stage and sign-off read the partition's last round.
 
 Not run on this round: ``signoff`` and the own checks.
