@@ -546,3 +546,21 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 4 iterations
      - 
+   * - tile-eco-10
+     - attn_tile
+     - repair round on tile-route-5: edits, route of the nets near them, extraction and flavor pass
+     - -7.7 ps
+     - -7.7 ps
+     - -38.6 ps at FF on 2 endpoints
+     - 0
+     - 0 after 8 iterations
+     - 
+   * - part-eco-16
+     - attn_part
+     - third repair round on part-eco-15: delay cells, route of the edited nets, to GDS
+     - +12.3 ps
+     - 0
+     - +5.0 ps at FF
+     - 0
+     - 0 after 2 iterations
+     - 
