@@ -65,9 +65,19 @@ set rerouted 0
 if {$::env(ECO_REROUTE) eq "all"} {
   set nets [$block getNets]
 } elseif {$::env(ECO_REROUTE) eq "edited"} {
+  # The incremental global route starts after the edit session made its
+  # nets, and routes only nets that change after its start. New nets whose
+  # cells legalization did not move got no guide and stayed open (61 nets in
+  # part-signoff-4), so each edited net has one pin taken off and put back.
   set nets {}
   foreach name $edited_nets {
-    lappend nets [$block findNet $name]
+    set net [$block findNet $name]
+    lappend nets $net
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
 } else {
   set dbu [$block getDbUnitsPerMicron]
