@@ -564,3 +564,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 2 iterations
      - 
+   * - part-signoff-4
+     - attn_part
+     - whole ``signoff`` run on part-eco-16
+     - setup passes
+     - 
+     - -3.2 ps at FF on 4 endpoints
+     - 
+     - 61 open nets
+     - 
