@@ -77,9 +77,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make part-bench` | the partition bench (`tb/part_stall_tb.sv`, `scripts/part_bench.py`) at eight and at four lanes, 17 runs each, in `build/part_bench/` |
 | `make part-place`, `make tile-place` | placement of each level under `build/flow/` |
 | `make part-cts`, `make part-route`, `make part-final` | the partition's later stages and its GDS; the tree stage's hook balances the register groups and hangs each macro clock 40 ps ahead of its registers |
-| `make part-eco`, `make part-abstract`, `make part-views` | the repair round on the routed partition in flow variant `eco` (netlist edits; a reroute of every signal net; an extraction; threshold-voltage changes on the routed database), and from it the LEF and Liberty that the tile's repair round, its GDS, both sign-off runs and the own checks read (one session a corner, then `flow/scripts/part_view_min.tcl` adds each output's early clock-to-output in a session of the same corner); the tile's earlier stages read the same views of the partition's own final stage (`base`). The later rounds of the layout before the stall mend stand in `flow/rounds_before_stall_mend.mk`, which the flow does not include; they ran as part of `flow/flow.mk` at commit `804bba1` |
+| `make part-eco`, `make part-eco2`, `make part-eco3`, `make part-views` | the partition's three repair rounds in flow variants `eco`, `eco2` and `eco3` (netlist edits, clock buffers on slow leaves in the second, delay cells; a route of the edited nets; an extraction; threshold-voltage changes on the routed database), and from the last round the LEF and Liberty that the tile's final stage, both sign-off runs and the own checks read (one session a corner, then `flow/scripts/part_view_min.tcl` adds each output's early clock-to-output in a session of the same corner); the tile's repair edit and route read the first round's views, and its earlier stages the views of the partition's own final stage (`base`). `make part-abstract` writes the first round's views again. The later rounds of the layout before the stall mend stand in `flow/rounds_before_stall_mend.mk`, which the flow does not include; they ran as part of `flow/flow.mk` at commit `804bba1` |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's later stages from its placed database |
-| `make tile-eco`, `make tile-eco1` | the repair round of the routed tile in flow variant `eco` (both names): the partition abstract of `make part-views` in place of the one that the tile was laid out against (`flow/scripts/tile_part_master.tcl`), flavor changes, larger drivers, repeaters and delay cells, a route of every net, an extraction and a last round of flavor changes; `signoff` and the own checks read its results (`TILE_FINAL_DIR` in `flow/flow.mk`). The templates `TILE_ECO_ROUND` and `PART_REPAIR_ROUND` make further rounds from a round's results |
+| `make tile-eco`, `make tile-eco1` | the repair round of the routed tile in flow variant `eco` (both names): the partition's first-round abstract in place of the one that the tile was laid out against (`flow/scripts/tile_part_master.tcl`), flavor changes, larger drivers, repeaters, clock buffers on slow leaves and delay cells, a route of the signal nets within 10 um of the edits, an extraction and a last round of flavor changes; its final stage and GDS read the partition's last round. `signoff` and the own checks read its results (`TILE_FINAL_DIR` in `flow/flow.mk`). The templates `TILE_ECO_ROUND` and `PART_REPAIR_ROUND` make further rounds from a round's results |
 | `make tile-views` | the tile's LEF and Liberty (slow, typical, fast) from the tile's last round, one session a corner, with early clock-to-output arcs |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `own-layout-checks` and `own-sim-checks` |
 | `make own-layout-checks`, `make own-sim-checks` | the project's own checks (`doc/checks.rst`, `doc/testbench.rst`), each with a self-test on a bad input |
