@@ -70,8 +70,8 @@ part-final: part-route
 # delays that the edit read. The clock nets lose their double spacing
 # first, as in the partial routes before the stall mend (part-eco-9,
 # part-eco-10). The figures of this round and the next two were read with
-# 61 of this round's new nets unrouted (part-signoff-4), which part_eco.tcl
-# now routes.
+# 61 of this round's new nets unrouted (part-signoff-4), which the mended
+# part_eco.tcl is to route (not yet run).
 # On the earlier outline this round left clock pins at 72 ps at SS (64.9 ps
 # at TT, against 60) with a limit of 62 ps at SS (part-signoff-2), so the
 # limit is 58 ps, as in the later rounds there. Registers that launch most of
