@@ -5,6 +5,7 @@
 # the edited nets alone by an incremental global route (ECO_REROUTE =
 # edited); the edited nets are rerouted in each case.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/scripts/open_nets.tcl
 set round $::env(ECO_ROUND)
 load_design 6_0_${round}_edit.odb $::env(ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
@@ -194,6 +195,8 @@ if {$::env(ECO_REROUTE) eq "edited"} {
   global_route -congestion_iterations 30
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${round}_drc.rpt -verbose 1
+
+stop_on_open_nets $block
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_${round}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

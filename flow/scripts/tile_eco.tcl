@@ -1,5 +1,6 @@
 # repair of the routed tile on its own extraction
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/scripts/open_nets.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
@@ -581,6 +582,8 @@ if {[info exists ::env(ECO_DRC_REPORT_STEP)]} {
   set report_step [list -drc_report_iter_step $::env(ECO_DRC_REPORT_STEP)]
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$report_step
+
+stop_on_open_nets $block
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
