@@ -573,3 +573,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 61 open nets
      - 
+   * - part-route-3
+     - attn_part
+     - synthesis to final stage again, on an empty build folder
+     - -7.8 ps
+     - -23.7 ps
+     - -4.4 ps at FF (edit session)
+     - 0
+     - 0 after 9 iterations
+     - 14,147 um2, 53%
