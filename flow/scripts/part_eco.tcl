@@ -17,6 +17,32 @@ proc read_names {name} {
   close $channel
   return $names
 }
+
+# a net of the same name, type and pins in place of the old one
+proc replace_net {block net} {
+  set name [$net getName]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $net rename ${name}_replaced
+  set fresh [odb::dbNet_create $block $name]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $fresh
+    $inst setDoNotTouch $inst_held
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh setDoNotTouch $held
+  return $fresh
+}
+
 set edited_nets [read_names 6_0_${round}_nets.txt]
 set edited_cells [read_names 6_0_${round}_cells.txt]
 
@@ -66,20 +92,22 @@ set rerouted 0
 if {$::env(ECO_REROUTE) eq "all"} {
   set nets [$block getNets]
 } elseif {$::env(ECO_REROUTE) eq "edited"} {
-  # The incremental global route starts after the edit session made its
-  # nets, and routes only nets that change after its start. New nets whose
-  # cells legalization did not move got no guide and stayed open (61 nets in
-  # part-signoff-4), so each edited net has one pin taken off and put back.
+  # The incremental global route leaves out nets that were made before its
+  # start, in the edit session, so the nets without a guide are made again
+  # here under the same name. A pin taken off and put back, or a cell moved
+  # and put back, did not bring them in: 61 of the 185 new nets of the first
+  # round stayed open (part-signoff-4).
   set nets {}
+  set replaced 0
   foreach name $edited_nets {
     set net [$block findNet $name]
-    lappend nets $net
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
+    if {[llength [$net getGuides]] == 0} {
+      set net [replace_net $block $net]
+      incr replaced
     }
+    lappend nets $net
   }
+  puts "eco: $replaced nets without a guide made again"
 } else {
   set dbu [$block getDbUnitsPerMicron]
   set radius [expr {round($::env(ECO_REROUTE_RADIUS) * $dbu)}]
