@@ -582,3 +582,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 9 iterations
      - 14,147 um2, 53%
+   * - tile-route-6
+     - attn_tile
+     - synthesis to final stage again, on an empty build folder, against part-route-3's views
+     - 
+     - 
+     - 
+     - 0
+     - 0 after 8 iterations
+     - die 147,300 um2
