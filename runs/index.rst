@@ -591,3 +591,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 8 iterations
      - die 147,300 um2
+   * - part-eco-17
+     - attn_part
+     - first repair round on part-route-3, every new net routed
+     - +12.3 ps
+     - 0
+     - -3.3 ps at FF
+     - 0
+     - 0 after 6 iterations
+     - 
