@@ -600,3 +600,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 6 iterations
      - 
+   * - part-eco-18
+     - attn_part
+     - second repair round on part-eco-17 (clock buffers, delay cells)
+     - +12.5 ps
+     - 0
+     - -3.7 ps at FF
+     - 0
+     - 0 after 4 iterations
+     - 
