@@ -609,3 +609,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 4 iterations
      - 
+   * - part-eco-19
+     - attn_part
+     - third repair round on part-eco-18 (delay cells)
+     - +12.5 ps
+     - 0
+     - +5.0 ps at FF
+     - 0
+     - 0 after 2 iterations
+     - 
