@@ -34,7 +34,7 @@ TILE_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PART_RESULTS=$(PART_BASE_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-eco2 part-eco3 part-eco4 part-views part-abstract part-abstract-placed part-report part-gp tile-netlist
 PART_ECO_MAKE = $(PART_MAKE) FLOW_VARIANT=$(PART_ECO_VARIANT)
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco1 tile-views tile-report
 
@@ -151,11 +151,25 @@ $(eval $(call PART_REPAIR_ROUND,eco3,$(PART_ECO2_DIR),PART_ECO3_SETTINGS))
 
 part-eco3: $(PART_ECO3_DIR)/6_final.gds
 
+# A fourth round for the clock pins that the second round's route left slow
+# (part-signoff-5: 13 pins of one u_result segment-clock leaf at 79.7 ps at
+# TT, 70 to 83 ps at SS on the last round's extraction). The second round
+# had given that leaf's driver two sizes more for 5 pins over 50 ps at SS,
+# and the route of the edited leaf net slowed its far pins. This round
+# judges the leaves on their routed wires, with the second round's
+# settings: clock buffers on slow pins, then delay cells.
+PART_ECO4_DIR = $(PART_WORK)/results/asap7/attn_part/eco4
+PART_ECO4_MAKE = $(PART_MAKE) FLOW_VARIANT=eco4
+PART_ECO4_SETTINGS = $(subst ECO_PREFIX=eco2,ECO_PREFIX=eco4,$(PART_ECO2_SETTINGS))
+$(eval $(call PART_REPAIR_ROUND,eco4,$(PART_ECO3_DIR),PART_ECO4_SETTINGS))
+
+part-eco4: $(PART_ECO4_DIR)/6_final.gds
+
 # The last round's views serve the tile's final stage, both sign-off runs
 # and the own checks; the first round's views serve the tile's repair edit
 # and route.
-PART_FINAL_DIR = $(PART_ECO3_DIR)
-PART_FINAL_MAKE = $(PART_ECO3_MAKE)
+PART_FINAL_DIR = $(PART_ECO4_DIR)
+PART_FINAL_MAKE = $(PART_ECO4_MAKE)
 PART_ECO_VIEWS = $(PART_ECO_DIR)/attn_part_typ.lib
 PART_VIEWS = $(PART_FINAL_DIR)/attn_part_typ.lib
 

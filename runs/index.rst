@@ -618,3 +618,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 2 iterations
      - 
+   * - part-signoff-5
+     - attn_part
+     - whole ``signoff`` run on part-eco-19
+     - +8.5 ps
+     - 
+     - +3.8 ps
+     - 
+     - 0, 0 open nets; clock slew 79.7 ps at TT on 13 pins
+     - 53.39%

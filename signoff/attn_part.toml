@@ -4,7 +4,7 @@ design = "designs/attn_part.json"
 # the flow variant of the routed partition's last ECO round (-D variant=base
 # for the flow's own final stage)
 [vars]
-variant = "eco3"
+variant = "eco4"
 
 [files]
 synth = "build/flow/attn_part/results/asap7/attn_part/base/1_2_yosys.v"
