@@ -627,3 +627,12 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 
      - 0, 0 open nets; clock slew 79.7 ps at TT on 13 pins
      - 53.39%
+   * - tile-eco-11
+     - attn_tile
+     - repair round on tile-route-6, final stage on part-eco-19's views, partial ``signoff`` run
+     - -7.7 ps
+     - -7.7 ps
+     - -38.6 ps at FF on 4 endpoints
+     - 0
+     - 0 after 8 iterations
+     - die 147,300 um2
