@@ -11,7 +11,7 @@ tile-eco-11: the tile's repair round on tile-route-6, and a partial sign-off run
    eco: rerouted setup -7.7 ps, tns -7.7 ps, hold -46.8 ps, tns -80.1 ps
    eco: setup pass 2, 0 cells one flavor faster, setup -7.7 ps, tns -7.7 ps, hold -38.6 ps, tns -46.4 ps
 
-The round repeats tile-eco-10 figure for figure: its edit read the first partition round's views, whose timing moved by less than the round's margins when that round's 61 unrouted nets were routed. The worst hold miss is again ``u_xbar/u_north/bank_data[354]`` into ``u_xbar/rsp_data_n[418]/SI``, captured through ``eco_clock_buffer_59``.
+The round repeats tile-eco-10 figure for figure, although the first partition round's views that its edit read now come from a layout with every net routed. The worst hold miss is again ``u_xbar/u_north/bank_data[354]`` into ``u_xbar/rsp_data_n[418]/SI``, captured through ``eco_clock_buffer_59``.
 
 A partial ``signoff`` run (``--only timing,layout,lvs,equiv,levels``, 7 threads, ``--out build/signoff/attn_tile_partial``, variant ``eco`` against the partition's ``eco3`` views) took 21 minutes; drc, the bench, gatesim and the other function checks were left out, so it signs nothing off.
 
