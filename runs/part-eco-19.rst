@@ -28,3 +28,7 @@ The route of the 24 nets ended with 4 and 0 violations, and this time it kept th
    * - signal nets without a wire
      - 61
      - 0
+
+.. image:: img/part-eco-19.png
+
+The picture is the flow's view of the round's ``6_final.odb`` (``flow/scripts/layout_image.tcl``, supply wires left out), with the shape of part-route-2.

@@ -29,3 +29,7 @@ A partial ``signoff`` run (``--only timing,layout,lvs,equiv,levels``, 7 threads,
 Passed: placement, equiv, grid, electrical (13 of 13), corners, macros, power (267.8 mW at TT in the workload), lvs, routing (6 of 6), ir (1.608% VDD, 1.490% VSS against 2.0%), exceptions, constrained, sdc, and clocks but for the stale pending row (slowest clock pin 36.3 ps at TT, port skew within its bar at every corner). The pending row ``attn_tile:clocks`` is removed.
 
 The sign-off figures agree with the round's own: setup -7.7 ps on one endpoint, hold -38.6 ps at FF on 4 endpoints (-11.1 ps at TT). A second tile round is needed for them: delay cells on the hold misses, whose setup slack is large on the scan input, and a faster cell on the one setup path.
+
+.. image:: img/tile-eco-11.png
+
+The picture is the flow's view of the round's ``6_final.odb`` (``flow/scripts/layout_image.tcl``): the four partitions as their abstracts, the spine between them, its logic at the north and south ends.
