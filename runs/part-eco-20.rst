@@ -15,4 +15,4 @@ The round is for the clock slew that part-signoff-5 found: 13 pins of ``clknet_3
    eco: rerouted setup 12.5 ps, tns 0.0 ps, hold 1.2 ps, tns 0.0 ps
    eco: 0 pins over 320 ps, 0 drivers one flavor faster, 0 pins left over, setup 12.5 ps, tns 0.0 ps, hold 4.9 ps, tns 0.0 ps
 
-The buffer's delay made the 13 capturing registers later, and the hold of the paths into them went to -9.3 ps, which 8 delay cells mended on the estimate. The route of the 15 edited nets ended with 44, 5, 3 and 0 violations in about 15 minutes, beside nothing else but the writing of the previous run's records. The round took about 35 minutes from its edit to its GDS.
+The buffer's delay made the 13 capturing registers later, and the hold of the paths into them went to -9.3 ps, which 8 delay cells mended on the estimate. The route of the 15 edited nets ended with 44, 5, 3 and 0 violations in about 15 minutes. The round took about 35 minutes from its edit to its GDS.
