@@ -2,18 +2,18 @@ name,figure,value
 attn_part,bench_cycles,7080
 attn_part,bench_lanes,4
 attn_part,bench_token_cycles,16
-attn_part,cell_area_um2,8408.93
+attn_part,cell_area_um2,8409.63
 attn_part,core_area_um2,26532
 attn_part,die_area_um2,27259.9
 attn_part,excepted_endpoints,0
 attn_part,exceptions,2
-attn_part,hold_slack_ns,0.003793
+attn_part,hold_slack_ns,0.003804
 attn_part,period_ns,0.943
 attn_part,power_mw,58.6809
-attn_part,setup_slack_ns,0.008506
+attn_part,setup_slack_ns,0.008514
 attn_part,synth_cells,44769
 attn_part,timed_endpoints,42120
-attn_part,wire_length_um,324858
+attn_part,wire_length_um,324869
 attn_tile,bench_cycles,7064
 attn_tile,bench_lanes,4
 attn_tile,bench_token_cycles,16
