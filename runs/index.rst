@@ -636,3 +636,30 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 8 iterations
      - die 147,300 um2
+   * - part-eco-20
+     - attn_part
+     - fourth repair round on part-eco-19 (one clock buffer, delay cells)
+     - +12.5 ps
+     - 0
+     - +4.9 ps at FF
+     - 0
+     - 0 after 4 iterations
+     - 53.39%
+   * - part-signoff-6
+     - attn_part
+     - whole ``signoff`` run on part-eco-20: FAIL on a stale pending row alone
+     - +8.5 ps
+     - 0
+     - +3.8 ps
+     - 0
+     - 0, 0 open nets
+     - 53.39%
+   * - part-signoff-7
+     - attn_part
+     - whole ``signoff`` run on part-eco-20: SIGNOFF PASS
+     - +8.5 ps
+     - 0
+     - +3.8 ps
+     - 0
+     - 0, 0 open nets
+     - 53.39%
