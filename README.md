@@ -2,9 +2,9 @@
 
 Helike-ATTN is the decode-attention tile of a data-center inference accelerator. Four mirrored hardened partitions (`attn_part`, each one decode engine and four KV banks of two 256 x 64 SRAMs) sit around a spine in the top level (`attn_tile`) that holds the 16-bank crossbar, its arbiters, the page tracker, the fill distribution, the command distribution, the result packing and the register ring node. It is built for ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 5% OCV.
 
-![the partition of part-eco-19, its third repair round on the mended RTL (flow/scripts/layout_image.tcl): the four banks of two SRAMs in the corners, the engine in the middle band, the pins on the east edge facing the spine](runs/img/part-eco-19.png)
+![the partition of part-eco-19, its third repair round, which the fourth changed by one clock buffer and eight delay cells on the mended RTL (flow/scripts/layout_image.tcl): the four banks of two SRAMs in the corners, the engine in the middle band, the pins on the east edge facing the spine](runs/img/part-eco-19.png)
 
-**Status.** The design is **not finished**. After RTL freeze two hangs with legal input were found and mended in the RTL (commit `ed156d4`, run bench-rtl-3), so both levels were laid out again. The build folder of the first layout of the mended RTL was lost, and both levels were built again from an empty folder with the committed flow: the partition's final stage (part-route-3) and the tile's (tile-route-6) repeat part-route-2 and tile-route-5 figure for figure. The partition's first repair round now routes every net that its edit made (part-eco-17: 0 open nets, where 61 had stayed open in part-eco-14), and the second and third rounds followed (part-eco-18, part-eco-19: setup +12.5 ps at SS, hold +5.0 ps at FF on their own extraction). Its `signoff` run (part-signoff-5) passed routing, lvs, parasitics and slack (setup +8.5 ps, hold +3.8 ps) and failed only on clock slew: 79.7 ps at TT against 60 on 13 pins of one `u_result` leaf, whose driver the second round had resized and whose net it had routed again. A fourth round puts a clock buffer on those pins (part-eco-20). It is not yet signed off. The tile's repair round against the partition's first round (tile-eco-11) repeats tile-eco-10: setup -7.7 ps at SS and hold -38.6 ps at FF on 2 endpoints on its own extraction, the worst behind a clock buffer that the round's clock step added A partial `signoff` run of the tile on that round, against the partition's third round, read the same misses (setup -7.7 ps, hold -38.6 ps at FF on 4 endpoints) and passed clocks, lvs, routing, ir and electrical. A second tile round, the tile's whole `signoff` run, the own layout checks and flat timing over both levels are not yet done, so the tile is not signed off. Figures of the mended layout come from the flow of commits `83d71b8` to `90fd758` on the RTL of `ed156d4`. The figures marked *before the mend* come from the layout of the RTL of commit `050e328` (flow of commits `0ed0838` to `7d12e14`, rounds now in `flow/rounds_before_stall_mend.mk`), whose databases were not kept: there the partition (part-signoff-3) failed only clocks and the tile (tile-signoff-1) failed slack (hold -0.955 ps at FF on one endpoint), clocks (87.2 ps at TT on 3 pins) and levels. The partition's port budgets are still the first split and were not set again against flat timing (a miss, `signoff/pending`). Dimensions: partition core 128.790 x 206.010 um, die 130.950 x 208.170 um (aspect 1.600); tile die 335.934 x 438.480 um, 11.862 um channels, 63.738 um spine.
+**Status.** The design is **not finished**. After RTL freeze two hangs with legal input were found and mended in the RTL (commit `ed156d4`, run bench-rtl-3), so both levels were laid out again. The build folder of the first layout of the mended RTL was lost, and both levels were built again from an empty folder with the committed flow: the partition's final stage (part-route-3) and the tile's (tile-route-6) repeat part-route-2 and tile-route-5 figure for figure. The partition's first repair round now routes every net that its edit made (part-eco-17: 0 open nets, where 61 had stayed open in part-eco-14), and the second and third rounds followed (part-eco-18, part-eco-19: setup +12.5 ps at SS, hold +5.0 ps at FF on their own extraction). Its `signoff` run (part-signoff-5) passed routing, lvs, parasitics and slack (setup +8.5 ps, hold +3.8 ps) and failed only on clock slew: 79.7 ps at TT against 60 on 13 pins of one `u_result` leaf, whose driver the second round had resized and whose net it had routed again. A fourth round put a clock buffer on those pins (part-eco-20), and on it the partition's whole `signoff` run ends in **SIGNOFF PASS** (part-signoff-7: 27 checks, setup +8.5 ps at SS, hold +3.8 ps at FF, slowest clock pin 43.3 ps at TT), after a run that failed only on the stale pending row of that slew (part-signoff-6). The tile's repair round against the partition's first round (tile-eco-11) repeats tile-eco-10: setup -7.7 ps at SS and hold -38.6 ps at FF on 2 endpoints on its own extraction, the worst behind a clock buffer that the round's clock step added. A partial `signoff` run of the tile on that round, against the partition's third round, read the same misses (setup -7.7 ps, hold -38.6 ps at FF on 4 endpoints) and passed clocks, lvs, routing, ir and electrical. A second tile round, the tile's whole `signoff` run, the own layout checks and flat timing over both levels are not yet done, so the tile is not signed off. Figures of the mended layout come from the flow of commits `83d71b8` to `90fd758` (signoff 1.6d) on the RTL of `ed156d4`. The figures marked *before the mend* come from the layout of the RTL of commit `050e328` (flow of commits `0ed0838` to `7d12e14`, rounds now in `flow/rounds_before_stall_mend.mk`), whose databases were not kept: there the partition (part-signoff-3) failed only clocks and the tile (tile-signoff-1) failed slack (hold -0.955 ps at FF on one endpoint), clocks (87.2 ps at TT on 3 pins) and levels. The partition's port budgets are still the first split and were not set again against flat timing (a miss, `signoff/pending`). Dimensions: partition core 128.790 x 206.010 um, die 130.950 x 208.170 um (aspect 1.600); tile die 335.934 x 438.480 um, 11.862 um channels, 63.738 um spine.
 
 The RTL of both levels is complete at full size with `LANES` = 4 and passes its testbench, coverage and mutant checks. It was frozen at commit `26d6cb0`, and a later change needs a reason from a report, a review or a failing test. Two changes followed. `050e328` starts the RTL's simulation checks only after a reset of at least 8 cycles, because the tile's gate-level simulation of tile-eco-4 failed from a random start on a reset pulse that the reset pipeline's own random state had put out. `ed156d4` mends two hangs that failing tests showed: a result's first word now waits until all its row pairs are drained, so a started result owes nothing to a walk that the pair stall can hold, and the stall request and pair stall are two bits, so that a key stall holds the key walk alone (Microarchitecture, Read flow control). The tile's bench gained three cases that hung before the mend (`result_hold`, `result_hold_mirror`, `own_queries`), and the partition bench (`make part-bench`, in `make ci`) runs one partition at eight and at four lanes with late value reads. The rounds and lessons of the earlier outline (runs part-eco-1 to part-eco-7 and tile-eco-1 to tile-eco-6, flow of commit `fe7bd46`) stand in the flow's own stages: the partition's M5 straps every 2.7 um, the tile's M7 straps over the partitions, and the tree balance of `flow/scripts/part_clock_balance.tcl`. One repair round at each level follows the route (`make part-eco`, `make tile-eco`), and further rounds are added only for what the routed results call for. Each run has a record in `runs/`.
 
@@ -12,7 +12,7 @@ The RTL of both levels is complete at full size with `LANES` = 4 and passes its 
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off, partition | whole `signoff` run, SIGNOFF PASS | Mended RTL (third round): SIGNOFF FAIL on clocks alone, clock slew 79.7 ps at TT on 13 pins of one `u_result` leaf; routing, lvs, parasitics and slack failed only on their old pending rows (now removed), and design, bench (15 of 15), coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, corners, electrical (13 of 13), sdc, constrained and exceptions pass, 22 in all. The fourth round for that leaf (part-eco-20) is not yet signed off. *Before the mend:* SIGNOFF FAIL on clocks alone (part-signoff-3) | part-signoff-5 | missed, open on clock slew |
+| Sign-off, partition | whole `signoff` run, SIGNOFF PASS | Mended RTL (fourth round): **SIGNOFF PASS**, 27 checks passed, among them drc (no judged marker on 59 of 294 windows), lvs, routing (0 open nets), slack, clocks, gatesim (24 of 24), bench (15 of 15) and mutants (part-signoff-7). The third round failed on clock slew alone (part-signoff-5). *Before the mend:* SIGNOFF FAIL on clocks alone (part-signoff-3) | part-signoff-7 | **met** |
 | Sign-off, tile | whole `signoff` run, SIGNOFF PASS | *Before the mend:* SIGNOFF FAIL on the fixed outline: 26 checks passed; slack (hold -0.955 ps at FF on 1 endpoint), clocks (slew 87.189 ps at TT on 3 pins) and levels (the partition's FAIL) failed; on the earlier outline SIGNOFF PASS, 29 checks (tile-eco-6) | tile-signoff-1 | missed, pending before the mend; not yet run on the mended RTL |
 | Token rate | 64 / LANES cycles a token per engine | 16.00 cycles at LANES = 4 (token_cycles x lanes = 64) | bench-rtl-3 | met |
 | Testbench on RTL | every run passes | 12 of 12 runs in 20.5 to 23.1 s, `signoff` bench 16 of 16 (tile) and 15 of 15 (partition); the three cases that hung before the stall mend pass | bench-rtl-3 | met |
@@ -21,10 +21,10 @@ The RTL of both levels is complete at full size with `LANES` = 4 and passes its 
 | Partition bench | every started query returns its result with late value reads | 34 of 34 runs at eight and four lanes (`make part-bench`); 6 of 17 runs hang at eight lanes on the RTL before the mend | bench-rtl-3 | met |
 | Constraints before layout | `signoff --early` with nothing failing | SIGNOFF PARTIAL, nothing failing, both levels | `make ci` at `ebbaf2e` | met |
 | Floorplan and scan targets | `scripts/check_floorplan.py` | FLOORPLAN PASS, 9,987 scan flops on 4 chains | `make ci` | met |
-| Partition setup and hold | 0 ps at SS and FF, 5% OCV | Mended RTL: `signoff` read setup +8.5 ps at SS (`u_correct/op_low` to `u_accum/entry[597]`) and hold +3.8 ps over the corners on the third round (part-signoff-5), every net routed; the rounds' own extraction read +12.5 and +5.0 ps (part-eco-19). *Before the mend:* setup +10.5 ps, hold +3.6 ps after the third repair round (part-signoff-3) | part-signoff-5 | met on the mended RTL |
-| Partition clock slew | 60 ps | Mended RTL: 79.7 ps at TT on 13 of 9,990 pins of one `u_result` leaf after the third round (part-signoff-5), whose driver the second round had resized and whose net it had routed again; the fourth round puts a clock buffer on them, judged on the routed wire (part-eco-20, not yet signed off). *Before the mend:* 64.9 ps at TT on 16 pins (part-signoff-3) | part-signoff-5, part-eco-20 | missed, open |
-| Partition slew, ports and gate-level simulation | 320 ps; sign-off | Mended RTL: electrical 13 of 13, every port buffered; gatesim 24 of 24 (part-signoff-5) | part-signoff-5 | met on the mended RTL |
-| Partition DRC, LVS, routing, antennas | sign-off | Mended RTL: 0 of 57,024 signal nets open, 0 router violations, 0 shorts; drc with no judged marker on 59 of 294 windows (33,060 markers in 15 stock classes); lvs 7 of 7 items (part-signoff-5). *Before the mend:* the deck's 258 rules with no judged marker, routing 6 of 6 (part-signoff-3) | part-signoff-5 | met on the mended RTL |
+| Partition setup and hold | 0 ps at SS and FF, 5% OCV | Mended RTL: `signoff` read setup +8.5 ps at SS (`u_correct/op_low` to `u_accum/entry[597]`) and hold +3.8 ps over the corners on the third and the fourth round (part-signoff-5, part-signoff-7), every net routed; the rounds' own extraction read +12.5 and +4.9 ps (part-eco-20). *Before the mend:* setup +10.5 ps, hold +3.6 ps after the third repair round (part-signoff-3) | part-signoff-7 | met |
+| Partition clock slew | 60 ps | Mended RTL: 79.7 ps at TT on 13 of 9,990 pins of one `u_result` leaf after the third round (part-signoff-5), whose driver the second round had resized and whose net it had routed again; the fourth round put a clock buffer on them, judged on the routed wire (part-eco-20), and `signoff` reads the slowest clock pin at 43.3 ps at TT, 0 of 9,990 over (part-signoff-7). *Before the mend:* 64.9 ps at TT on 16 pins (part-signoff-3) | part-signoff-5, part-signoff-7 | met |
+| Partition slew, ports and gate-level simulation | 320 ps; sign-off | Mended RTL: electrical 13 of 13, every port buffered; gatesim 24 of 24 (part-signoff-7) | part-signoff-7 | met |
+| Partition DRC, LVS, routing, antennas | sign-off | Mended RTL: 0 of 57,024 signal nets open, 0 router violations, 0 shorts; drc with no judged marker on 59 of 294 windows (33,060 markers in 15 stock classes); lvs 7 of 7 items (part-signoff-5, and the same in part-signoff-7). *Before the mend:* the deck's 258 rules with no judged marker, routing 6 of 6 (part-signoff-3) | part-signoff-7 | met |
 | Placed timing, tile | WNS -47 ps or better at SS, func | *Before the mend:* +9.8 ps (ideal clock) against the partition's base views | tile-place-5 | met before the mend; not yet run on the mended RTL |
 | Tile route | no violation | Mended RTL: global route overflow 0; detailed route 0 violations after 8 iterations (tile-route-6, as tile-route-5); the repair round's route of the nets near its edits 0 after 8 iterations (tile-eco-11, as tile-eco-10). A partial `signoff` run on that round passed routing (6 of 6) and lvs (tile-eco-11). *Before the mend:* `signoff` routing 6 of 6 (tile-signoff-1) | tile-route-6, tile-eco-11 | met by the router |
 | Tile DRC, LVS, equivalence, gate-level simulation | sign-off | Mended RTL, partial `signoff` run without drc and gatesim: lvs 7 of 7 items, routing 6 of 6, equiv passes (tile-eco-11). *Before the mend:* the deck's 258 rules on 300 of 1,496 windows with no judged marker (281,175 in 17 stock classes); 0 shorts, 0 of 59,628 nets open (metal and vias traced to the pins); 267 outputs and 11,493 registers equivalent with `scan_en` = 0; gatesim 24 of 24 | tile-signoff-1 | drc and gatesim not yet run on the mended RTL |
@@ -87,13 +87,13 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make cases` | regenerates `tests/cases/` |
 | `make restamp` | gives each tracked file the modification time that `build/restamp.json` records for its content (`scripts/restamp.py`) and records new or changed files with their own, so that in a new checkout beside a kept `build/` the flow's date-based stage rules redo only the stages whose inputs changed in content |
 
-`make signoff` has not yet been run to its end from a clean checkout. The mended RTL's layout was last built from the committed flow on an empty build folder in this order: the partition to its final stage (`make part-final`, part-route-3, 2 hours), then side by side the partition's first three rounds (`make part-eco3`, part-eco-17 to part-eco-19) and the tile to its final stage (`make tile-final`, tile-route-6, 1.5 hours), then the tile's repair round (tile-eco-11) beside the partition's views and `signoff` run (part-signoff-5), the tile's final stage against the third round, its views and a partial `signoff` run, and the partition's fourth round (part-eco-20). An earlier build of the same RTL, whose folder was lost, is recorded in part-route-2, part-eco-12 to part-eco-16, part-signoff-4, tile-route-4, tile-route-5 and tile-eco-9 to tile-eco-10. The layout before the mend ran the partition from synthesis to its final stage (part-cts-2, part-route-1), its three repair rounds and views (part-eco-8 to part-eco-10), the tile's tree, route and two repair rounds (tile-cts-6, tile-eco-7, tile-eco-8), both `signoff` runs (part-signoff-3, tile-signoff-1), the tile's views and the own checks (own-checks-2). Flat timing joins each net that crosses a partition pin from both levels' SPEF (`scripts/spef_stitch.py`).
+`make signoff` has not yet been run to its end from a clean checkout. The mended RTL's layout was last built from the committed flow on an empty build folder in this order: the partition to its final stage (`make part-final`, part-route-3, 2 hours), then side by side the partition's first three rounds (`make part-eco3`, part-eco-17 to part-eco-19) and the tile to its final stage (`make tile-final`, tile-route-6, 1.5 hours), then the tile's repair round (tile-eco-11) beside the partition's views and `signoff` run (part-signoff-5), the tile's final stage against the third round, its views and a partial `signoff` run, and the partition's fourth round, views and `signoff` runs (part-eco-20, part-signoff-6, part-signoff-7). An earlier build of the same RTL, whose folder was lost, is recorded in part-route-2, part-eco-12 to part-eco-16, part-signoff-4, tile-route-4, tile-route-5 and tile-eco-9 to tile-eco-10. The layout before the mend ran the partition from synthesis to its final stage (part-cts-2, part-route-1), its three repair rounds and views (part-eco-8 to part-eco-10), the tile's tree, route and two repair rounds (tile-cts-6, tile-eco-7, tile-eco-8), both `signoff` runs (part-signoff-3, tile-signoff-1), the tile's views and the own checks (own-checks-2). Flat timing joins each net that crosses a partition pin from both levels' SPEF (`scripts/spef_stitch.py`).
 
 `build/` holds every generated file and is never committed.
 
 ## Open items
 
-- The tile of the mended RTL is not signed off: its repair round left setup -7.7 ps at SS on 1 endpoint and hold -38.6 ps at FF on 4 endpoints, in its own figures and in a partial `signoff` run (tile-eco-11), so a second round is needed, then the final stage against the partition's last round, the tile's views, its whole `signoff` run, the own layout and simulation checks and flat timing over both levels. The partition of the mended RTL failed sign-off on clock slew alone (part-signoff-5: 79.7 ps at TT on 13 pins of one `u_result` leaf); a fourth round buffers those pins (part-eco-20), and its views and `signoff` run are not yet done. Each miss stands in `signoff/pending` with its run.
+- The tile of the mended RTL is not signed off: its repair round left setup -7.7 ps at SS on 1 endpoint and hold -38.6 ps at FF on 4 endpoints, in its own figures and in a partial `signoff` run (tile-eco-11), so a second round is needed, then the final stage against the partition's last round, the tile's views, its whole `signoff` run, the own layout and simulation checks and flat timing over both levels. The partition of the mended RTL failed sign-off on clock slew alone (part-signoff-5: 79.7 ps at TT on 13 pins of one `u_result` leaf); the fourth round buffered those pins (part-eco-20), and the partition now passes its whole `signoff` run (part-signoff-7). Each miss stands in `signoff/pending` with its run.
 - Partition port budgets: the six shares are the first split from the read pipeline and the floorplan and were not set again against flat timing of both levels with extracted parasitics (`port_budgets` in `signoff/pending`). No run has taken each port group's spine-side and partition-side delays.
 - Before the mend: clock insertion and skew over both levels: at most 625.2 ps against 595 and a spread of 149.6 ps against 100 (own-checks-2). The spine's flops lay at 515.8 to 575.9 ps, since the balance reads the partition's mean insertion (269.0 ps from its view; it had read the latest path, 319.9 ps, and set the spine 39 ps late, tile-cts-6). The late end is the partition's `u_result` entries (up to 372 ps inside the partition at SS, against a register mean of 281 ps), whose leaves carry the repair rounds' clock buffers; the early end is the SRAMs (475.7 ps), which the plan puts 30 to 50 ps ahead. The tile trunk still reaches the partition pins at 296 ps on estimates, against the plan's 230.
 - Before the mend: SRAM clock offset: 12 of 32 SRAMs within 30 to 50 ps ahead of their registers, 20 at 56.3 to 63.8 ps (own-checks-2). The tree stage hung them 40 ps ahead on placement estimates; the first repair round resized five macro clock buffers, and the offsets were not set again after the rounds.
