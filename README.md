@@ -13,7 +13,7 @@ The RTL of both levels is complete at full size with `LANES` = 4 and passes its 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Sign-off, partition | whole `signoff` run, SIGNOFF PASS | Mended RTL (fourth round): **SIGNOFF PASS**, 27 checks passed, among them drc (no judged marker on 59 of 294 windows), lvs, routing (0 open nets), slack, clocks, gatesim (24 of 24), bench (15 of 15) and mutants (part-signoff-7). The third round failed on clock slew alone (part-signoff-5). *Before the mend:* SIGNOFF FAIL on clocks alone (part-signoff-3) | part-signoff-7 | **met** |
-| Sign-off, tile | whole `signoff` run, SIGNOFF PASS | *Before the mend:* SIGNOFF FAIL on the fixed outline: 26 checks passed; slack (hold -0.955 ps at FF on 1 endpoint), clocks (slew 87.189 ps at TT on 3 pins) and levels (the partition's FAIL) failed; on the earlier outline SIGNOFF PASS, 29 checks (tile-eco-6) | tile-signoff-1 | missed, pending before the mend; not yet run on the mended RTL |
+| Sign-off, tile | whole `signoff` run, SIGNOFF PASS | Mended RTL: only a partial run (timing, layout, lvs, equiv and levels, against the partition's third round) on the tile's repair round: slack and levels open, 14 passed (tile-eco-11); the whole run is not yet done. *Before the mend:* SIGNOFF FAIL on the fixed outline: 26 checks passed; slack (hold -0.955 ps at FF on 1 endpoint), clocks (slew 87.189 ps at TT on 3 pins) and levels (the partition's FAIL) failed; on the earlier outline SIGNOFF PASS, 29 checks (tile-eco-6) | tile-eco-11, tile-signoff-1 | missed, open |
 | Token rate | 64 / LANES cycles a token per engine | 16.00 cycles at LANES = 4 (token_cycles x lanes = 64) | bench-rtl-3 | met |
 | Testbench on RTL | every run passes | 12 of 12 runs in 20.5 to 23.1 s, `signoff` bench 16 of 16 (tile) and 15 of 15 (partition); the three cases that hung before the stall mend pass | bench-rtl-3 | met |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.88% of branches (tile); 100% and 100% (partition) | bench-rtl-3 | met |
