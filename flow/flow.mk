@@ -153,7 +153,7 @@ part-eco3: $(PART_ECO3_DIR)/6_final.gds
 
 # A fourth round for the clock pins that the second round's route left slow
 # (part-signoff-5: 13 pins of one u_result segment-clock leaf at 79.7 ps at
-# TT, 70 to 83 ps at SS on the last round's extraction). The second round
+# TT, 67 to 83 ps at SS on the last round's extraction). The second round
 # had given that leaf's driver two sizes more for 5 pins over 50 ps at SS,
 # and the route of the edited leaf net slowed its far pins. This round
 # judges the leaves on their routed wires, with the second round's
