@@ -324,9 +324,33 @@ $(TILE_ECO_RESULTS)/eco/6_final.gds: $(PART_VIEWS)
 # Later rounds use TILE_ECO_ROUND and are added for what a routed result
 # calls for. The second round of the layout of the RTL before the stall
 # mend (tile-eco-8) stands in flow/rounds_before_stall_mend.mk.
-TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco
+# Second round, for what the first left (tile-eco-11): hold -38.6 ps at FF
+# on two u_xbar/rsp_data_n registers behind a clock buffer of the first
+# round that its leaf fed over 94 um of wire, and setup -7.7 ps into
+# u_bank_write/bank_wr_data_n[755] through an OR2x2 with a 102 ps edge and
+# an LVT capture register. The buffer is fed from the leaf's own driver, 6 um
+# away; the path gets an SLVT register and, of its drivers each tried one
+# size up, the one that gains most; delay cells take the hold misses left,
+# with the partition's margin of 5 ps. No clock leaf
+# is judged again. Only the edited nets are routed again, as in the
+# partition's later rounds, and the signal nets of one u_res register: every
+# detailed route of the first round's database, with or without edits,
+# ripped up that register's scan-enable net and stopped on DRT-1231 at its
+# pin (tile-eco-12). The edit reads the partition's last round, whose
+# abstract replaces the first round's.
+TILE_ECO2_SETTINGS = ECO_ROUND=eco ECO_INPUT=6_0_eco_in ECO_PREFIX=eco2 \
+  ECO_SETUP_MARGIN=10 ECO_SETUP_CAPTURE=1 ECO_SETUP_SIZE=1 ECO_CLOCK_FEED_DISTANCE=40 ECO_CLOCK_FEED_NEAR=10 \
+  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=5 ECO_SLEW_BLOCK_PINS=0 ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_LOADS=16 \
+  ECO_HOLD_MARGIN=5 ECO_HOLD_STEP=15 ECO_HOLD_SETUP_GUARD=20 ECO_REROUTE=edited \
+  ECO_REROUTE_CELLS="u_res/g_engine[0].u_buffer/g_word[0].stored[41]" \
+  ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+  ECO_VT_OUTPUT=6_1_fill
+$(eval $(call TILE_ECO_ROUND,eco2,$(TILE_ECO_RESULTS)/eco,TILE_ECO2_SETTINGS,$(PART_FINAL_DIR),master))
+$(TILE_ECO_RESULTS)/eco2/6_1_fill.odb: $(PART_VIEWS)
+
+TILE_FINAL_DIR = $(TILE_ECO_RESULTS)/eco2
 TILE_FINAL_ECO_GDS = $(TILE_FINAL_DIR)/6_final.gds
-TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco PART_RESULTS=$(PART_FINAL_DIR)
+TILE_FINAL_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco2 PART_RESULTS=$(PART_FINAL_DIR)
 
 tile-eco: $(TILE_FINAL_ECO_GDS)
 

@@ -101,6 +101,20 @@ proc setup_by_flavor {label} {
           }
         }
       }
+      # With ECO_SETUP_CAPTURE = 1 the capturing register goes to SLVT too,
+      # for its shorter setup time.
+      if {[info exists ::env(ECO_SETUP_CAPTURE)] && $::env(ECO_SETUP_CAPTURE)} {
+        set iterm [lindex [sta::sta_to_db_pin [get_property $path endpoint]] 0]
+        if {$iterm ne "NULL" && [swappable $iterm]} {
+          set inst [$iterm getInst]
+          if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+            set faster [[ord::get_db] findMaster ${stem}SL]
+            if {$faster ne "NULL"} {
+              dict set plan [$inst getName] [list $inst $faster]
+            }
+          }
+        }
+      }
     }
     dict for {name change} $plan {
       lassign $change inst master
@@ -341,7 +355,115 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   }
   report_state "slow clock edges mended, $left clock pins over $limit ps,"
 }
+
+# clock buffers fed from afar
+# With ECO_CLOCK_FEED_DISTANCE (um) set, a clock buffer of an earlier round
+# whose driver lies farther than that is fed from the net that feeds its
+# driver, where that net's driver lies within ECO_CLOCK_FEED_NEAR (um) of
+# the buffer, so that the long wire goes. The first round placed a
+# buffer at the centre of a leaf's far pins, 94 um from the leaf's driver,
+# whose wire then took 60.5 ps at FF, and the two registers behind it missed
+# hold by up to 38.6 ps (tile-eco-11). A change that leaves a register of
+# the buffer below the setup margin is taken back.
+if {[info exists ::env(ECO_CLOCK_FEED_DISTANCE)]} {
+  set reach [expr {$::env(ECO_CLOCK_FEED_DISTANCE) * [$block getDbUnitsPerMicron]}]
+  set near [expr {$::env(ECO_CLOCK_FEED_NEAR) * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![string match *_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [set driver_input [[$driver getInst] findITerm A]] eq "NULL"} {
+      continue
+    }
+    set parent_net [$driver_input getNet]
+    set parent [net_driver $parent_net]
+    if {$parent eq "NULL"} {
+      continue
+    }
+    lassign [$input getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$parent getAvgXY] found parent_x parent_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set parent_distance [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
+    if {$distance <= $reach || $parent_distance > $near} {
+      continue
+    }
+    $input disconnect
+    $input connect $parent_net
+    set worst {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction==input"]] -filter "direction==input"] {
+      if {![get_property $pin is_clock]} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+    }
+    if {$worst ne "" && $worst < $::env(ECO_SETUP_MARGIN)} {
+      $input disconnect
+      $input connect $net
+      puts [format "eco: %s kept on %s, setup %.1f ps from %s" [$inst getName] [$net getName] $worst [$parent_net getName]]
+      continue
+    }
+    lappend touched [$net getName] [$parent_net getName]
+    puts [format "eco: %s fed from %s (%.1f um) in place of %s (%.1f um)" [$inst getName] [$parent_net getName] \
+      [expr {$parent_distance / double([$block getDbUnitsPerMicron])}] [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  report_state "clock buffers fed again,"
+}
 setup_by_flavor "setup again,"
+
+# setup by size
+# With ECO_SETUP_SIZE = 1, each driver on a path below the setup margin is
+# tried one size up in turn, and the one that gains the path most keeps its
+# new size. The timer keeps each net's extracted wire, so a trial costs no
+# route.
+if {[info exists ::env(ECO_SETUP_SIZE)] && $::env(ECO_SETUP_SIZE)} {
+  set sized {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set candidates {}
+    foreach point [get_property $path points] {
+      set iterm [lindex [sta::sta_to_db_pin [get_property $point pin]] 0]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal] && [swappable $iterm]} {
+        lappend candidates [$iterm getInst]
+      }
+    }
+    set best_slack [get_property $endpoint slack_max]
+    set best {}
+    foreach inst $candidates {
+      set larger [larger_masters [$inst getMaster]]
+      if {![llength $larger]} {
+        continue
+      }
+      set old [$inst getMaster]
+      $inst swapMaster [lindex $larger 0]
+      set slack [get_property $endpoint slack_max]
+      $inst swapMaster $old
+      if {$slack > $best_slack} {
+        set best_slack $slack
+        set best [list $inst [lindex $larger 0]]
+      }
+    }
+    if {[llength $best]} {
+      lassign $best inst master
+      puts [format "eco: %s %s to %s for setup at %s (%.1f ps)" [$inst getName] [[$inst getMaster] getName] \
+        [$master getName] [get_full_name $endpoint] $best_slack]
+      $inst swapMaster $master
+      lappend sized [$inst getName]
+      lappend moved [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  report_state "setup by size, [llength $sized] cells one size up,"
+}
 
 # hold by delay cells
 # Every register input below the hold margin at a loaded corner gets a
@@ -481,6 +603,35 @@ if {$::env(ECO_REROUTE) eq "near"} {
   }
   set nets [lsort -unique $nets]
   puts "eco: $near cells within $::env(ECO_REROUTE_DISTANCE) um of the placed cells"
+}
+# With ECO_REROUTE_CELLS naming registers as the RTL names them, their
+# signal nets are routed again too. On the first round's database every
+# detailed route, one without any edit as well, ripped up the scan-enable
+# net of one u_res register in its first iteration and stopped on DRT-1231
+# at that register; with its nets routed afresh the route went on
+# (tile-eco-12).
+if {[info exists ::env(ECO_REROUTE_CELLS)] && $::env(ECO_REROUTE_CELLS) ne ""} {
+  set wanted $::env(ECO_REROUTE_CELLS)
+  set found 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    set base [lindex [split $plain "\$"] 0]
+    if {[lsearch -exact $wanted $base] < 0} {
+      continue
+    }
+    incr found
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  if {$found != [llength $wanted]} {
+    utl::error FLW 974 "ECO_REROUTE_CELLS names [llength $wanted] registers, $found found"
+  }
+  set nets [lsort -unique $nets]
+  puts "eco: the signal nets of $found registers of ECO_REROUTE_CELLS routed again as well"
 }
 if {$::env(ECO_REROUTE) eq "all"} {
   set nets {}
