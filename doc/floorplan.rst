@@ -490,9 +490,9 @@ Signals route on M2 to M7 and clock nets on M4 to M7, the platform's lowest cloc
 Repair of the routed tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The misses that remain after the route are mended on the routed database in a flow variant of its own (``make tile-eco``, ``flow/scripts/tile_eco.tcl``), with the parasitics that the final report extracted. Setup is repaired first, by moving every cell on a path below 10 ps of slack to SLVT, which keeps the cell's footprint and wires. A net with a pin over 288 ps (the 320 ps limit less 10%) at either corner then gets a driver two sizes larger where the driver's own edge is slow, and otherwise a ``BUFx4f`` halfway between the driver and the middle of its loads. The partition inputs count here, although their views carry no transition limit, because the partitions were built for the edge of a port buffer. Hold is repaired last with ``HB1`` to ``HB4`` delay cells, one size for every 15 ps of the miss against a 5 ps margin, in front of the register input where its setup slack exceeds 20 ps plus three times the miss, and otherwise in front of the last input pin on the hold path that has that much. The new and resized cells are legalized with every other cell locked, every signal net is routed afresh, globally and in detail, and the result is extracted again for a last round of flavor changes (``flow/scripts/part_eco_vt.tcl``), which needs no new route. A global route of the changed nets alone, around the kept guides of the others, gave some of them detours that cost 3.2 ns of setup (run tile-eco-1).
+The misses that remain after the route are mended on the routed database in flow variants of their own (``make tile-eco``, ``flow/scripts/tile_eco.tcl``), each round on the previous one's final database and extraction. Setup is repaired first, by moving every cell on a path below 10 ps of slack to SLVT, which keeps the cell's footprint and wires. A net with a pin over 288 ps (the 320 ps limit less 10%) at either corner then gets a driver two sizes larger where the driver's own edge is slow, and otherwise a ``BUFx4f`` halfway between the driver and the middle of its loads, or one at the centre of each group of at most 16 loads. The partition inputs count here, although their views carry no transition limit, because the partitions were built for the edge of a port buffer. A clock leaf with a register pin over 50 ps at SS gets a driver two sizes larger where the driver's own edge is slow, and otherwise a ``BUFx12f`` at the centre of its slow pins. Hold is repaired last with ``HB1`` to ``HB4`` delay cells, one size for every 15 ps of the miss against a 10 ps margin, in front of the register input where its setup slack exceeds 20 ps plus three times the miss, and otherwise in front of the last input pin on the hold path that has that much. The new and resized cells are legalized with every other cell locked, and the edited nets and the signal nets of every cell within 10 um of a placed cell are routed again, globally and in detail, so that the clock wires and the other nets keep their wires. The result is extracted again for a last pass of flavor changes (``flow/scripts/part_eco_vt.tcl``), which needs no new route. A global route of the changed nets alone, around the kept guides of the others, gave some of them detours that cost 3.2 ns of setup (run tile-eco-1), and a partial route that kept every wire beside the edits stopped on DRT-1231 (a pin without an access point).
 
-The repair runs in rounds, each on the previous round's final database and extraction in a flow variant of its own (``eco``, ``eco2``, ``eco3``). The reroute of a round changes the wires of every path, so the second round works to wider margins (setup 15 ps, hold 8 ps, slow edges at 272 ps) and splits the loads of a net with more than 16 of them by position into groups, each behind a repeater at the group's centre. Before its route, the second round also builds the grid again with the M7 straps over the partitions described under Power grid. The third round adds repeaters on the few long wires that are still slow and routes only their nets and the nets of every cell within 10 um, so that the other wires and their timing stay as they are. A partial route that kept every wire beside the edits stopped on DRT-1231 (a pin without an access point) in run tile-eco-1, and so did one with a reach of 3 um in the first attempt of run tile-eco-3.
+The second round mends what the first left. A clock buffer that the first round placed far from its leaf's driver is fed from that driver's own input net where its driver lies within 10 um of the buffer. The capturing register of a path below the setup margin goes to SLVT with the path, and each driver on the path is tried one size up in the timer, which keeps the extracted wires, and the one that gains most keeps its size. Delay cells follow, with a margin of 5 ps. The round judges no clock leaf and routes only its edited nets and the signal nets of one ``u_res`` register, at whose scan-enable pin every detailed route of the first round's database stopped on DRT-1231, with or without edits (run tile-eco-12).
 
 Clock plan
 ----------

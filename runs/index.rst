@@ -663,3 +663,21 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0, 0 open nets
      - 53.39%
+   * - tile-eco-12
+     - attn_tile
+     - second repair round on tile-eco-11: stopped in its route on DRT-1231 (five attempts)
+     - +6.1 ps (edit estimate)
+     - 0
+     - +5.9 ps (edit estimate)
+     - 0
+     - stopped in iteration 0
+     - die 147,300 um2
+   * - tile-eco-13
+     - attn_tile
+     - second repair round on tile-eco-11 against part-eco-20's views
+     - +16.6 ps
+     - 0
+     - +5.2 ps at FF
+     - 0
+     - 0 after 6 iterations
+     - die 147,300 um2

@@ -6,7 +6,7 @@ import shutil
 import sys
 
 NAME = "channels"
-ODB = "build/flow/attn_tile/results/asap7/attn_tile/eco3/6_final.odb"
+ODB = "build/flow/attn_tile/results/asap7/attn_tile/eco2/6_final.odb"
 BAD_CASE = "tests/cases/channels_bad"
 CHANNEL_UM = 12.0
 PARTITIONS = ("u_part_sw", "u_part_nw", "u_part_se", "u_part_ne")
