@@ -22,3 +22,7 @@ Feeding ``eco_clock_buffer_59`` from the leaf's own driver took the two ``u_xbar
 The route of the 18 edited nets and of the four signal nets of ``u_res/g_engine[0].u_buffer/g_word[0].stored[41]`` ended with 483, 27, 19, 1, 1 and 0 violations after iterations 0 to 5, in about 8 minutes, and every signal net of two or more pins has a wire. After the route the round's own extraction reads setup +16.6 ps and hold +5.2 ps over both corners, and the flavor pass found nothing to change. The round took about 19 minutes from its edit to its filled database.
 
 Not run in this record: the round's final stage, views and sign-off, which the tile's sign-off record gives.
+
+.. image:: img/tile-eco-13.png
+
+The picture is the flow's view of the round's ``6_final.odb`` (``flow/scripts/layout_image.tcl``): the four partitions as their abstracts, the spine between them, its logic at the north and south ends.
