@@ -42,4 +42,4 @@ Power and ground are carried on M8 and M9 and fed from bumps on a 50 um pitch fo
 Hand-off views
 --------------
 
-The tile is to be delivered as GDS, LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode. ``make tile-views`` writes the LEF and the three Liberty views from the repaired tile (flow variant ``eco6``, the fifth repair round with the partition's last ECO round) under ``build/flow/attn_tile/results/asap7/attn_tile/eco6/`` (``attn_tile.lef``, ``attn_tile_slow.lib``, ``attn_tile_typ.lib``, ``attn_tile_fast.lib``), each corner in a session of its own and with the early clock-to-output arc on every output that ``flow/scripts/part_view_min.tcl`` adds. The GDS, netlist and SPEF are the flow's ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` there, and the SDC of each mode is in ``constraints/``. The views are those of a tile whose whole sign-off run passes (tile-eco-6), but whose clock insertion, clock spread, SRAM clock offset and flat hold at the fill and command inputs miss the specification. ``make check-views`` reads them back: each Liberty names the LEF's signal pins with their directions, and each clock-to-output and clock tree latency grows from the fast to the slow view. No design above the tile has read them. The views last written came from run tile-eco-6. The partition abstract (LEF and Liberty) serves all four placements, two of them mirrored about the y-axis. The pin order of both levels is written by the floorplan scripts and is part of the views.
+The tile is to be delivered as GDS, LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode. ``make tile-views`` writes the LEF and the three Liberty views from the tile's last repair round (flow variant ``eco2``, against the partition's fourth round, ``eco4``) under ``build/flow/attn_tile/results/asap7/attn_tile/eco2/`` (``attn_tile.lef``, ``attn_tile_slow.lib``, ``attn_tile_typ.lib``, ``attn_tile_fast.lib``), each corner in a session of its own and with the early clock-to-output arc on every output that ``flow/scripts/part_view_min.tcl`` adds. The GDS, netlist and SPEF are the flow's ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` there, and the SDC of each mode is in ``constraints/``. ``make check-views`` reads them back: each Liberty names the LEF's signal pins with their directions, and each clock-to-output and clock tree latency grows from the fast to the slow view. No design above the tile has read them. The README gives the run that wrote the views last and the state of the tile's sign-off. The partition abstract (LEF and Liberty) serves all four placements, two of them mirrored about the y-axis. The pin order of both levels is written by the floorplan scripts and is part of the views.

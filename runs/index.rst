@@ -681,3 +681,21 @@ Each run that decided something has a record beside this table. Timing is at SS,
      - 0
      - 0 after 6 iterations
      - die 147,300 um2
+   * - tile-signoff-2
+     - attn_tile
+     - whole ``signoff`` run on tile-eco-13: SIGNOFF PASS
+     - +16.6 ps
+     - 0
+     - +3.8 ps at FF
+     - 0
+     - 0, 0 open nets
+     - die 147,300 um2
+   * - own-checks-3
+     - both levels
+     - own layout and simulation checks on tile-eco-13 with part-eco-20: clock report fails
+     - +11.7 ps (flat)
+     - 0
+     - +0.8 ps at FF (flat)
+     - 
+     - 
+     - 

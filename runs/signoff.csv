@@ -14,20 +14,20 @@ attn_part,setup_slack_ns,0.008514
 attn_part,synth_cells,44769
 attn_part,timed_endpoints,42120
 attn_part,wire_length_um,324869
-attn_tile,bench_cycles,7064
+attn_tile,bench_cycles,7080
 attn_tile,bench_lanes,4
 attn_tile,bench_token_cycles,16
-attn_tile,cell_area_um2,9511.23
+attn_tile,cell_area_um2,9552.67
 attn_tile,core_area_um2,145632
 attn_tile,die_area_um2,147300
 attn_tile,excepted_endpoints,192
 attn_tile,exceptions,8
-attn_tile,hold_slack_ns,-0.000955
+attn_tile,hold_slack_ns,0.003769
 attn_tile,lane_cycles_per_token,64
 attn_tile,max_delays_ns,0.943
 attn_tile,period_ns,0.943
-attn_tile,power_mw,267.419
-attn_tile,setup_slack_ns,0.010375
-attn_tile,synth_cells,49187
-attn_tile,timed_endpoints,53118
-attn_tile,wire_length_um,1.01995e+06
+attn_tile,power_mw,267.774
+attn_tile,setup_slack_ns,0.016592
+attn_tile,synth_cells,49197
+attn_tile,timed_endpoints,53150
+attn_tile,wire_length_um,1.01246e+06
