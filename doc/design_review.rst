@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - 250 ps of trunk and 300 ps in the partition put the registers at 550 ps and a late SRAM at 610 ps, over the 595 ps cap.
      - serious
      - With the early SRAM clock the macros sit near 480 ps. The offset is counted inside the 100 ps skew limit, and insertion is budgeted per level.
-     - flat clock report over both levels at SS (``make check-clocks``) on tile-eco-6 with the fifth partition round, with the nets across partition pins joined: SRAMs at 464.0 to 504.0 ps, registers up to 617.0 ps, spread 153.0 ps, so the cap and the skew limit are still missed (tile-eco-5: 617.0 and 153.1 ps); partition insertion in run part-cts-1 and the tile trunk in run tile-cts-1; on the fixed outline the partition's tree is balanced when it is built, its registers at 280.6 to 336.2 ps and its macros at 256.7 to 275.5 ps at SS on placement estimates (run part-cts-2); over both levels on the routed and repaired fixed outline (run own-checks-2 on tile-eco-8 with part-eco-10): SRAMs at 475.7 to 517.8 ps, spine registers at 515.8 to 575.9 ps, partition registers up to 625.2 ps (``u_result``), spread 149.6 ps, so the cap and the skew limit are still missed
+     - flat clock report over both levels at SS (``make check-clocks``) on tile-eco-6 with the fifth partition round, with the nets across partition pins joined: SRAMs at 464.0 to 504.0 ps, registers up to 617.0 ps, spread 153.0 ps, so the cap and the skew limit are still missed (tile-eco-5: 617.0 and 153.1 ps); partition insertion in run part-cts-1 and the tile trunk in run tile-cts-1; on the fixed outline the partition's tree is balanced when it is built, its registers at 280.6 to 336.2 ps and its macros at 256.7 to 275.5 ps at SS on placement estimates (run part-cts-2); over both levels on the routed and repaired fixed outline (run own-checks-2 on tile-eco-8 with part-eco-10): SRAMs at 475.7 to 517.8 ps, spine registers at 515.8 to 575.9 ps, partition registers up to 625.2 ps (``u_result``), spread 149.6 ps, so the cap and the skew limit are still missed; on the layout of the mended RTL (run own-checks-3 on tile-eco-13 with part-eco-20): SRAMs at 479.5 to 510.3 ps, registers up to 641.7 ps, spread 162.2 ps, 8 of 32 SRAM clocks within their offset, so the cap and the skew limit are still missed
    * - DR-6
      - The kit's SRAM model ORs each write into the old word and starts unknown, so the first scores are unknown and every refill returns the OR of two pages.
      - serious
