@@ -331,8 +331,8 @@ $(TILE_ECO_RESULTS)/eco/6_final.gds: $(PART_VIEWS)
 # an LVT capture register. The buffer is fed from the leaf's own driver, 6 um
 # away; the path gets an SLVT register and, of its drivers each tried one
 # size up, the one that gains most; delay cells take the hold misses left,
-# with the partition's margin of 5 ps. No clock leaf
-# is judged again. Only the edited nets are routed again, as in the
+# with the partition's margin of 5 ps. No clock leaf is judged again.
+# Only the edited nets are routed again, as in the
 # partition's later rounds, and the signal nets of one u_res register: every
 # detailed route of the first round's database, with or without edits,
 # ripped up that register's scan-enable net and stopped on DRT-1231 at its
