@@ -83,6 +83,13 @@ report_state "extracted"
 # A cell keeps its footprint and pins when it changes flavor, so its wires
 # stay. The cells of every path below the margin are collected before any
 # change, since a change invalidates the timer's paths.
+proc slvt_master {inst} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+    return [[ord::get_db] findMaster ${stem}SL]
+  }
+  return NULL
+}
+
 proc setup_by_flavor {label} {
   set margin $::env(ECO_SETUP_MARGIN)
   for {set pass 1} {$pass <= 6} {incr pass} {
@@ -94,11 +101,9 @@ proc setup_by_flavor {label} {
           continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
-          set faster [[ord::get_db] findMaster ${stem}SL]
-          if {$faster ne "NULL"} {
-            dict set plan [$inst getName] [list $inst $faster]
-          }
+        set faster [slvt_master $inst]
+        if {$faster ne "NULL"} {
+          dict set plan [$inst getName] [list $inst $faster]
         }
       }
       # With ECO_SETUP_CAPTURE = 1 the capturing register goes to SLVT too,
@@ -107,11 +112,9 @@ proc setup_by_flavor {label} {
         set iterm [lindex [sta::sta_to_db_pin [get_property $path endpoint]] 0]
         if {$iterm ne "NULL" && [swappable $iterm]} {
           set inst [$iterm getInst]
-          if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
-            set faster [[ord::get_db] findMaster ${stem}SL]
-            if {$faster ne "NULL"} {
-              dict set plan [$inst getName] [list $inst $faster]
-            }
+          set faster [slvt_master $inst]
+          if {$faster ne "NULL"} {
+            dict set plan [$inst getName] [list $inst $faster]
           }
         }
       }
